@@ -1,0 +1,351 @@
+..
+   ===========================================================================
+   specification.rst : Ribble-SCE design specification
+   ===========================================================================
+
+Ribble-SCE Specification
+########################
+
+Ribble-SCE is the state-mode capture engine of a logic analyzer acquisition
+ASIC. It serves four 34-lane probe pods. Each pod's front end forwards the
+target's clock with 34 lanes (32 data, 2 clock qualifiers) at double data rate,
+up to 800 MHz. The engine captures both edges, evaluates trigger terms on every
+state, keeps the states that the storage qualifier selects with a count of the
+states skipped before each, and writes them as 64-bit records into a store of
+32 SRAMs. The host reads the records over a 64-bit AXI4-Stream port, and a
+daisy-chained register ring carries the configuration.
+
+The block is built in ASAP7 for a core clock of 1.0625 GHz as two levels: the
+pod partition ``ribble_pod``, hardened once and placed four times as
+``u_pod0`` to ``u_pod3`` from west to east, and the top ``ribble_sce``. Ports,
+registers and the behaviour seen at them are given in the Ribble-SCE
+Interface. This document gives the architecture, the clocks and resets, the
+floorplan and the budgets behind them.
+
+1 Data Flow
+===========
+
+The data flow of one pod is given in the table below, from the probe pins to
+the store. One pair of states (the rising-edge and the falling-edge sample of
+one forwarded clock cycle) moves through each stage per core cycle.
+
+======= ======= ===========================================================
+Stage   Level   Work
+======= ======= ===========================================================
+capture pod     68 capture flops on both edges of ``fwd_clk``, FIFO write
+P0      pod     FIFO output register, validity from the qualifier enables
+P1      pod     per-channel compare of the pattern terms, range compare in
+                16-bit halves, last valid state
+P2      pod     term hits gated by validity and registered, driven to
+                ``seq_hit`` without a further register
+P3      pod     storage qualifier and tagger (the one-cycle loop), record
+                assembly
+P4      pod     write bus register at the pod's north edge
+P5      top     bank-pair input registers beside the SRAM pins, trigger
+                flag merged
+======= ======= ===========================================================
+
+The SRAM write of a record takes place at the clock edge that ends P5, six
+core cycles after the pair was loaded into P0. The specification allows seven,
+because the trigger sequencer records the trigger point as a store address at a
+fixed offset. The latency is constant: no stage stalls.
+
+1.1 Throughput
+--------------
+
+A pod at 800 MHz DDR delivers 1.6 Gstate/s. The core side pops one pair per
+core cycle whenever the FIFO holds one, which is 2.125 Gstate/s at 1.0625 GHz,
+so the FIFO drains with a third to spare and never fills while the forwarded
+clock is slower than the core clock. The acceptance figure is measured with the
+forwarded clocks at 99.5% of the core frequency and every state qualified: each
+pod must accept at least 1,980 states per 1,000 core cycles with no state lost.
+
+1.2 FIFO Depth
+--------------
+
+The 16-entry FIFO is sized by the round trip of its pointers. A pair written at
+a forwarded edge is visible to the read side after three core cycles of
+synchronizer (2.8 ns), and the read pointer returns to the write side after two
+forwarded cycles (2.5 ns at 800 MHz). At the fastest forwarded rate about
+five entries are in flight, so 16 entries leave room for the phase drift of
+two free-running clocks and for the held-pair fetch of section 2.3.
+
+2 Pod Partition
+===============
+
+2.1 Capture
+-----------
+
+Each lane drives exactly two flops: one clocked on the rising edge and one on
+the falling edge of the forwarded tree. These 68 flops form a row under the lane
+pins, and the forwarded tree reaches them and the FIFO's write side with its
+insertion balanced, so the lane data path is matched to the clock path. The
+pair is written into the FIFO at the next rising edge, with all 34 lanes of both
+samples and no filtering, because the qualifier enables live in the core domain.
+
+2.2 Validity in the Core Domain
+-------------------------------
+
+The clock-qualifier enables and the capture edge selection are applied on the
+core side, between the FIFO output and P0, to each state's own samples of lanes
+32 and 33. A configuration written while the forwarded clock is stopped
+therefore applies from the first state after the clock starts, and no
+configuration crosses into the forwarded domain.
+
+2.3 Held-Pair Fetch
+-------------------
+
+The FIFO is written only at a rising edge, so the last states of a burst wait
+in the capture flops when the target stops its clock. The write side keeps a
+toggle that changes at each rising edge and a copy of it that the falling edge
+takes, and both cross to the core side through synchronizers. When neither has
+changed for 16 core cycles and the FIFO is empty, the core side samples the
+waiting flops (held data, stable while the clock is still), waits four cycles,
+checks the toggles once more, and then passes the states into P0. A parity bit
+in every FIFO entry identifies the later copy of a fetched pair, whose fetched
+slots are then discarded. The front end need not send a trailing cycle, and
+every captured state reaches the store once.
+
+2.4 FIFO Reset
+--------------
+
+A forwarded clock can stop at any time, so the write side may be unable to take
+a reset. Both ``fwd_rst_n`` and ``core_rst_n`` enter the write side's reset
+synchronizer. The write side's reset state crosses to the core side through a
+two-stage synchronizer, and the write pointer through a three-stage one, so the
+core never sees a pointer from a new reset before it sees the reset itself.
+While the synchronized state shows reset, the read side holds the FIFO empty
+with its pointers and its copy of the write pointer at zero, and the fetch logic
+cleared. A reset therefore completes at the second forwarded edge after the
+clock resumes, and no stale pointer reaches the read side.
+
+2.5 Terms and the Last Valid State
+----------------------------------
+
+The pattern terms compare each channel with a value, a mask and an edge
+condition. Edge conditions compare against the last valid state, held in a
+34-bit register with a flag that reset and arming clear. State 0 is compared
+with that register, and state 1 with state 0 when state 0 is valid. Empty and
+invalid slots raise no hit, so a bubble neither hides an edge nor causes a
+false hit. The range terms compare the 32 data lanes with two bounds in 16-bit
+halves: P1 registers the comparison of each half, and P2 combines them.
+
+2.6 Storage Qualifier and Tagger
+--------------------------------
+
+The storage decision and the tag update close in one core cycle for both states
+of a pair, because a kept state 0 clears the count that state 1 adds to. The
+count compare, the increments by one and two, and the saturation flags are
+computed one cycle ahead from registered values, so only two 2:1 selects lie in
+series on the 24-bit count register.
+
+3 Top Level
+===========
+
+3.1 State Store
+---------------
+
+The store holds 16 bank pairs of two 256 x 64 SRAMs. A record's store index
+selects its pair, its SRAM and its address as the Interface, section 9, gives,
+so the two records of one cycle always land in different SRAMs and a pair takes
+two writes per cycle. Each pair has its input registers (P5), its read
+registers and its hold buffers in a 10 um channel between its two SRAMs. In
+mode x1 a pod's write bus runs straight north into its own column. In modes x2
+and x4 it crosses columns through the band between the pods and the south row
+and through the channel between the rows. The store index and the pair select
+are computed from the pod's write index register, so the path from a pod's P4
+register to a pair's P5 register is a select and a wire.
+
+3.2 Trigger Merge
+-----------------
+
+``MARK_DELAY`` is 2 cycles, the least that the port budgets allow. The hits
+leave P2 with 55% of the cycle for their output delay, the sequencer answers two
+cycles later with 50% for the input delay, and the top registers the mark at
+its north edge at the edge that moves the pair from P4 to P5. The mark then
+acts in P5 on the SRAM's write enable and data bit 63, a short path from the
+mark register across the SRAM field.
+
+3.3 Upload
+----------
+
+The upload master reads one record per core cycle from the uploaded pod's
+pairs, through the pairs' read registers and a select into a small output
+FIFO, and issues a read only when the FIFO has room for it, so back-pressure on
+``up_tready`` never loses a record.
+
+3.4 Configuration Ring Node
+---------------------------
+
+The ring node receives a whole frame in the ring domain, and a frame for this
+node crosses to the core domain as held fields qualified by a synchronized
+request toggle. The core side carries out the access and returns an
+acknowledge toggle with the read data held. A read of a pod register holds
+``cfg_addr`` for three cycles before it samples ``cfg_rdata``.
+
+4 Clocks
+========
+
+The clocks are given in the table below with their SDC names. The setup
+uncertainty is 3% of each period and the hold uncertainty 8 ps.
+
+================== ========= ============================ ======================
+Clock              Period    Source                       Sinks
+================== ========= ============================ ======================
+``core_clk``       941.2 ps  top pin, north edge centre   pods' core side, top,
+                                                          32 SRAMs
+``fwd_clk0`` to 3  1,250 ps  pod pin, south edge          capture, FIFO write
+                                                          side of one pod
+``ring_clk``       10 ns     top pin, west edge           ring node
+``scan_clk``       10 ns     top pin, west edge           every register in
+                                                          mode shift
+================== ========= ============================ ======================
+
+In the pod the forwarded clock is ``fwd_clk`` and the core clock
+``core_clk``. The four kinds of clock are asynchronous to each other. Every
+crossing is a synchronizer, a Gray pointer, or held data qualified by a
+synchronized handshake, and its delay is bounded by ``set_max_delay
+-ignore_clock_latency`` of 0.94 ns with ``set_false_path -hold``. No clock
+groups are used.
+
+4.1 Modes
+---------
+
+The modes are ``func`` and ``shift``. In mode ``shift`` the top selects
+``scan_clk`` into the roots of the core tree and the ring tree with
+``test_mode``, and each pod selects its ``core_clk`` port into its forwarded
+tree, so the pod's constraints name the clock on its ``core_clk`` port
+``scan_clk`` in that mode.
+
+4.2 Probe Lane Timing
+---------------------
+
+Data is valid from 220 ps before to 220 ps after each forwarded edge at the
+pins, with a duty cycle of 45 to 55%. Against the opposite edge of a 50%
+waveform (625 ps away at 800 MHz) the input delay is 220 ps at minimum and
+625 - 220 = 405 ps at maximum, on both edges. The duty cycle is added as setup
+uncertainty only to paths between opposite edges inside the pod (62.5 ps at
+5% of the period), never to the lanes. For each of the 136 lanes the data
+pin-to-flop delay minus the clock pin-to-flop latency must stay within
+plus or minus 60 ps at SS and at FF. The forwarded tree reaches its sinks with
+at most 350 ps of insertion.
+
+4.3 Core Clock Tree
+-------------------
+
+The core tree runs from the pin at the north edge centre down the middle of the
+SRAM field to an H-tree that reaches the four pods' ``core_clk`` pins and the
+sixteen pair channels. The budgets are given in the table below.
+
+============================== ========= ====================================
+Item                           Budget    Derivation
+============================== ========= ====================================
+Insertion, every sink          590 ps    specification, SRAM clock pins too
+Top trunk to pod pin           250 ps    plan
+Pod tree                       250 ps    plan
+Margin                         90 ps     590 - 250 - 250
+Skew in a pod                  80 ps     specification; 50 ps planned
+Skew over the block            100 ps    specification
+SRAM clock lead over its pair  20 ps     at FF (about 35 ps at SS)
+Top sinks against pods         15 ps     100 - 50 - 35
+============================== ========= ====================================
+
+The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins lead
+their pair's input registers by at least 20 ps at FF, and about one delay cell
+on each of the 2,368 SRAM inputs covers the rest of the hold at FF, counted in
+the channel area.
+
+5 Resets
+========
+
+The resets are ``core_rst_n``, ``ring_rst_n`` and ``fwd_rst_n0`` to
+``fwd_rst_n3``. Each is asserted asynchronously and released through a reset
+synchronizer in each domain that it clears. The ASAP7 scan flops have no
+asynchronous reset, so every register except the reset synchronizers takes its
+reset synchronously. The two sides of each crossing are reset together: the
+core reset also clears the ring node and every FIFO write side, and the ring
+reset also clears the core side of the ring crossing. The Interface, section
+12, gives what each reset alone does and its minimum length.
+
+6 Test
+======
+
+Every register is a scan flop except the reset synchronizers. Each pod has four
+chains and the top four of its own, so the top has ``scan_in[19:0]`` and
+``scan_out[19:0]``, with ``scan_en`` and ``test_mode``. In each chain the
+falling-edge flops come first, because they capture half a cycle before the
+rising-edge flops, and no chain ends on a synchronizer's first stage. The clock
+gates are the ASAP7 integrated gate with its test enable on ``scan_en``. Clock
+gates, clock muxes, synchronizers and the SRAM are instantiated only through the
+wrappers ``ribble_clock_gate``, ``ribble_clock_mux``, ``ribble_sync``,
+``ribble_reset_sync`` and ``ribble_sram_256x64``.
+
+7 Floorplan
+===========
+
+The outline is a 2:1 rectangle with the pods in a row along the south edge and
+the SRAM field behind them. The first floorplan is given in the table below, in
+micrometres.
+
+================ ============= ================================================
+Item             Size          Place
+================ ============= ================================================
+Die              360 x 180
+Pod k            80 x 62       x = 5 + 90k, abutting the south edge
+SRAM rows        2 x 42 high   y = 72 to 114 and 124 to 166
+Bank pair        43.44 wide    two SRAMs (16.72 wide) facing a 10 um channel
+Pod k's pairs    2 per row     4k and 4k+1 south, 4k+2 and 4k+3 north, inside
+                               pod k's 90 um column
+================ ============= ================================================
+
+Two pairs take 2 x 43.44 = 86.88 um of a 90 um column. The left SRAM of a pair
+is mirrored (FN), so that both pin edges face the channel. Macro positions are
+computed from the SRAM's LEF by query. The channels keep a halo of 0.5 um at
+most, and the floorplan script places tap cells in every channel and gap row,
+since the stock tap step skips rows shorter than 14 um. The pod outline is
+sized at 58% utilization from its first synthesis, and the die follows at an
+aspect of 2:1.
+
+7.1 Pins
+--------
+
+The pod's lane pins lie on its south edge in the front end's lane order, with
+``fwd_clk`` in the middle. All other pod pins lie on its north edge. The pods
+abut the die's south edge, so the top's lane pins lie on the pods' lane pins and
+the top adds no wire to a lane. The top's pins are placed by interface, as the
+table below gives.
+
+=================================== ===========================================
+Pins                                Edge
+=================================== ===========================================
+``podk_lane``, ``fwd_clkk``,        south, inside pod k's span
+``fwd_rst_nk``
+``core_clk``, ``core_rst_n``,       north, centre
+``up_*``
+``seq_hit``, ``seq_mark``           north, above each pod
+``ring_in_*``, ``ring_clk``,        west
+``ring_rst_n``, ``scan_clk``,
+``test_mode``, ``scan_en``,
+``scan_in``
+``ring_out_*``, ``scan_out``        east
+=================================== ===========================================
+
+8 Power
+=======
+
+Pods route up to M6 and the top up to M7. M8 and M9 carry the top's power mesh,
+which reaches the pods' M6 straps through M7 and the SRAMs' M4 pins through M5.
+The static IR drop limit of 3% per rail is shared as 0.5% in the pod and 2.5% in
+the top, because the drops add. The SRAM rows draw 96 mW (3 mW for each SRAM)
+over about 30,000 um2, about 3.2 W/mm2. The top's grid is fed from an M9 bump
+array of at most 40 um pitch, which covers the SRAM rows and the pods, because
+the pods' current flows through the top's mesh too. The bump positions are
+given to the drop analysis as its sources.
+
+9 Size and Libraries
+====================
+
+The estimate is 20,000 cells for each pod and 16,000 for the top at
+``N_TERMS`` = 12. The pod is sized by ``N_TERMS``, 8 to 16. LVT cells are the
+base and SLVT cells are at most 25% of the cells at each level. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
