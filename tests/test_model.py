@@ -1,0 +1,862 @@
+# ===========================================================================
+# test_model.py : directed tests of the reference model
+# ===========================================================================
+
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import gen_cases
+import ribble_model as rm
+from ribble_model import Pair, RibbleSce
+
+
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+
+LANE5 = 1 << 5
+QUAL0 = 1 << 32
+QUAL1 = 1 << 33
+
+
+def engine_for(pod_registers, mode=0, pod=0, post_trigger=0):
+    engine = RibbleSce()
+    engine.write(rm.CONFIG, mode)
+    for address, data in pod_registers.items():
+        engine.write(rm.pod_address(address, pod), data)
+    engine.write(rm.status_address(rm.POST_TRIGGER, pod), post_trigger)
+    return engine
+
+
+def term(engine, index, value=0, mask=0, edge=0, any_change=0, pod=0):
+    for offset, bits in enumerate((value, mask, edge, any_change)):
+        engine.write(rm.pod_address(rm.term_address(index, 2 * offset), pod), bits & rm.DATA_MASK)
+        engine.write(rm.pod_address(rm.term_address(index, 2 * offset + 1), pod), bits >> 32)
+
+
+def serial_pairs(count, start=0, extra=0):
+    return [Pair(rise=(2 * number + start) | extra, fall=(2 * number + 1 + start) | extra)
+            for number in range(count)]
+
+
+def written(results):
+    return [(index, record) for result in results for index, record in result.written]
+
+
+def pod_state(engine, pod=0):
+    return engine.read(rm.status_address(rm.POD_STATE, pod))
+
+
+def record_count(engine, pod=0):
+    return engine.read(rm.status_address(rm.RECORD_COUNT, pod))
+
+
+def trigger_address(engine, pod=0):
+    return engine.read(rm.status_address(rm.TRIGGER_ADDRESS, pod))
+
+
+def every_state(mode=0, pod=0, post_trigger=0):
+    return engine_for({rm.STORE_ANY: rm.STORE_EVERY}, mode=mode, pod=pod,
+                      post_trigger=post_trigger)
+
+
+def rising_lane5(engine):
+    term(engine, 1, value=LANE5, mask=LANE5, edge=LANE5)
+
+
+def hit(result, slot, index):
+    return bool(result.hits[slot] >> index & 1)
+
+
+# ---------------------------------------------------------------------------
+# DR-1 edge terms and validity
+# ---------------------------------------------------------------------------
+
+def test_dr1_rising_only_compares_rising_states():
+    engine = engine_for({rm.CAPTURE: 1})
+    rising_lane5(engine)
+    results = engine.run(0, [Pair(rise=0, fall=LANE5), Pair(rise=LANE5, fall=0)])
+    assert results[0].valid == (True, False)
+    assert hit(results[1], 0, 1)
+    assert results[0].hits[1] == 0 and results[1].hits[1] == 0
+
+
+def test_dr1_falling_only_compares_falling_states():
+    engine = engine_for({rm.CAPTURE: 2})
+    rising_lane5(engine)
+    results = engine.run(0, [Pair(rise=LANE5, fall=0), Pair(rise=0, fall=LANE5)])
+    assert results[0].valid == (False, True)
+    assert hit(results[1], 1, 1)
+    assert results[0].hits[0] == 0 and results[1].hits[0] == 0
+
+
+def test_dr1_unqualified_low_state_is_not_a_previous_state():
+    engine = engine_for({rm.CAPTURE: 1 << 2})
+    rising_lane5(engine)
+    states = [LANE5 | QUAL0, 0, LANE5 | QUAL0]
+    results = engine.run(0, [Pair(rise=states[0], fall=states[1]), Pair(rise=states[2])])
+    assert results[0].valid == (True, False)
+    assert not hit(results[1], 0, 1)
+
+
+def test_dr1_edge_across_bubble():
+    engine = engine_for({})
+    rising_lane5(engine)
+    results = engine.run(0, [Pair(rise=0), Pair(rise=LANE5, fall=LANE5)])
+    assert results[0].valid == (True, False)
+    assert results[0].hits[1] == 0
+    assert hit(results[1], 0, 1)
+    assert not hit(results[1], 1, 1)
+
+
+def test_dr1_state1_against_state0_or_register():
+    engine = engine_for({rm.CAPTURE: 1 << 2})
+    rising_lane5(engine)
+
+    # state 0 valid and low, state 1 high
+    results = engine.run(0, [Pair(rise=QUAL0, fall=LANE5 | QUAL0)])
+    assert hit(results[0], 1, 1)
+
+    # state 0 unqualified, register already high
+    results = engine.run(0, [Pair(rise=0, fall=LANE5 | QUAL0)])
+    assert results[0].valid == (False, True)
+    assert not hit(results[0], 1, 1)
+
+
+def test_dr1_masked_term_silent_on_empty_and_invalid_slots():
+    engine = engine_for({rm.CAPTURE: 1 << 2})
+    results = engine.run(0, [Pair(rise=QUAL0 | 1), Pair(rise=1, fall=QUAL0 | 1), Pair()])
+    assert results[0].hits == (0xFFF, 0)
+    assert results[1].hits == (0, 0xFFF)
+    assert results[2].hits == (0, 0)
+
+
+def test_dr1_first_state_after_reset_and_arm():
+    engine = engine_for({})
+    rising_lane5(engine)
+    term(engine, 2, mask=LANE5, edge=LANE5, any_change=LANE5)
+
+    results = engine.run(0, [Pair(rise=LANE5)])
+    assert not hit(results[0], 0, 1) and not hit(results[0], 0, 2)
+
+    engine.run(0, [Pair(rise=0)])
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=LANE5, fall=0), Pair(rise=LANE5)])
+    assert not hit(results[0], 0, 1) and not hit(results[0], 0, 2)
+    assert hit(results[0], 1, 2)
+    assert hit(results[1], 0, 1) and hit(results[1], 0, 2)
+
+
+def flat_valid(capture, slot, state):
+    edges = capture & 3
+    if (edges == 1 and slot == 1) or (edges == 2 and slot == 0):
+        return False
+    for lane in (0, 1):
+        qualifier = capture >> (2 + 2 * lane) & 3
+        level = state >> (32 + lane) & 1
+        if (qualifier == 1 and not level) or (qualifier == 2 and level):
+            return False
+    return True
+
+
+def flat_match(value, mask, edge, any_change, state, previous):
+    for channel in range(rm.LANES):
+        if not mask >> channel & 1:
+            continue
+        now = state >> channel & 1
+        wanted = value >> channel & 1
+        if not edge >> channel & 1:
+            matched = now == wanted
+        elif previous is None:
+            matched = False
+        elif any_change >> channel & 1:
+            matched = now != (previous >> channel & 1)
+        else:
+            matched = now != (previous >> channel & 1) and now == wanted
+        if not matched:
+            return False
+    return True
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3, 4])
+def test_dr1_random_qualifiers_against_flat_reference(seed):
+    rng = random.Random(seed)
+    capture = rng.randrange(64)
+    engine = engine_for({rm.CAPTURE: capture})
+    terms = []
+    for index in range(rm.N_TERMS):
+        bits = [rng.getrandbits(4) | rng.getrandbits(2) << 32 for _ in range(4)]
+        terms.append(bits)
+        term(engine, index, *bits)
+
+    pairs = []
+    for _ in range(300):
+        states = [rng.getrandbits(4) | rng.getrandbits(2) << 32 | rng.getrandbits(28) << 4
+                  for _ in range(2)]
+        if rng.random() < 0.1:
+            states[rng.randrange(2)] = None
+        pairs.append(Pair(rise=states[0], fall=states[1]))
+    results = engine.run(0, pairs)
+
+    previous = None
+    for pair, result in zip(pairs, results):
+        for slot, state in enumerate(pair.states):
+            if state is None or not flat_valid(capture, slot, state):
+                assert result.hits[slot] == 0
+                continue
+            expected = sum(1 << index for index, bits in enumerate(terms)
+                           if flat_match(*bits, state, previous))
+            assert result.hits[slot] & 0xFFF == expected
+            previous = state
+
+
+# ---------------------------------------------------------------------------
+# DR-2 trigger marks
+# ---------------------------------------------------------------------------
+
+KEEP = 1 << 0
+
+
+def keep_state(serial, kept):
+    return serial << 8 | (KEEP if kept else 0)
+
+
+@pytest.mark.parametrize("slots, mark, expected", [
+    ((1, 1), 0, ("A", 0)),
+    ((1, 1), 1, ("A", 1)),
+    ((1, 0), 0, ("A", 0)),
+    ((1, 0), 1, ("B", 0)),
+    ((0, 1), 0, ("A", 1)),
+    ((0, 1), 1, ("A", 1)),
+    ((0, 0), 0, ("B", 0)),
+    ((0, 0), 1, ("B", 0)),
+    ((1, None), 1, ("B", 0)),
+    ((None, 1), 0, ("A", 1)),
+])
+def test_dr2_mark_takes_first_record_at_or_after(slots, mark, expected):
+    engine = engine_for({rm.STORE_ANY: 1 << 0}, post_trigger=1)
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+
+    serials = {"A": (10, 11), "B": (20, 21)}
+    before = Pair(rise=keep_state(1, True), fall=keep_state(2, True))
+    under_test = Pair(*[None if kept is None else keep_state(serial, kept)
+                        for serial, kept in zip(serials["A"], slots)])
+    after = Pair(rise=keep_state(20, True), fall=keep_state(21, True))
+    marks = {1: (mark == 0, mark == 1)}
+    results = engine.run(0, [before, under_test, after], marks=marks)
+
+    triggers = [(index, record) for index, record in written(results) if record.trigger]
+    assert len(triggers) == 1
+    index, record = triggers[0]
+    pair_name, slot = expected
+    assert record.channels >> 8 == serials[pair_name][slot]
+    assert record.edge == slot
+    assert trigger_address(engine) == index
+    assert pod_state(engine) == rm.STOPPED | 1 << 3
+
+
+@pytest.mark.parametrize("pod", [0, 3])
+def test_dr2_trigger_at_index_511_in_x1(pod):
+    engine = every_state(pod=pod, post_trigger=4)
+    engine.arm(pod)
+    engine.run(pod, serial_pairs(255))
+    engine.capture(pod, Pair(rise=510, fall=511), marks=(False, True))
+
+    assert trigger_address(engine, pod) == 511
+    trigger = rm.Record.unpack(engine.store.srams[2 * (4 * pod) + 1][255])
+    assert trigger.trigger and trigger.channels == 511
+    neighbour = rm.Record.unpack(engine.store.srams[2 * (4 * pod)][255])
+    assert not neighbour.trigger and neighbour.channels == 510
+
+
+@pytest.mark.parametrize("pod", [0, 2])
+def test_dr2_trigger_at_index_2047_in_x1(pod):
+    engine = every_state(pod=pod, post_trigger=2)
+    engine.arm(pod)
+    engine.run(pod, serial_pairs(1023))
+    engine.capture(pod, Pair(rise=2046, fall=2047), marks=(False, True))
+    engine.run(pod, serial_pairs(3, start=2048))
+
+    assert trigger_address(engine, pod) == 2047
+    assert record_count(engine, pod) == 2048
+    assert pod_state(engine, pod) == rm.STOPPED | 1 << 2 | 1 << 3
+    trigger = rm.Record.unpack(engine.store.srams[2 * (4 * pod + 3) + 1][255])
+    assert trigger.trigger and trigger.channels == 2047
+
+    assert engine.start_upload(pod)
+    beats = engine.take_beats()
+    serials = [rm.Record.unpack(data).channels for data, _ in beats]
+    assert serials == list(range(2, 2050))
+    assert rm.Record.unpack(beats[2045][0]).trigger
+
+
+@pytest.mark.parametrize("mode, pod", [(0, 1), (1, 2), (2, 0)])
+def test_dr2_post_trigger_zero(mode, pod):
+    engine = every_state(mode=mode, pod=pod, post_trigger=0)
+    engine.arm(pod)
+    engine.run(pod, serial_pairs(2))
+    result = engine.capture(pod, Pair(rise=4, fall=5), marks=(True, False))
+    engine.run(pod, serial_pairs(2, start=6))
+
+    assert [index for index, _ in result.written] == [4]
+    assert result.written[0][1].trigger
+    assert record_count(engine, pod) == 5
+    assert trigger_address(engine, pod) == 4
+    assert pod_state(engine, pod) == rm.STOPPED | 1 << 3
+
+
+@pytest.mark.parametrize("mode, pod", [(0, 3), (1, 0), (2, 0)])
+def test_dr2_post_trigger_depth_minus_one(mode, pod):
+    depth = rm.MODES[mode].depth
+    engine = every_state(mode=mode, pod=pod, post_trigger=0x1FFF)
+    engine.arm(pod)
+    engine.run(pod, serial_pairs(5))
+    engine.capture(pod, Pair(rise=10, fall=11), marks=(True, False))
+    engine.run(pod, serial_pairs(depth // 2 + 4, start=12))
+
+    assert trigger_address(engine, pod) == 10
+    assert record_count(engine, pod) == depth
+    assert pod_state(engine, pod) == rm.STOPPED | 1 << 2 | 1 << 3
+    assert engine.acquisitions[pod].write_index == 10
+
+    assert engine.start_upload(pod)
+    beats = engine.take_beats()
+    assert len(beats) == depth
+    first = rm.Record.unpack(beats[0][0])
+    assert first.trigger and first.channels == 10
+    assert rm.Record.unpack(beats[-1][0]).channels == 10 + depth - 1
+    assert [last for _, last in beats].count(True) == 1 and beats[-1][1]
+
+
+def test_dr2_marks_ignored_after_trigger_and_when_stopped():
+    engine = every_state(post_trigger=10)
+    engine.run(0, serial_pairs(2), marks={0: (True, True)})
+    engine.arm(0)
+    results = engine.run(0, serial_pairs(4), marks={1: (True, False), 2: (True, True)})
+    assert [index for index, record in written(results) if record.trigger] == [2]
+    assert trigger_address(engine) == 2
+
+
+def test_dr2_pending_trigger_cleared_by_stop():
+    engine = engine_for({rm.STORE_ANY: 1 << 0}, post_trigger=3)
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    engine.capture(0, Pair(rise=0, fall=0), marks=(True, False))
+    engine.stop(0)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=KEEP, fall=KEEP)])
+    assert not any(record.trigger for _, record in written(results))
+    assert pod_state(engine) == rm.ARMED
+
+
+# ---------------------------------------------------------------------------
+# DR-5 stop command and status
+# ---------------------------------------------------------------------------
+
+def test_dr5_stop_without_trigger_uploads_last_depth():
+    engine = every_state()
+    engine.arm(0)
+    engine.run(0, serial_pairs(1500))
+    assert pod_state(engine) == rm.ARMED | 1 << 2
+    engine.stop(0)
+
+    assert pod_state(engine) == rm.STOPPED | 1 << 2
+    assert record_count(engine) == 2048
+    assert engine.start_upload(0)
+    beats = engine.take_beats()
+    assert [rm.Record.unpack(data).channels for data, _ in beats] == list(range(952, 3000))
+    assert [last for _, last in beats] == [False] * 2047 + [True]
+    assert not any(rm.Record.unpack(data).trigger for data, _ in beats)
+
+
+def test_dr5_stop_after_mark_with_clock_stopped():
+    engine = every_state(post_trigger=500)
+    engine.arm(0)
+    engine.run(0, serial_pairs(100), marks={50: (True, False)})
+    assert pod_state(engine) == rm.TRIGGERED | 1 << 3
+
+    engine.stop(0)
+    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert record_count(engine) == 200
+    assert trigger_address(engine) == 100
+    assert engine.start_upload(0)
+    beats = [rm.Record.unpack(data) for data, _ in engine.take_beats()]
+    assert [index for index, record in enumerate(beats) if record.trigger] == [100]
+
+
+def test_dr5_stop_of_stopped_pod_has_no_effect():
+    engine = every_state()
+    engine.arm(0)
+    engine.run(0, serial_pairs(3))
+    engine.stop(0)
+    before = engine.status_of(0)
+    engine.stop(0)
+    assert engine.status_of(0) == before
+    assert engine.read(rm.STATUS) == 0
+
+
+# ---------------------------------------------------------------------------
+# DR-6 requests during an upload
+# ---------------------------------------------------------------------------
+
+def uploading_engine(pod=2):
+    engine = every_state(pod=pod)
+    engine.arm(pod)
+    engine.run(pod, serial_pairs(1000))
+    engine.stop(pod)
+    assert engine.start_upload(pod)
+    assert len(engine.take_beats(700)) == 700
+    return engine
+
+
+def test_dr6_arm_of_uploaded_pod_refused():
+    engine = uploading_engine()
+    assert not engine.arm(2)
+    assert engine.read(rm.STATUS) == rm.ARM_REFUSED | rm.UPLOAD_BUSY
+    assert pod_state(engine, 2) == rm.STOPPED
+
+    rest = engine.take_beats()
+    assert len(rest) == 1300
+    assert rm.Record.unpack(rest[-1][0]).channels == 1999
+    assert [last for _, last in rest].count(True) == 1 and rest[-1][1]
+    assert engine.read(rm.STATUS) == rm.ARM_REFUSED
+    assert engine.arm(2)
+
+
+def test_dr6_config_write_during_upload_refused():
+    engine = uploading_engine()
+    engine.write(rm.CONFIG, 2)
+    assert engine.read(rm.CONFIG) == 0
+    assert engine.read(rm.STATUS) & rm.CONFIG_REFUSED
+    assert record_count(engine, 2) == 2000
+
+    rest = engine.take_beats()
+    assert [rm.Record.unpack(data).channels for data, _ in rest] == list(range(700, 2000))
+
+
+def test_dr6_upload_during_upload_refused_and_other_pod_arms():
+    engine = uploading_engine()
+    engine.arm(0)
+    engine.run(0, serial_pairs(2))
+    engine.stop(0)
+    assert not engine.start_upload(0)
+    assert engine.read(rm.STATUS) & rm.UPLOAD_REFUSED
+    assert len(engine.take_beats()) == 1300
+
+
+# ---------------------------------------------------------------------------
+# Upload refusals and CONFIG writes
+# ---------------------------------------------------------------------------
+
+def test_upload_empty():
+    engine = every_state()
+    assert not engine.start_upload(0)
+    assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED
+    assert engine.take_beats() == []
+
+    engine.write(rm.STATUS, rm.UPLOAD_REFUSED)
+    engine.arm(0)
+    engine.stop(0)
+    assert not engine.start_upload(0)
+    assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED
+    assert engine.take_beats() == []
+
+
+def test_upload_of_armed_or_inactive_pod_refused():
+    engine = every_state(mode=1)
+    engine.arm(0)
+    engine.run(0, serial_pairs(4))
+    assert not engine.start_upload(0)
+    assert not engine.start_upload(1)
+    assert not engine.arm(1)
+    assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED | rm.ARM_REFUSED
+    assert engine.take_beats() == []
+
+
+def test_config_clears():
+    engine = every_state(post_trigger=3)
+    engine.arm(0)
+    engine.run(0, serial_pairs(1100), marks={1090: (True, False)})
+    assert pod_state(engine) == rm.STOPPED | 1 << 2 | 1 << 3
+
+    engine.write(rm.CONFIG, 0)
+    assert engine.read(rm.STATUS) == 0
+    assert pod_state(engine) == 0
+    assert record_count(engine) == 0
+    assert trigger_address(engine) == 0
+    assert not engine.start_upload(0)
+    assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED
+    assert engine.take_beats() == []
+
+
+def test_config_refused_while_running_or_mode_3():
+    engine = every_state()
+    engine.write(rm.CONFIG, 3)
+    assert engine.read(rm.CONFIG) == 0
+    assert engine.read(rm.STATUS) == rm.CONFIG_REFUSED
+
+    engine.write(rm.STATUS, rm.CONFIG_REFUSED)
+    engine.arm(0)
+    engine.write(rm.CONFIG, 1)
+    assert engine.read(rm.CONFIG) == 0
+    assert engine.read(rm.STATUS) == rm.CONFIG_REFUSED
+    assert pod_state(engine) == rm.ARMED
+
+
+# ---------------------------------------------------------------------------
+# Skip count and tags
+# ---------------------------------------------------------------------------
+
+def test_skip_count_tags_valid_states_only():
+    engine = engine_for({rm.STORE_ANY: 1 << 0, rm.CAPTURE: 1 << 2})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    states = [QUAL0, 0, QUAL0, QUAL0 | KEEP, QUAL0, 0, QUAL0 | KEEP, QUAL0 | KEEP]
+    results = engine.run(0, [Pair(rise=states[n], fall=states[n + 1])
+                             for n in range(0, len(states), 2)])
+    tags = [(record.tag, record.edge) for _, record in written(results)]
+    assert tags == [(2, 1), (1, 0), (0, 1)]
+
+
+def test_skip_count_pair_rule():
+    engine = engine_for({rm.STORE_ANY: 1 << 0})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=0, fall=0), Pair(rise=KEEP, fall=KEEP),
+                             Pair(rise=0, fall=KEEP)])
+    assert [record.tag for _, record in written(results)] == [2, 0, 1]
+
+
+def test_skip_count_cleared_by_arm():
+    engine = engine_for({rm.STORE_ANY: 1 << 0})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    engine.run(0, [Pair(rise=0, fall=0)] * 3)
+    engine.stop(0)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=0, fall=KEEP)])
+    assert [record.tag for _, record in written(results)] == [1]
+
+
+def test_skip_count_not_counted_while_stopped():
+    engine = engine_for({rm.STORE_ANY: 1 << 0})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    engine.run(0, [Pair(rise=0, fall=0)])
+    engine.stop(0)
+    engine.run(0, [Pair(rise=0, fall=0)] * 5)
+    assert engine.pods[0].tagger.count == 2
+
+
+def test_skip_count_saturates():
+    tagger = rm.Tagger()
+    tagger.count = rm.SKIP_MAX - 2
+    decisions = [tagger.decide(False, 0) for _ in range(4)]
+    assert [tag for _, _, tag in decisions] == [rm.SKIP_MAX - 2, rm.SKIP_MAX - 1,
+                                                rm.SKIP_MAX, rm.SKIP_MAX]
+    assert tagger.decide(True, 0) == (True, False, rm.SKIP_MAX)
+    assert tagger.count == 0
+
+
+def test_skip_count_saturated_tag_in_record():
+    engine = engine_for({rm.STORE_ANY: 1 << 0})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    engine.pods[0].tagger.count = rm.SKIP_MAX - 1
+    results = engine.run(0, [Pair(rise=0, fall=0), Pair(rise=KEEP)])
+    record = written(results)[0][1]
+    assert record.tag == rm.SKIP_MAX
+    assert rm.Record.unpack(record.pack()).tag == rm.SKIP_MAX
+    assert record.pack() >> rm.TAG_SHIFT & rm.SKIP_MAX == 0xFFFFFF
+
+
+# ---------------------------------------------------------------------------
+# COUNT_COMPARE and markers
+# ---------------------------------------------------------------------------
+
+def test_count_compare_forces_records():
+    engine = engine_for({rm.COUNT_COMPARE: 3})
+    term(engine, 0, mask=0xFFFF_FFFF)
+    engine.arm(0)
+    results = engine.run(0, serial_pairs(6, start=1))
+    records = [record for _, record in written(results)]
+    assert [record.channels for record in records] == [4, 8, 12]
+    assert all(record.forced and record.tag == 3 for record in records)
+
+
+def test_count_compare_not_forced_when_selected():
+    engine = engine_for({rm.COUNT_COMPARE: 2, rm.STORE_ANY: 1 << 0})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=0, fall=0), Pair(rise=KEEP, fall=0),
+                             Pair(rise=0, fall=0)])
+    records = [record for _, record in written(results)]
+    assert [(record.tag, record.forced) for record in records] == [(2, False), (2, True)]
+
+
+def test_markers():
+    engine = engine_for({rm.STORE_ANY: rm.STORE_EVERY, rm.MARKERS: 0x1110})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    term(engine, 1, value=2, mask=2)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=KEEP, fall=2), Pair(rise=3, fall=0)])
+    flags = [(record.marker0, record.marker1) for _, record in written(results)]
+    assert flags == [(True, False), (False, True), (True, True), (False, False)]
+
+
+@pytest.mark.parametrize("markers", [0x0100, 0x001C | 0x1D00, 0x1F0F])
+def test_markers_disabled_or_out_of_range(markers):
+    engine = engine_for({rm.STORE_ANY: rm.STORE_EVERY, rm.MARKERS: markers,
+                         rm.RANGE0_HIGH: 0xFFFF_FFFF})
+    engine.arm(0)
+    results = engine.run(0, serial_pairs(2))
+    assert not any(record.marker0 or record.marker1 for _, record in written(results))
+
+
+# ---------------------------------------------------------------------------
+# Range terms and capture edges
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("outside", [0, 1])
+def test_range_terms(outside):
+    engine = engine_for({rm.RANGE1_LOW: 10, rm.RANGE1_HIGH: 20, rm.RANGE1_CONTROL: outside})
+    values = [9, 10, 20, 21, 15 | QUAL0 | QUAL1, 0xFFFF_FFFF]
+    results = engine.run(0, [Pair(rise=values[n], fall=values[n + 1]) for n in range(0, 6, 2)])
+    inside = [hit(result, slot, rm.N_TERMS + 1) for result in results for slot in (0, 1)]
+    expected = [False, True, True, False, True, False]
+    assert inside == [value != bool(outside) for value in expected]
+
+
+def test_range_term_bounds_inclusive_and_empty():
+    engine = engine_for({rm.RANGE0_LOW: 0xFFFF_FFFF, rm.RANGE0_HIGH: 0xFFFF_FFFF,
+                         rm.RANGE1_LOW: 5, rm.RANGE1_HIGH: 4})
+    result = engine.capture(0, Pair(rise=0xFFFF_FFFF, fall=4))
+    assert hit(result, 0, rm.N_TERMS) and not hit(result, 1, rm.N_TERMS)
+    assert not hit(result, 0, rm.N_TERMS + 1) and not hit(result, 1, rm.N_TERMS + 1)
+
+
+@pytest.mark.parametrize("edges, slots", [(0, (0, 1)), (1, (0,)), (2, (1,)), (3, (0, 1))])
+def test_capture_edges(edges, slots):
+    engine = engine_for({rm.CAPTURE: edges, rm.STORE_ANY: rm.STORE_EVERY})
+    engine.arm(0)
+    results = engine.run(0, serial_pairs(3, start=1))
+    records = [record for _, record in written(results)]
+    assert sorted({record.edge for record in records}) == list(slots)
+    assert len(records) == 3 * len(slots)
+    for result in results:
+        assert [result.hits[slot] != 0 for slot in (0, 1)] == [slot in slots for slot in (0, 1)]
+
+
+@pytest.mark.parametrize("capture, lanes, valid", [
+    (1 << 2, 0, False), (1 << 2, QUAL0, True),
+    (2 << 2, QUAL0, False), (2 << 2, 0, True),
+    (1 << 4, QUAL1, True), (2 << 4, QUAL1, False),
+    (3 << 2 | 3 << 4, 0, True),
+])
+def test_qualifiers(capture, lanes, valid):
+    engine = engine_for({rm.CAPTURE: capture})
+    result = engine.capture(0, Pair(rise=lanes, fall=lanes))
+    assert result.valid == (valid, valid)
+
+
+# ---------------------------------------------------------------------------
+# Storage functions
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("store_any, store_all, kept", [
+    (rm.STORE_EVERY, 0, [0, 1, 2, 3]),
+    (0b11, 0, [1, 2, 3]),
+    (0, 0b11, [3]),
+    (0b01, 0b10, [1, 2, 3]),
+    (0, 0b11 | 1 << rm.N_TERMS, [3]),
+    (0, 0, []),
+    (1 << 20, 0, []),
+])
+def test_storage_functions(store_any, store_all, kept):
+    engine = engine_for({rm.STORE_ANY: store_any, rm.STORE_ALL: store_all,
+                         rm.RANGE0_HIGH: 0xFFFF_FFFF})
+    term(engine, 0, value=1, mask=1)
+    term(engine, 1, value=2, mask=2)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=0, fall=1), Pair(rise=2, fall=3)])
+    assert [record.channels for _, record in written(results)] == kept
+
+
+# ---------------------------------------------------------------------------
+# Store mapping and wrap
+# ---------------------------------------------------------------------------
+
+@pytest.mark.parametrize("mode, pod, index, location", [
+    (0, 0, 511, (0, 1, 255)),
+    (0, 0, 512, (1, 0, 0)),
+    (0, 0, 2047, (3, 1, 255)),
+    (0, 1, 511, (4, 1, 255)),
+    (0, 3, 2047, (15, 1, 255)),
+    (1, 0, 4095, (7, 1, 255)),
+    (1, 2, 0, (8, 0, 0)),
+    (1, 2, 4095, (15, 1, 255)),
+    (2, 0, 4096, (8, 0, 0)),
+    (2, 0, 8191, (15, 1, 255)),
+])
+def test_store_mapping(mode, pod, index, location):
+    assert rm.store_location(mode, pod, index) == location
+
+
+@pytest.mark.parametrize("mode, pod", [(0, 1), (1, 2), (2, 0)])
+def test_store_mapping_fills_own_pairs_once(mode, pod):
+    depth = rm.MODES[mode].depth
+    engine = every_state(mode=mode, pod=pod)
+    marker = 1 << 33
+    engine.store.srams = [[marker] * rm.SRAM_WORDS for _ in range(32)]
+    engine.arm(pod)
+    engine.run(pod, serial_pairs(depth // 2))
+
+    base = rm.MODES[mode].base(pod)
+    pairs = range(base, base + depth // 512)
+    for sram, words in enumerate(engine.store.srams):
+        if sram // 2 in pairs:
+            for address, word in enumerate(words):
+                index = ((sram // 2 - base) << 9) | address << 1 | sram & 1
+                assert rm.Record.unpack(word).channels == index
+        else:
+            assert words == [marker] * rm.SRAM_WORDS
+
+
+def test_two_records_of_a_pair_use_both_srams():
+    engine = every_state()
+    engine.arm(0)
+    result = engine.capture(0, Pair(rise=7, fall=8))
+    assert [index for index, _ in result.written] == [0, 1]
+    assert rm.Record.unpack(engine.store.srams[0][0]).channels == 7
+    assert rm.Record.unpack(engine.store.srams[1][0]).channels == 8
+
+
+def test_wrap():
+    engine = every_state()
+    engine.arm(0)
+    engine.run(0, serial_pairs(1023))
+    assert pod_state(engine) == rm.ARMED
+    assert record_count(engine) == 2046
+
+    engine.run(0, serial_pairs(1, start=2046))
+    assert pod_state(engine) == rm.ARMED | 1 << 2
+    assert record_count(engine) == 2048
+    assert engine.acquisitions[0].write_index == 0
+
+    engine.run(0, serial_pairs(5, start=2048))
+    engine.stop(0)
+    assert record_count(engine) == 2048
+    assert engine.start_upload(0)
+    serials = [rm.Record.unpack(data).channels for data, _ in engine.take_beats()]
+    assert serials == list(range(10, 2058))
+
+
+# ---------------------------------------------------------------------------
+# Held pairs, lost states and inactive pods
+# ---------------------------------------------------------------------------
+
+def test_held_pair_states_delivered_once():
+    config = {rm.STORE_ANY: 1 << 1, rm.COUNT_COMPARE: 2}
+    states = [LANE5 | 1 << 8, 2 << 8, LANE5 | 3 << 8, 4 << 8, LANE5 | 5 << 8, 6 << 8]
+    whole = [Pair(rise=states[n], fall=states[n + 1]) for n in range(0, 6, 2)]
+    split = [whole[0], Pair(rise=states[2]), Pair(fall=states[3]), whole[2]]
+    stopped_after_rise = whole[:2] + [Pair(rise=states[4])]
+
+    outcomes = []
+    for pairs in (whole, split, stopped_after_rise):
+        engine = engine_for(config)
+        rising_lane5(engine)
+        engine.arm(0)
+        results = engine.run(0, pairs)
+        outcomes.append([(index, record.pack()) for index, record in written(results)])
+    assert outcomes[0] == outcomes[1]
+    assert outcomes[2] == [(index, word) for index, word in outcomes[0]
+                           if word & rm.CHANNEL_MASK != states[5]]
+    assert outcomes[2][-1][1] & rm.CHANNEL_MASK == states[4]
+
+
+def test_lost_flag_goes_to_next_record():
+    engine = engine_for({rm.STORE_ANY: 1 << 0})
+    term(engine, 0, value=KEEP, mask=KEEP)
+    engine.arm(0)
+    results = engine.run(0, [Pair(rise=KEEP, fall=0), Pair(rise=0, fall=0, lost=True),
+                             Pair(rise=0, fall=KEEP), Pair(rise=KEEP, fall=0)])
+    assert [record.lost for _, record in written(results)] == [False, True, False]
+
+
+def test_inactive_pod_ignored():
+    engine = every_state(mode=2, pod=1)
+    assert not engine.arm(1)
+    results = engine.run(1, serial_pairs(4), marks={0: (True, True)})
+    assert written(results) == []
+    assert results[0].hits[0] != 0
+    assert pod_state(engine, 1) == 0 and record_count(engine, 1) == 0
+
+
+def test_hits_do_not_depend_on_run():
+    engine = engine_for({})
+    stopped = engine.run(0, serial_pairs(3))
+    engine.arm(0)
+    armed = engine.run(0, serial_pairs(3))
+    assert [result.hit_word() for result in stopped] == [result.hit_word() for result in armed]
+    assert stopped[0].hit_word() == 0x3FFF | 0xFFF << 14
+
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+
+def test_register_reads():
+    engine = RibbleSce()
+    assert engine.read(rm.ID) == 0x5253_4345
+    assert engine.read(rm.pod_address(rm.POD_ID, 3)) == rm.N_TERMS
+
+    engine.write(rm.pod_address(rm.term_address(11, 3), 1), 0xFFFF_FFFF)
+    engine.write(rm.pod_address(rm.term_address(12, 0), 1), 0x1234)
+    assert engine.read(rm.pod_address(rm.term_address(11, 3), 1)) == 3
+    assert engine.read(rm.pod_address(rm.term_address(12, 0), 1)) == 0
+
+    engine.write(rm.pod_address(rm.STORE_ANY, 0), 0xFFFF_FFFF)
+    engine.write(rm.pod_address(rm.MARKERS, 0), 0xFFFF_FFFF)
+    engine.write(rm.status_address(rm.POST_TRIGGER, 2), 0xFFFF_FFFF)
+    assert engine.read(rm.pod_address(rm.STORE_ANY, 0)) == 0x8000_3FFF
+    assert engine.read(rm.pod_address(rm.MARKERS, 0)) == 0x1F1F
+    assert engine.read(rm.status_address(rm.POST_TRIGGER, 2)) == 0x1FFF
+    assert engine.read(0x0004) == 0 and engine.read(rm.pod_address(0x8D, 0)) == 0
+
+
+def test_status_bits_sticky_until_cleared():
+    engine = RibbleSce()
+    engine.start_upload(0)
+    engine.write(rm.CONFIG, 3)
+    engine.write(rm.COMMAND, rm.ARM << 2 | 0)
+    engine.write(rm.COMMAND, rm.ARM << 2 | 0)
+    assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED | rm.ARM_REFUSED | rm.CONFIG_REFUSED
+    engine.write(rm.STATUS, rm.ARM_REFUSED)
+    assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED | rm.CONFIG_REFUSED
+
+
+# ---------------------------------------------------------------------------
+# Vector files
+# ---------------------------------------------------------------------------
+
+def test_vector_files_match_generator():
+    texts, summary = gen_cases.build_case()
+    assert gen_cases.check(summary) == []
+    for name, text in texts.items():
+        assert (gen_cases.CASES / name).read_text() == text, name
+
+
+def test_vector_case_trigger_record():
+    texts, summary = gen_cases.build_case()
+    records = summary["beats"]
+    assert len(records) == summary["records"]
+    assert [index for index, record in enumerate(records) if record.trigger] == \
+        [summary["trigger_address"]]
+    assert len(records) - summary["trigger_address"] - 1 == gen_cases.POST_TRIGGER_RECORDS
