@@ -1,0 +1,179 @@
+# =============================================================================
+#  flow.mk : gatesyn, laypnr and eqcheck rules of the build
+# =============================================================================
+
+GATESYN     := gatesyn
+LAYPNR      := $(shell command -v laypnr)
+EQCHECK     := eqcheck
+OPENROAD    := $(shell command -v openroad)
+
+LIB_DIR     := $(KIT_DIR)/lib/NLDM
+
+export TMPDIR := /tmp
+
+# -----------------------------------------------------------------------------
+#  Synthesis settings
+# -----------------------------------------------------------------------------
+
+# Slow corner, LVT first so that it gives the units and the base flavour.
+SYNTH_LIBS := $(foreach vt,LVT SLVT,\
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# Flops are limited to those with a scan twin (DFFHQNx1 and DFFLQNx1), and
+# clock gates come only from the RTL, whose test enable is wired to scan_en.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
+                  DFFHQNx2* DFFHQNx3* DFFLQNx2* DFFLQNx3* DFFHQx4* DFFLQx4*
+
+SYNTH_KEEP_MODULES := ribble_clock_mux
+
+# -----------------------------------------------------------------------------
+#  Synthesis rules
+# -----------------------------------------------------------------------------
+
+synth_dir = $(BUILD)/synth/$(1)
+netlist   = $(BUILD)/synth/$(1)/$(1).v
+
+# The stamp is rewritten only when an input changes in content, so a touched
+# but unchanged file never starts a new run.
+define synthesis_rules
+$(call synth_dir,$(1))/inputs.sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl; \
+	   echo "$(SYNTH_PARAMS_$(1)) $(SYNTH_BLACKBOXES_$(1)) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)"; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(call netlist,$(1)): $(call synth_dir,$(1))/inputs.sha
+	SYNTH_DESIGN=$(1) \
+	SYNTH_OUT=$(call synth_dir,$(1)) \
+	SYNTH_RTL="$(RTL_$(1))" \
+	SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	SYNTH_PARAMS="$(SYNTH_PARAMS_$(1))" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+	SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(call synth_dir,$(1))/synth.log 2>&1 \
+	  || { tail -n 30 $(call synth_dir,$(1))/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(call synth_dir,$(1))/synth.log || true
+endef
+
+$(foreach design,$(DESIGNS),$(eval $(call synthesis_rules,$(design))))
+
+# -----------------------------------------------------------------------------
+#  Layout rules
+# -----------------------------------------------------------------------------
+
+layout_work    = $(abspath $(BUILD)/$(1))
+layout_results = $(call layout_work,$(1))/results/$(PLATFORM)/$(1)/base
+layout_reports = $(call layout_work,$(1))/reports/$(PLATFORM)/$(1)/base
+
+# The netlist comes from synthesis above, so the flow's own synthesis step
+# is marked as done and only the staged netlist and SDC drive the stages.
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(call layout_work,$(1)) \
+	FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(THREADS) \
+	SDC_FILE=$(abspath $(SDC_$(1))) \
+	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) \
+	-o $(call layout_results,$(1))/1_1_yosys_canonicalize.rtlil
+
+define layout_rules
+$(call layout_work,$(1))/staged: $(call netlist,$(1)) $(SDC_$(1)) FORCE
+	@mkdir -p $(call layout_results,$(1))
+	@cmp -s $(call netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v \
+	  || cp $(call netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v
+	@cmp -s $(SDC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc \
+	  || cp $(SDC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc
+	@sha256sum flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)) > $(call layout_work,$(1))/floorplan.sha.new
+	@cmp -s $(call layout_work,$(1))/floorplan.sha.new $(call layout_work,$(1))/floorplan.sha \
+	  && rm $(call layout_work,$(1))/floorplan.sha.new \
+	  || { mv $(call layout_work,$(1))/floorplan.sha.new $(call layout_work,$(1))/floorplan.sha; \
+	       rm -f $(call layout_results,$(1))/2_1_floorplan.odb; }
+	@sha256sum flow/$(1)/config.mk $(PLACE_SCRIPTS_$(1)) > $(call layout_work,$(1))/place.sha.new
+	@cmp -s $(call layout_work,$(1))/place.sha.new $(call layout_work,$(1))/place.sha \
+	  && rm $(call layout_work,$(1))/place.sha.new \
+	  || { mv $(call layout_work,$(1))/place.sha.new $(call layout_work,$(1))/place.sha; \
+	       rm -f $(call layout_results,$(1))/3_1_place_gp_skip_io.odb; }
+	@touch $$@
+endef
+
+$(foreach design,$(DESIGNS),$(eval $(call layout_rules,$(design))))
+
+# Runs a stage target of the flow, such as floorplan or place.
+layout_stage = $(call layout_make,$(1)) $(2)
+
+# Runs a script of ours in the flow's environment on a saved stage.
+layout_script = $(call layout_make,$(1)) run RUN_SCRIPT=$(abspath $(2)) \
+	RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+# Draws a DEF with the open OpenROAD, which reads no database of the router.
+layout_image = $(call layout_make,$(1)) OPENROAD_EXE=$(OPENROAD) \
+	run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=image \
+	IMAGE_DEF=$(abspath $(3)) IMAGE_FILE=$(abspath $(4))
+
+# -----------------------------------------------------------------------------
+#  Equivalence
+# -----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its own folder, so the
+# job runs in the resolved folder with its inputs in in/ below it.
+PROVE_ROOT := $(shell mkdir -p $(BUILD)/eqcheck && cd $(BUILD)/eqcheck && pwd -P)
+prove_dir   = $(PROVE_ROOT)/$(1)
+
+comma := ,
+EQCHECK_LIBS := $(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS)))
+
+# The reference lacks the scan outputs, which the RTL ties to 0, so a copy of
+# the netlist loses them too: declaration, assigns and the port list entry.
+drop_port = s/^\s*output\s*(\[[^\]]*\]\s*)?$(1)\s*;\n//mg; \
+	s/^\s*assign\s+$(1)\b[^;]*;\n//mg; \
+	s/,(\s*)$(1)(\s*)\)/$$$$1$$$$2)/; s/\b$(1)\s*,\s*(?=[^;]*\);)//;
+
+define prove_rules
+.PHONY: prove-$(1)
+prove-$(1): $(call netlist,$(1))
+	@rm -rf $(call prove_dir,$(1)) && mkdir -p $(call prove_dir,$(1))/in
+	$(GATESYN) ref --top $(1) $(foreach p,$(SYNTH_PARAMS_$(1)),-G $(p)) \
+	  $(foreach port,$(SCAN_OUTPUTS_$(1)),--remove-port $(port)) \
+	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  --findings $(call prove_dir,$(1))/in/ref.found \
+	  -o $(call prove_dir,$(1))/in/ref.v $(RTL_$(1)) > $(call prove_dir,$(1))/ref.log 2>&1
+	perl -0pe '$(foreach port,$(SCAN_OUTPUTS_$(1)),$(call drop_port,$(port)))' \
+	  $(call layout_results,$(1))/$(PROVE_STAGE_$(1)).v > $(call prove_dir,$(1))/in/net.v
+	cp -r $(call synth_dir,$(1))/stages $(call prove_dir,$(1))/in/stages
+	sed -e "s|@LIBS@|$(EQCHECK_LIBS)|" tools/eqcheck/$(1).yaml > $(call prove_dir,$(1))/job.yaml
+	cd $(call prove_dir,$(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -n 1 eqcheck.log; exit $$$$status
+endef
+
+$(foreach design,$(PROVE_DESIGNS),$(eval $(call prove_rules,$(design))))
+
+# -----------------------------------------------------------------------------
+#  Lint
+# -----------------------------------------------------------------------------
+
+# The linter reads no Liberty, so the kit cells that the RTL instantiates are
+# declared to it as empty modules.
+LINT_CELLS := $(BUILD)/lint/cells.v
+
+$(LINT_CELLS):
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);' 'endmodule' \
+	  'module fakeram_256x64 (input clk, input ce_in, input we_in, input [7:0] addr_in,' \
+	  '  input [63:0] wd_in, output [63:0] rd_out);' 'endmodule' > $@
+
+lint_rtl = $(GATESYN) lint --rules chip --ours $(LINT_CELLS) --empty-blackboxes --top $(1) \
+	$(foreach p,$(SYNTH_PARAMS_$(1)),-G $(p)) $(RTL_$(1))
+
+.PHONY: FORCE
+FORCE:
