@@ -1,0 +1,114 @@
+# =============================================================================
+#  Makefile : synthesis, layout and checks of Ribble-SCE
+# =============================================================================
+
+SHELL                         := /bin/bash
+BUILD                         := build
+THREADS                       ?= 8
+N_TERMS                       ?= 12
+
+FLOW_HOME                     ?= /opt/orfs/flow
+PLATFORM                      := asap7
+KIT_DIR                       := $(FLOW_HOME)/platforms/$(PLATFORM)
+KIT_LEF                       := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                                 $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SIGNOFF_DIR                   ?= /opt/signoff
+
+WRAPPERS                      := rtl/ribble_clock_gate.sv rtl/ribble_clock_mux.sv rtl/ribble_sync.sv \
+                                 rtl/ribble_reset_sync.sv rtl/ribble_sram_256x64.sv
+
+# -----------------------------------------------------------------------------
+#  Designs
+# -----------------------------------------------------------------------------
+
+DESIGNS                       := ribble_pod ribble_sce
+PROVE_DESIGNS                 := ribble_pod
+
+RTL_ribble_pod                := $(sort $(wildcard rtl/ribble_pod*.sv)) $(filter-out %sram_256x64.sv,$(WRAPPERS))
+SDC_ribble_pod                ?= constraints/ribble_pod.sdc
+SYNTH_PARAMS_ribble_pod       := N_TERMS=$(N_TERMS)
+SCAN_OUTPUTS_ribble_pod       := scan_out
+PROVE_STAGE_ribble_pod        := 3_place
+FLOORPLAN_SCRIPTS_ribble_pod  := flow/scripts/pod_pins.tcl flow/scripts/pod_pdn.tcl \
+                                 flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS_ribble_pod      := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl
+
+RTL_ribble_sce                := $(sort $(wildcard rtl/*.sv))
+SDC_ribble_sce                ?= constraints/ribble_sce.sdc
+SYNTH_PARAMS_ribble_sce       := N_TERMS=$(N_TERMS)
+SYNTH_BLACKBOXES_ribble_sce   := ribble_pod
+
+# Design rules first, since the tool rules read their per-design lists.
+include $(sort $(wildcard flow/*/rules.mk))
+include $(sort $(wildcard tools/*.mk))
+
+POD_RESULTS                   := $(call layout_results,ribble_pod)
+POD_REPORTS                   := $(call layout_reports,ribble_pod)
+
+.DEFAULT_GOAL := place-pod
+
+# -----------------------------------------------------------------------------
+#  Synthesis
+# -----------------------------------------------------------------------------
+
+.PHONY: synth-pod synth-top lint
+
+synth-pod: $(call netlist,ribble_pod)
+
+synth-top: $(call netlist,ribble_sce)
+
+lint: $(LINT_CELLS)
+	$(call lint_rtl,ribble_pod)
+	$(call lint_rtl,ribble_sce)
+
+# -----------------------------------------------------------------------------
+#  Pod layout
+# -----------------------------------------------------------------------------
+
+.PHONY: floorplan-pod place-pod report-pod check-pod image-pod equivalence-pod ci-pod early-pod
+
+floorplan-pod: $(call layout_work,ribble_pod)/staged
+	$(call layout_stage,ribble_pod,floorplan)
+
+place-pod: $(call layout_work,ribble_pod)/staged
+	$(call layout_stage,ribble_pod,place)
+
+# Timing report, DEF and netlist of the placed pod. The checks of the same
+# run leave their verdict in 3_ci_checks.txt, which check-pod reads.
+report-pod: place-pod
+	@[ $(POD_RESULTS)/3_place.def -nt $(POD_RESULTS)/3_place.odb ] \
+	  || { rm -f $(POD_REPORTS)/3_ci_checks.txt; \
+	       $(call layout_script,ribble_pod,flow/scripts/pod_report.tcl) || true; }
+
+check-pod: report-pod
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(POD_RESULTS)/3_place.def \
+	  --config flow/ribble_pod/config.mk --limits signoff/ribble_pod.limits.toml \
+	  $(foreach lef,$(KIT_LEF),--lef $(lef)) --report $(POD_REPORTS)/3_floorplan_check.txt \
+	  || status=1; \
+	echo "placed pod checks: $$(paste -sd ';' $(POD_REPORTS)/3_ci_checks.txt)"; \
+	grep -qx pass $(POD_REPORTS)/3_ci_checks.txt || status=1; \
+	exit $$status
+
+equivalence-pod: report-pod
+	$(MAKE) --no-print-directory prove-ribble_pod
+
+# Both checks run even when the first fails, so one CI run shows all faults.
+ci-pod:
+	@status=0; \
+	$(MAKE) --no-print-directory check-pod || status=1; \
+	$(MAKE) --no-print-directory equivalence-pod || status=1; \
+	exit $$status
+
+early-pod: report-pod
+	signoff run signoff/ribble_pod.toml --early $(POD_RESULTS)/3_place.def
+
+image-pod: doc/images/ribble_pod_placed.png
+
+doc/images/ribble_pod_placed.png: report-pod
+	@mkdir -p $(@D)
+	$(call layout_image,ribble_pod,flow/scripts/draw_layout.tcl,$(POD_RESULTS)/3_place.def,$@)
+
+.PHONY: clean-pod
+clean-pod:
+	rm -rf $(BUILD)/ribble_pod $(BUILD)/synth/ribble_pod $(call prove_dir,ribble_pod)
