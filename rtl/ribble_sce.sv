@@ -3,6 +3,8 @@
 // =============================================================================
 
 module ribble_sce #(
+  // Must equal the pod's own default, because the hardened pod is
+  // instantiated without a parameter override.
   parameter int N_TERMS = 12
 ) (
   input  logic [33:0]              pod0_lane,
@@ -114,9 +116,7 @@ module ribble_sce #(
     assign seq_hit[2*H*pod +: 2*H] = pod_hit[pod];
   end
 
-  ribble_pod #(
-    .N_TERMS (N_TERMS)
-  ) u_pod0 (
+  ribble_pod u_pod0 (
     .lane       (pod_lane[0]),
     .fwd_clk    (pod_fwd_clk[0]),
     .fwd_rst_n  (pod_fwd_rst_n[0]),
@@ -137,9 +137,7 @@ module ribble_sce #(
     .scan_out   (scan_out[3:0])
   );
 
-  ribble_pod #(
-    .N_TERMS (N_TERMS)
-  ) u_pod1 (
+  ribble_pod u_pod1 (
     .lane       (pod_lane[1]),
     .fwd_clk    (pod_fwd_clk[1]),
     .fwd_rst_n  (pod_fwd_rst_n[1]),
@@ -160,9 +158,7 @@ module ribble_sce #(
     .scan_out   (scan_out[7:4])
   );
 
-  ribble_pod #(
-    .N_TERMS (N_TERMS)
-  ) u_pod2 (
+  ribble_pod u_pod2 (
     .lane       (pod_lane[2]),
     .fwd_clk    (pod_fwd_clk[2]),
     .fwd_rst_n  (pod_fwd_rst_n[2]),
@@ -183,9 +179,7 @@ module ribble_sce #(
     .scan_out   (scan_out[11:8])
   );
 
-  ribble_pod #(
-    .N_TERMS (N_TERMS)
-  ) u_pod3 (
+  ribble_pod u_pod3 (
     .lane       (pod_lane[3]),
     .fwd_clk    (pod_fwd_clk[3]),
     .fwd_rst_n  (pod_fwd_rst_n[3]),
