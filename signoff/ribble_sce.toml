@@ -1,0 +1,119 @@
+# =============================================================================
+#  ribble_sce.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/ribble_sce.limits.toml"
+design  = "design.json"
+
+# Another stage, layout or pod view can be judged with -D NAME=VALUE
+[vars]
+results   = "build/ribble_sce/results/asap7/ribble_sce/base"
+stage     = "6_final"
+pod_views = "build/ribble_pod/results/asap7/ribble_pod/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def   = "$results/$stage.def"
+gds   = "$results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+#  Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ribble_sce.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ribble_sce.sdc"]
+
+# -----------------------------------------------------------------------------
+#  Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The pod partition, hardened once and placed four times
+[[macro]]
+name = "ribble_pod"
+lef  = "$pod_views/ribble_pod.lef"
+gds  = "$pod_views/6_final.gds"
+
+[macro.lib]
+slow    = "$pod_views/ribble_pod_slow.lib"
+typical = "$pod_views/ribble_pod_typical.lib"
+fast    = "$pod_views/ribble_pod_fast.lib"
+
+# -----------------------------------------------------------------------------
+#  Port drivers, loads and shift budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Every data port against scan_clk while the chains shift
+[[timing.port]]
+name       = ["pod*_lane*", "seq_*", "up_*", "ring_in_*", "ring_out_*",
+              "scan_en", "scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# -----------------------------------------------------------------------------
+#  Crossings
+# -----------------------------------------------------------------------------
+
+# The pods synchronize their own resets, which their own run verifies
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fwd_rst_n0", "fwd_rst_n1", "fwd_rst_n2", "fwd_rst_n3"]
+to     = ["u_pod*.core_rst_n", "u_pod*.fwd_rst_n"]
+reason = "raw resets into the pods, which release them through their own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "asserted asynchronously and released through the reset synchronizer of each domain"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ring_node.request_toggle*"]
+gated_by = ["u_crossing_reset_sync.chain[1]*"]
+modes    = ["func"]
+reason   = "request toggle of the ring node, two stages into the core domain"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ring_node.acknowledge_toggle*"]
+gated_by = ["u_ring_reset_sync.chain[1]*"]
+modes    = ["func"]
+reason   = "acknowledge toggle of the core side, two stages into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame*", "u_ring_node.read_hold*"]
+modes  = ["func"]
+reason = "frame fields and read data are held while their toggle is pending and used only once the synchronized toggle shows it"
+
+# The pod views time scan_in against the chain heads' clocks, so the top
+# cannot tell that the pins serve only while scan_en shifts
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_pod*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the pods, unused while scan_en is held low"
+
+# -----------------------------------------------------------------------------
+#  Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
