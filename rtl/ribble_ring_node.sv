@@ -42,7 +42,24 @@ module ribble_ring_node (
   logic frame_complete;
   logic frame_for_node;
 
-  assign frame_complete = (ring_state == RECEIVE) && in_valid && (byte_count == 3'd7);
+  // input delay
+  // Bytes wait two ring cycles, the depth of the reset synchronizer, so a byte
+  // in the first cycle after the reset pin rises meets a node out of reset,
+  // while a byte sent during reset still meets it in reset.
+  logic [1:0]      delay_valid;
+  logic [1:0][7:0] delay_data;
+  logic            byte_valid;
+  logic [7:0]      byte_data;
+
+  always_ff @(posedge ring_clk) begin
+    delay_valid <= {delay_valid[0], in_valid};
+    delay_data  <= {delay_data[0], in_data};
+  end
+
+  assign byte_valid = delay_valid[1];
+  assign byte_data  = delay_data[1];
+
+  assign frame_complete = (ring_state == RECEIVE) && byte_valid && (byte_count == 3'd7);
 
   // A frame that already carries the done bit has been served and passes on.
   assign frame_for_node = (frame[0] == RING_ADDRESS) && !frame[1][7];
@@ -66,7 +83,7 @@ module ribble_ring_node (
     end else begin
       case (ring_state)
         RECEIVE: begin
-          if (in_valid) begin
+          if (byte_valid) begin
             byte_count <= byte_count + 3'd1;
           end
           if (frame_complete && frame_for_node) begin
@@ -93,8 +110,8 @@ module ribble_ring_node (
 
   // frame buffer
   always_ff @(posedge ring_clk) begin
-    if (ring_state == RECEIVE && in_valid) begin
-      frame[byte_count] <= in_data;
+    if (ring_state == RECEIVE && byte_valid) begin
+      frame[byte_count] <= byte_data;
     end
     if (ring_state == EXECUTE && acknowledge_synced == request_toggle) begin
       frame[1][7] <= 1'b1;
