@@ -5,7 +5,7 @@
 SHELL                         := /bin/bash
 BUILD                         := build
 THREADS                       ?= 8
-N_TERMS                       ?= 12
+N_TERMS                       ?= 16
 
 FLOW_HOME                     ?= /opt/orfs/flow
 PLATFORM                      := asap7

@@ -18,7 +18,7 @@ All registers are 32 bits wide and addressed in 32-bit words. Reserved bits
 read as 0 and are ignored on write. A bit named "sticky" stays set until 1 is
 written to it. Cycle counts are in ``core_clk`` cycles unless another clock is
 named. The parameter ``N_TERMS`` is the number of pattern terms in each pod
-(12 in this build, 8 to 16 accepted). ``H = N_TERMS + 2`` is the number of
+(16 in this build, 8 to 16 accepted). ``H = N_TERMS + 2`` is the number of
 terms of one state, pattern terms first, then range term 0 and range term 1.
 
 2 Top Ports
@@ -34,7 +34,7 @@ Port                  Dir    Clock   Function
 ``fwd_rst_nk``        in     async   Reset of pod k's forwarded domain, low
 ``core_clk``          in     --      Core clock, 1.0625 GHz
 ``core_rst_n``        in     async   Core reset, low
-``seq_hit[111:0]``    out    core    Term hits to the trigger sequencer
+``seq_hit[143:0]``    out    core    Term hits to the trigger sequencer
 ``seq_mark[7:0]``     in     core    Trigger marks, bit 2k+s for slot s of pod k
 ``up_tdata[63:0]``    out    core    Upload stream data (one record)
 ``up_tvalid``         out    core    Upload stream valid
@@ -53,7 +53,7 @@ Port                  Dir    Clock   Function
 ``scan_out[19:0]``    out    scan    Scan chain outputs
 ===================== ====== ======= ==========================================
 
-``seq_hit[28k+27:28k]`` carries pod k's ``hit[27:0]``. Chains ``4k`` to
+``seq_hit[36k+35:36k]`` carries pod k's ``hit[35:0]``. Chains ``4k`` to
 ``4k+3`` run through pod k, and chains 16 to 19 through the top's own logic.
 
 3 Pod Ports
@@ -77,7 +77,7 @@ Port                  Dir    Clock   Function
 ``cfg_rdata[31:0]``   out    core    Configuration read data
 ``cfg_arm``           in     core    Start of an acquisition, one cycle
 ``cfg_run``           in     core    Acquisition running
-``hit[27:0]``         out    core    Term hits, slot 0 in [13:0], slot 1 in [27:14]
+``hit[35:0]``         out    core    Term hits, slot 0 in [17:0], slot 1 in [35:18]
 ``rec_valid[1:0]``    out    core    Record valid, one bit per slot
 ``rec_data[127:0]``   out    core    Records, slot 0 in [63:0], slot 1 in [127:64]
 ``test_mode``         in     static  Selects ``core_clk`` into the forwarded tree
@@ -86,8 +86,9 @@ Port                  Dir    Clock   Function
 ``scan_out[3:0]``     out    scan    Scan chain outputs
 ===================== ====== ======= ==========================================
 
-The widths of ``hit`` are for ``N_TERMS`` = 12; in general ``hit`` is
-``2H`` bits wide with slot 0 in ``[H-1:0]``.
+The widths of ``hit`` and ``seq_hit`` are for ``N_TERMS`` = 16. In general
+``hit`` is ``2H`` bits wide with slot 0 in ``[H-1:0]``, and ``seq_hit`` is
+``8H`` bits wide.
 
 4 Configuration Bus
 ===================

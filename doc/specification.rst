@@ -345,7 +345,11 @@ given to the drop analysis as its sources.
 9 Size and Libraries
 ====================
 
-The estimate is 20,000 cells for each pod and 16,000 for the top at
-``N_TERMS`` = 12. The pod is sized by ``N_TERMS``, 8 to 16. LVT cells are the
+The plan estimated 20,000 cells for each pod and 16,000 for the top at
+``N_TERMS`` = 12. The pod is sized by ``N_TERMS``, 8 to 16 accepted. The first
+synthesis of the pod gave 9,448 cells at 8 terms, 11,403 at 12 and 13,310 at
+16 (runs/synthesis.rst), so ``N_TERMS`` is set to 16, the value nearest the
+estimate, and the hit bus to the trigger sequencer is 4 x 2 x 18 = 144 bits
+wide. No logic is added to reach the estimate. LVT cells are the
 base and SLVT cells are at most 25% of the cells at each level. Timing is
 signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.

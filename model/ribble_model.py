@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 # Sizes
 # ---------------------------------------------------------------------------
 
-N_TERMS      = 12
+N_TERMS      = 16
 LANES        = 34
 CHANNEL_MASK = (1 << LANES) - 1
 DATA_MASK    = 0xFFFF_FFFF

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ribble_pod #(
-  parameter int N_TERMS = 12
+  parameter int N_TERMS = 16
 ) (
   input  logic [33:0]               lane,
   input  logic                      fwd_clk,

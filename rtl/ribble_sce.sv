@@ -5,7 +5,7 @@
 module ribble_sce #(
   // Must equal the pod's own default, because the hardened pod is
   // instantiated without a parameter override.
-  parameter int N_TERMS = 12
+  parameter int N_TERMS = 16
 ) (
   input  logic [33:0]              pod0_lane,
   input  logic                     fwd_clk0,

@@ -19,7 +19,7 @@ module ribble_sce_tb;
   logic [3:0]   fwd_rst_n;
   logic [33:0]  lane [PODS];
 
-  logic [111:0] seq_hit;
+  logic [8*H-1:0] seq_hit;
   logic [7:0]   seq_mark;
   logic [63:0]  up_tdata;
   logic         up_tvalid;
@@ -276,7 +276,7 @@ module ribble_sce_tb;
       for (int s = 0; s < 2; s++) begin
         bit [H-1:0] hit_vector;
         int         verdict;
-        hit_vector = seq_hit[28 * k + 14 * s +: 14];
+        hit_vector = seq_hit[2 * H * k + H * s +: H];
         if (hit_monitor_on && hit_vector != 0) begin
           observed_hits[k].push_back(hit_vector);
         end
@@ -1083,7 +1083,7 @@ module ribble_sce_tb;
     for (int h = 0; h < observed_hits[k].size(); h++) begin
       bit [H-1:0] hit_vector = observed_hits[k][h];
       int         found = -1;
-      if (hit_vector[13:8] != 6'b01_1111) begin
+      if (hit_vector[H-1:8] != {2'b01, {(N_TERMS - 8){1'b1}}}) begin
         fail($sformatf("pod %0d hit vector %0d is %04h, not that of a driven state", k, h, hit_vector));
         return;
       end
@@ -1244,10 +1244,10 @@ module ribble_sce_tb;
   always @(negedge core_clk) begin
     if (window_open) begin
       for (int k = 0; k < PODS; k++) begin
-        if (seq_hit[28 * k +: 14] != 0) begin
+        if (seq_hit[2 * H * k +: H] != 0) begin
           window_hits[k]++;
         end
-        if (seq_hit[28 * k + 14 +: 14] != 0) begin
+        if (seq_hit[2 * H * k + H +: H] != 0) begin
           window_hits[k]++;
         end
       end

@@ -8,7 +8,7 @@ package ribble_tb_pkg;
   // Constants
   // ==========================================================================
 
-  localparam int N_TERMS      = 12;
+  localparam int N_TERMS      = 16;
   localparam int H            = N_TERMS + 2;
   localparam int PODS         = 4;
   localparam int SKIP_MAX     = 24'hFF_FFFF;

@@ -16,7 +16,7 @@ module latency_tb;
   logic         ring_rst_n = 1'b0;
   logic [3:0]   fwd_rst_n  = '0;
   logic [33:0]  lane [4];
-  logic [111:0] seq_hit;
+  logic [143:0] seq_hit;
   logic [63:0]  up_tdata;
   logic         up_tvalid;
   logic         up_tlast;

@@ -131,8 +131,9 @@ def test_dr1_state1_against_state0_or_register():
 def test_dr1_masked_term_silent_on_empty_and_invalid_slots():
     engine = engine_for({rm.CAPTURE: 1 << 2})
     results = engine.run(0, [Pair(rise=QUAL0 | 1), Pair(rise=1, fall=QUAL0 | 1), Pair()])
-    assert results[0].hits == (0xFFF, 0)
-    assert results[1].hits == (0, 0xFFF)
+    all_patterns = (1 << rm.N_TERMS) - 1
+    assert results[0].hits == (all_patterns, 0)
+    assert results[1].hits == (0, all_patterns)
     assert results[2].hits == (0, 0)
 
 
@@ -211,7 +212,7 @@ def test_dr1_random_qualifiers_against_flat_reference(seed):
                 continue
             expected = sum(1 << index for index, bits in enumerate(terms)
                            if flat_match(*bits, state, previous))
-            assert result.hits[slot] & 0xFFF == expected
+            assert result.hits[slot] & ((1 << rm.N_TERMS) - 1) == expected
             previous = state
 
 
@@ -610,7 +611,12 @@ def test_markers():
     assert flags == [(True, False), (False, True), (True, True), (False, False)]
 
 
-@pytest.mark.parametrize("markers", [0x0100, 0x001C | 0x1D00, 0x1F0F])
+# Marker term indices reach 15, so an index out of range exists only below 16 terms
+OUT_OF_RANGE = rm.N_TERMS | 0x10
+
+
+@pytest.mark.parametrize("markers", [0x0100, 0x000F | 0x0F00]
+                         + ([OUT_OF_RANGE | OUT_OF_RANGE << 8] if rm.N_TERMS < 16 else []))
 def test_markers_disabled_or_out_of_range(markers):
     engine = engine_for({rm.STORE_ANY: rm.STORE_EVERY, rm.MARKERS: markers,
                          rm.RANGE0_HIGH: 0xFFFF_FFFF})
@@ -805,7 +811,8 @@ def test_hits_do_not_depend_on_run():
     engine.arm(0)
     armed = engine.run(0, serial_pairs(3))
     assert [result.hit_word() for result in stopped] == [result.hit_word() for result in armed]
-    assert stopped[0].hit_word() == 0x3FFF | 0xFFF << 14
+    width = rm.N_TERMS + 2
+    assert stopped[0].hit_word() == (1 << width) - 1 | ((1 << rm.N_TERMS) - 1) << width
 
 
 # ---------------------------------------------------------------------------
@@ -817,15 +824,17 @@ def test_register_reads():
     assert engine.read(rm.ID) == 0x5253_4345
     assert engine.read(rm.pod_address(rm.POD_ID, 3)) == rm.N_TERMS
 
-    engine.write(rm.pod_address(rm.term_address(11, 3), 1), 0xFFFF_FFFF)
-    engine.write(rm.pod_address(rm.term_address(12, 0), 1), 0x1234)
-    assert engine.read(rm.pod_address(rm.term_address(11, 3), 1)) == 3
-    assert engine.read(rm.pod_address(rm.term_address(12, 0), 1)) == 0
+    last = rm.N_TERMS - 1
+    engine.write(rm.pod_address(rm.term_address(last, 3), 1), 0xFFFF_FFFF)
+    assert engine.read(rm.pod_address(rm.term_address(last, 3), 1)) == 3
+    if rm.N_TERMS < 16:
+        engine.write(rm.pod_address(rm.term_address(rm.N_TERMS, 0), 1), 0x1234)
+        assert engine.read(rm.pod_address(rm.term_address(rm.N_TERMS, 0), 1)) == 0
 
     engine.write(rm.pod_address(rm.STORE_ANY, 0), 0xFFFF_FFFF)
     engine.write(rm.pod_address(rm.MARKERS, 0), 0xFFFF_FFFF)
     engine.write(rm.status_address(rm.POST_TRIGGER, 2), 0xFFFF_FFFF)
-    assert engine.read(rm.pod_address(rm.STORE_ANY, 0)) == 0x8000_3FFF
+    assert engine.read(rm.pod_address(rm.STORE_ANY, 0)) == 0x8000_0000 | ((1 << (rm.N_TERMS + 2)) - 1)
     assert engine.read(rm.pod_address(rm.MARKERS, 0)) == 0x1F1F
     assert engine.read(rm.status_address(rm.POST_TRIGGER, 2)) == 0x1FFF
     assert engine.read(0x0004) == 0 and engine.read(rm.pod_address(0x8D, 0)) == 0

@@ -7,6 +7,7 @@
 module xcheck_tb;
 
   localparam int      PODS          = 4;
+  localparam int      POD_HITS      = 2 * (16 + 2);
   localparam int      RESET_CYCLES  = 4;
   localparam int      CHECK_CYCLES  = 10000;
   localparam realtime CORE_PERIOD   = 0.9412ns;
@@ -27,7 +28,7 @@ module xcheck_tb;
   logic [PODS-1:0]   fwd_rst_n;
   logic [33:0]       lane [PODS];
 
-  wire  [111:0]      seq_hit;
+  wire  [4*POD_HITS-1:0] seq_hit;
   logic [7:0]        seq_mark      = '0;
   wire  [63:0]       up_tdata;
   wire               up_tvalid;
@@ -166,7 +167,7 @@ module xcheck_tb;
   int          group_bits  [GROUPS];
   int          unknown     [GROUPS];
   realtime     first_seen  [GROUPS];
-  logic [27:0] group_value [GROUPS];
+  logic [POD_HITS-1:0] group_value [GROUPS];
 
   // Narrower groups are zero-extended, so only their own bits count.
   always_comb begin
@@ -174,7 +175,7 @@ module xcheck_tb;
     group_value[1] = up_tlast;
     group_value[2] = ring_out_valid;
     for (int pod = 0; pod < PODS; pod++) begin
-      group_value[3 + pod]        = seq_hit[28*pod +: 28];
+      group_value[3 + pod]        = seq_hit[POD_HITS*pod +: POD_HITS];
       group_value[3 + PODS + pod] = rec_valid[pod];
     end
   end
@@ -190,7 +191,7 @@ module xcheck_tb;
     group_bits[0:2] = '{1, 1, 1};
     for (int pod = 0; pod < PODS; pod++) begin
       group_name[3 + pod]        = $sformatf("seq_hit pod %0d", pod);
-      group_bits[3 + pod]        = 28;
+      group_bits[3 + pod]        = POD_HITS;
       group_name[3 + PODS + pod] = $sformatf("rec_valid pod %0d", pod);
       group_bits[3 + PODS + pod] = 2;
     end

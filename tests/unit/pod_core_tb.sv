@@ -4,7 +4,7 @@
 
 module pod_core_tb;
 
-  localparam int N_TERMS = 12;
+  localparam int N_TERMS = 16;
   localparam int H = N_TERMS + 2;
   localparam logic [23:0] COUNT_MAX = '1;
 

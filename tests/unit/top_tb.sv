@@ -7,7 +7,7 @@ module top_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int N_TERMS = 12;
+  localparam int N_TERMS = 16;
   localparam int H       = N_TERMS + 2;
 
   localparam logic [15:0] ADDRESS_ID      = 16'h0000;
