@@ -773,7 +773,8 @@ module pod_core_tb;
     end
 
     // Terms of N_TERMS and above, and disabled markers, read 0
-    write_register(8'h8C, 32'h0000_0E1F);
+    // With 16 terms every index names a term, so only disabled markers remain.
+    write_register(8'h8C, (N_TERMS < 16) ? (32'h0000_0E10 | N_TERMS) : 32'h0000_0E0F);
     settle();
     arm();
     base = seen_records.size();

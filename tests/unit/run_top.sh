@@ -14,7 +14,7 @@ if [ -z "$SIMULATOR" ]; then
 fi
 
 build=build/top/unit
-stub=build/top/ribble_pod_stub.sv
+stub=tests/unit/ribble_pod_stub.sv
 if [ ! -f "$stub" ]; then
   echo "missing pod stand-in $stub" >&2
   exit 2
