@@ -76,3 +76,19 @@ latency:
 	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/latency/latency.log 2>&1; \
 	grep -E '^(FIGURE|ERROR)' $(SIM_DIR)/latency/latency.log; \
 	[ "$$(tail -n 1 $(SIM_DIR)/latency/latency.log)" = "BENCH PASS" ]
+
+# ----------------------------------------------------------------------------
+# Unit benches of the pod front, pod core and top
+# ----------------------------------------------------------------------------
+
+UNIT_BENCHES := pod_front pod_core top
+
+.PHONY: unit
+
+unit:
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	  echo "== $$bench"; \
+	  SIMULATOR="$(POPPY)" tests/unit/run_$$bench.sh || failed="$$failed $$bench"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
