@@ -97,43 +97,99 @@ module ribble_store (
   logic [15:0]       pair_read_valid;
   logic [15:0][63:0] pair_read_data;
 
-  for (genvar pair = 0; pair < 16; pair++) begin : g_pair
-    logic [1:0] owner;
-    logic [1:0] column;
+  // Each pair can take records only from the pods that own it in some mode,
+  // so its select has at most three constant sources: the pod of its column
+  // (x1), pod 2 for the east half (x2) and pod 0 (x2 west half, x4). A select
+  // indexed by a full owner number would wire every pod to every pair.
+  typedef struct packed {
+    logic        write_even;
+    logic        slot_even;
+    logic [3:0]  pair_even;
+    logic [7:0]  address_even;
+    logic [62:0] data_even;
+    logic        write_odd;
+    logic        slot_odd;
+    logic [3:0]  pair_odd;
+    logic [7:0]  address_odd;
+    logic [62:0] data_odd;
+    logic        running;
+    logic        allow_slot1;
+    logic        trigger_slot0;
+    logic        trigger_slot1;
+  } port_t;
 
-    assign column = 2'(pair / 4);
+  port_t [3:0] port;
+
+  for (genvar pod = 0; pod < 4; pod++) begin : g_port_bundle
+    assign port[pod] = '{
+      write_even:    even_write[pod],
+      slot_even:     even_slot[pod],
+      pair_even:     even_pair[pod],
+      address_even:  even_address[pod],
+      data_even:     even_data[pod],
+      write_odd:     odd_write[pod],
+      slot_odd:      odd_slot[pod],
+      pair_odd:      odd_pair[pod],
+      address_odd:   odd_address[pod],
+      data_odd:      odd_data[pod],
+      running:       running[pod],
+      allow_slot1:   allow_slot1[pod],
+      trigger_slot0: trigger_slot0[pod],
+      trigger_slot1: trigger_slot1[pod]
+    };
+  end
+
+  for (genvar pair = 0; pair < 16; pair++) begin : g_pair
+    localparam int COLUMN = pair / 4;
+    localparam int HALF   = COLUMN & 2;
+
+    logic  take_column;
+    logic  take_half;
+    port_t source;
 
     // The owner is registered beside the pair, so that the mode register does
     // not drive the data selects of all sixteen pairs. The mode changes only
     // while every pod is stopped.
     always_ff @(posedge clk) begin
       if (reset) begin
-        owner <= column;
+        take_column <= 1'b1;
+        take_half   <= 1'b0;
       end else begin
         case (mode)
-          2'd1:    owner <= {column[1], 1'b0};
-          2'd2:    owner <= 2'd0;
-          default: owner <= column;
+          2'd1: begin
+            take_column <= (COLUMN == HALF);
+            take_half   <= 1'b1;
+          end
+          2'd2: begin
+            take_column <= (COLUMN == 0);
+            take_half   <= 1'b0;
+          end
+          default: begin
+            take_column <= 1'b1;
+            take_half   <= 1'b0;
+          end
         endcase
       end
     end
+
+    assign source = take_column ? port[COLUMN] : (take_half ? port[HALF] : port[0]);
 
     ribble_bank_pair u_pair (
       .clk           (clk),
       .reset         (reset),
       .scan_en       (scan_en),
-      .write_even    (even_write[owner] && even_pair[owner] == 4'(pair)),
-      .slot_even     (even_slot[owner]),
-      .address_even  (even_address[owner]),
-      .data_even     (even_data[owner]),
-      .write_odd     (odd_write[owner] && odd_pair[owner] == 4'(pair)),
-      .slot_odd      (odd_slot[owner]),
-      .address_odd   (odd_address[owner]),
-      .data_odd      (odd_data[owner]),
-      .running       (running[owner]),
-      .allow_slot1   (allow_slot1[owner]),
-      .trigger_slot0 (trigger_slot0[owner]),
-      .trigger_slot1 (trigger_slot1[owner]),
+      .write_even    (source.write_even && source.pair_even == 4'(pair)),
+      .slot_even     (source.slot_even),
+      .address_even  (source.address_even),
+      .data_even     (source.data_even),
+      .write_odd     (source.write_odd && source.pair_odd == 4'(pair)),
+      .slot_odd      (source.slot_odd),
+      .address_odd   (source.address_odd),
+      .data_odd      (source.data_odd),
+      .running       (source.running),
+      .allow_slot1   (source.allow_slot1),
+      .trigger_slot0 (source.trigger_slot0),
+      .trigger_slot1 (source.trigger_slot1),
       .read_even     (read_valid && read_pair == 4'(pair) && !read_odd),
       .read_odd      (read_valid && read_pair == 4'(pair) && read_odd),
       .read_address  (read_address),
