@@ -2,14 +2,14 @@
 #  ribble_sce.toml : sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/ribble_sce.limits.toml"
+include = ["signoff/ribble_sce.limits.toml", "flow/ribble_sce/bumps.toml"]
 design  = "design.json"
 
 # Another stage, layout or pod view can be judged with -D NAME=VALUE
 [vars]
 results   = "build/ribble_sce/results/asap7/ribble_sce/base"
 stage     = "6_final"
-pod_views = "build/ribble_pod/results/asap7/ribble_pod/base"
+pod_views = "build/ribble_pod/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
