@@ -334,6 +334,7 @@ module ribble_sce #(
     .scan_en       (scan_en),
     .mode          (mode),
     .accept        (accept),
+    .rec_valid     (rec_valid),
     .rec_data      (rec_data),
     .write_index   (write_index),
     .running       (running),

@@ -8,6 +8,7 @@ module ribble_store (
   input  logic              scan_en,
   input  logic [1:0]        mode,
   input  logic [3:0][1:0]   accept,
+  input  logic [3:0][1:0]   rec_valid,
   input  logic [3:0][127:0] rec_data,
   input  logic [3:0][12:0]  write_index,
   input  logic [3:0]        running,
@@ -28,7 +29,9 @@ module ribble_store (
 
   // Slot 0's record takes the write index and slot 1's the next one, so the
   // two records of a pair always land in different SRAMs. Every select below
-  // comes from the write index register, and the records only pass muxes.
+  // comes from the write index register or the pod's P4 valid register, and
+  // the records only pass muxes. The acquisition state gates only the write
+  // enables, which keeps it off the wide data selects across the field.
 
   logic [3:0]       even_write;
   logic [3:0]       even_slot;
@@ -80,14 +83,14 @@ module ribble_store (
     assign even_pair[pod]    = pair_of(2'(pod), odd_first ? next_index : index, mode);
     assign even_address[pod] = odd_first ? next_index[8:1] : index[8:1];
     assign even_write[pod]   = odd_first ? two_records : any_record;
-    assign even_slot[pod]    = odd_first || !accept[pod][0];
-    assign even_data[pod]    = (!odd_first && accept[pod][0]) ? slot0_data : slot1_data;
+    assign even_slot[pod]    = odd_first || !rec_valid[pod][0];
+    assign even_data[pod]    = (!odd_first && rec_valid[pod][0]) ? slot0_data : slot1_data;
 
     assign odd_pair[pod]    = pair_of(2'(pod), index, mode);
     assign odd_address[pod] = index[8:1];
     assign odd_write[pod]   = odd_first ? any_record : two_records;
-    assign odd_slot[pod]    = !odd_first || !accept[pod][0];
-    assign odd_data[pod]    = (odd_first && accept[pod][0]) ? slot0_data : slot1_data;
+    assign odd_slot[pod]    = !odd_first || !rec_valid[pod][0];
+    assign odd_data[pod]    = (odd_first && rec_valid[pod][0]) ? slot0_data : slot1_data;
   end
 
   // ---------------------------------------------------------------------------
