@@ -52,6 +52,14 @@ export MACRO_ROWS_HALO_Y      = 0.5
 export MACRO_PLACE_HALO       = 0.5 0.5
 
 export SCAN_ENABLE            = scan_en
+export SCAN_CHAINS            = 4
+export SCAN_IN                = scan_in
+export SCAN_OUT               = scan_out
+export SCAN_FIRST_PORT        = 16
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then reach a port unsynchronized.
+export SCAN_NOT_LAST          = *.stage[0]*
 
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
@@ -62,3 +70,11 @@ export MAX_ROUTING_LAYER      = M7
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# The write bus and the trigger merge cross the SRAM field, and the stock
+# placement stage buffers them for slew alone, so setup is repaired after
+# the resize step and the result legalized by detailed placement.
+export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/read_source_sdc.tcl
+export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/read_source_sdc.tcl

@@ -6,7 +6,8 @@
 # included ahead of the tool rules.
 FLOORPLAN_SCRIPTS_ribble_sce := flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl \
                                 flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS_ribble_sce     :=
+PLACE_SCRIPTS_ribble_sce     := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl \
+                                flow/scripts/top_place_repair.tcl
 SYNTH_MACRO_LIBS_ribble_sce   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 TOP_WORK    = $(abspath $(BUILD)/ribble_sce)

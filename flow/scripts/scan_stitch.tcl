@@ -6,6 +6,12 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 
+# The top's own chains follow the pods' chains on the scan ports.
+set first_port 0
+if {[info exists ::env(SCAN_FIRST_PORT)]} {
+    set first_port $::env(SCAN_FIRST_PORT)
+}
+
 # -----------------------------------------------------------------------------
 #  Scan flops
 # -----------------------------------------------------------------------------
@@ -154,8 +160,9 @@ proc remove_if_unused {net} {
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 for {set k 0} {$k < $chains} {incr k} {
     set order [lindex $chain_order $k]
-    set previous [scan_input_net $block "$::env(SCAN_IN)\[$k\]"]
-    puts $report "chain $k [llength $order] $::env(SCAN_IN)\[$k\] $::env(SCAN_OUT)\[$k\]"
+    set port [expr {$first_port + $k}]
+    set previous [scan_input_net $block "$::env(SCAN_IN)\[$port\]"]
+    puts $report "chain $k [llength $order] $::env(SCAN_IN)\[$port\] $::env(SCAN_OUT)\[$port\]"
     foreach flop $order {
         set inst [lindex $flop 0]
         set si [$inst findITerm SI]
@@ -173,7 +180,7 @@ for {set k 0} {$k < $chains} {incr k} {
         }
     }
 
-    lassign [scan_output_sink $block "$::env(SCAN_OUT)\[$k\]"] sink old
+    lassign [scan_output_sink $block "$::env(SCAN_OUT)\[$port\]"] sink old
     $sink disconnect
     $sink connect $previous
     remove_if_unused $old
