@@ -68,3 +68,9 @@ images-top: floorplan-top place-top
 clean-top:
 	rm -rf $(BUILD)/ribble_sce/results $(BUILD)/ribble_sce/logs $(BUILD)/ribble_sce/reports \
 	  $(BUILD)/ribble_sce/objects $(TOP_WORK)/staged $(BUILD)/synth/ribble_sce
+
+# The placed picture that the README shows
+.PHONY: image-top
+
+image-top: images-top
+	cp $(TOP_IMAGES)/ribble_sce_placed.png doc/images/ribble_sce_placed.png

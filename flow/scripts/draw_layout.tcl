@@ -11,6 +11,11 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
 }
 read_def $::env(IMAGE_DEF)
 
+set width 800
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+
 # Without the supply straps, which would hide the placement.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)
