@@ -19,33 +19,33 @@ The findings of the first review are given in the table below.
 ====== ======== ============================================ ==================================== ====================================
 ID     Severity Failing case                                 Fix                                  Covered by
 ====== ======== ============================================ ==================================== ====================================
-DR-1   high     A rising term compared slot against slot     Last valid state with a flag; state  bench ``review``; model
+DR-1   high     A rising term compared slot against slot     Last valid state with a flag; state  bench ``edges``; model
                 missed a 0 to 1 change across a bubble, and  1 against state 0 only when valid;   ``test_dr1_*``
                 a masked term hit on every empty slot        hits gated by validity
-DR-2   high     One mark per pod could not name the record;  ``seq_mark[7:0]`` per slot,          bench ``review``, ``workload``;
+DR-2   high     One mark per pod could not name the record;  ``seq_mark[7:0]`` per slot,          bench ``triggers``, ``workload``;
                 a mark on a dropped state hung the sequence; ``MARK_DELAY`` = 2, pending trigger, model ``test_dr2_*``
                 a post-trigger count of 2,048 overwrote the  post-trigger count limited to the
                 trigger record in x1                         depth minus one
-DR-3   medium   The last pair of a burst waited for a        Held-pair fetch after 16 quiet core  bench ``review``; unit bench of the
-                forwarded edge that may not come             cycles (no trailing cycle needed)    pod front
-DR-4   high     A core reset with the forwarded clock        Both resets enter the write side's   bench ``resets``; unit bench of the
-                stopped and pointers at 9 popped stale pairs synchronizer; read side held empty   pod front
+DR-3   medium   The last pair of a burst waited for a        Held-pair fetch after 16 quiet core  bench ``bursts``; pod front unit
+                forwarded edge that may not come             cycles (no trailing cycle needed)    bench ``stop``
+DR-4   high     A core reset with the forwarded clock        Both resets enter the write side's   bench ``bursts``, ``resets``; pod
+                stopped and pointers at 9 popped stale pairs synchronizer; read side held empty   front unit bench ``reset``
                                                              until the write side has left reset
-DR-5   high     An armed pod whose trigger never comes could STOP command per pod; status of      bench ``review``; model
+DR-5   high     An armed pod whose trigger never comes could STOP command per pod; status of      bench ``triggers``; model
                 never be uploaded                            state, WRAPPED, trigger address and  ``test_dr5_*``
                                                              record count
-DR-6   medium   Arming or a mode write during an upload      Upload latches pod, base, start and  bench ``upload``, ``review``; model
+DR-6   medium   Arming or a mode write during an upload      Upload latches pod, base, start and  bench ``upload``; model
                 stalled or redirected it                     length; refusals with status bits    ``test_dr6_*``
 DR-7   medium   A pair channel fed by three write buses was  10 um channels, halos of 0.5 um at   early sign-off of the placed top;
-                too narrow, and its short rows had no taps   most, taps placed in every row       floorplan check
+                too narrow, and its short rows had no taps   most, taps placed in every row       ``make channels-top``
 DR-8   medium   The top's 2% drop share was below what the   Shares of 0.5% pod and 2.5% top;     sign-off drop check of each level
-                SRAM field draws                             M9 bumps at 40 um pitch or less
-DR-9   medium   A 40 ps SRAM clock lead at SS shrank to      Lead of at least 20 ps at FF, about  FF hold after the tree; skew script
-                23 ps at FF and failed the SRAM's 50 ps hold one delay cell per SRAM input
-DR-10  medium   A deep FIFO branch of the forwarded tree put Forwarded tree balanced over all its  FF hold report of the pod after the
-                about 145 ps of hold on the FIFO             sinks within 60 ps; lanes matched    tree; lane-skew report
-DR-11  low      Pairs placed 41.4 um apart overlapped        Positions from the SRAM's LEF by     CI floorplan check; sign-off macros
-                                                             query
+                SRAM field draws                             M9 bumps at 40 um pitch or less      (not yet run)
+DR-9   medium   A 40 ps SRAM clock lead at SS shrank to      Lead of at least 20 ps at FF, about  FF hold of the routed top; clock
+                23 ps at FF and failed the SRAM's 50 ps hold one delay cell per SRAM input        report (not yet run)
+DR-10  medium   A deep FIFO branch of the forwarded tree put Forwarded tree balanced over all its FF hold report of the pod after
+                about 145 ps of hold on the FIFO             sinks within 60 ps; lanes matched    the tree; lane-skew report
+DR-11  low      Pairs placed 41.4 um apart overlapped        Positions from the SRAM's LEF by     CI floorplan check; sign-off
+                                                             query                                macros
 ====== ======== ============================================ ==================================== ====================================
 
 2 Second Reading
@@ -56,22 +56,22 @@ The cases of the second reading are given in the table below.
 ====== ======== ============================================ ==================================== ====================================
 ID     Severity Failing case                                 Fix                                  Covered by
 ====== ======== ============================================ ==================================== ====================================
-SR-1   high     A target that halts after a falling edge     Held-pair fetch replaces the         bench ``review``; unit bench of the
-                leaves its last states in the capture flops; trailing-cycle rule                  pod front
+SR-1   high     A target that halts after a falling edge     Held-pair fetch replaces the         bench ``bursts``; pod front unit
+                leaves its last states in the capture flops; trailing-cycle rule                  bench ``stop``, ``restart``
                 a trailing cycle with qualifiers disabled
                 adds two false states
-SR-2   high     Qualifier settings written while the         Enables applied on the core side to  bench ``review``
+SR-2   high     Qualifier settings written while the         Enables applied on the core side to  bench ``edges``
                 forwarded clock is stopped missed the first  the raw samples that the FIFO
                 states                                       carries
-SR-3   medium   An upload of a pod with no records latched   Upload accepted only for an active,  bench ``review``; model
+SR-3   medium   An upload of a pod with no records latched   Upload accepted only for an active,  bench ``triggers``; model
                 a length of 0 and blocked arming and mode    stopped pod with at least one record ``test_upload_empty``
                 writes until reset
-SR-4   high     ``fwd_rst_n`` alone: the core saw the new    Write pointer synchronized one stage bench ``resets``; unit bench of the
-                write pointer before the reset status and    more than the reset status; status   pod front
+SR-4   high     ``fwd_rst_n`` alone: the core saw the new    Write pointer synchronized one stage bench ``bursts``, ``resets``; pod
+                write pointer before the reset status and    more than the reset status; status   front unit bench ``reset``
                 popped a stale entry                         forces the FIFO empty at once
 SR-5   medium   The top's drop analysis had no current for   Pod power added to the top's drop    sign-off drop check of the top
-                the pods, and no bumps over them             analysis; bumps over the pods too
-SR-6   medium   A mode write between capture and upload made Accepted CONFIG write clears every   bench ``review``; model
-                the stored records ambiguous                 pod's count, WRAPPED and trigger     ``test_config_clears``
+                the pods, and no bumps over them             analysis; bumps over the pods too    (not yet run)
+SR-6   medium   A mode write between capture and upload made Accepted CONFIG write clears every   bench ``triggers``, ``modes``;
+                the stored records ambiguous                 pod's count, WRAPPED and trigger     model ``test_config_clears``
                                                              status
 ====== ======== ============================================ ==================================== ====================================

@@ -26,32 +26,32 @@ terms of one state, pattern terms first, then range term 0 and range term 1.
 
 The top's ports are listed in the table below. ``k`` is the pod index, 0 to 3.
 
-===================== ====== ======= ==========================================
-Port                  Dir    Clock   Function
-===================== ====== ======= ==========================================
-``podk_lane[33:0]``   in     fwd_clkk Probe lanes of pod k, both edges
-``fwd_clkk``          in     --      Forwarded clock of pod k
-``fwd_rst_nk``        in     async   Reset of pod k's forwarded domain, low
-``core_clk``          in     --      Core clock, 1.0625 GHz
-``core_rst_n``        in     async   Core reset, low
-``seq_hit[143:0]``    out    core    Term hits to the trigger sequencer
-``seq_mark[7:0]``     in     core    Trigger marks, bit 2k+s for slot s of pod k
-``up_tdata[63:0]``    out    core    Upload stream data (one record)
-``up_tvalid``         out    core    Upload stream valid
-``up_tlast``          out    core    Last record of an upload
-``up_tready``         in     core    Upload stream ready
-``ring_clk``          in     --      Configuration ring clock, 100 MHz
-``ring_rst_n``        in     async   Ring reset, low
-``ring_in_valid``     in     ring    Ring byte valid, from the previous node
-``ring_in_data[7:0]`` in     ring    Ring byte
-``ring_out_valid``    out    ring    Ring byte valid, to the next node
-``ring_out_data[7:0]`` out   ring    Ring byte
-``scan_clk``          in     --      Scan shift clock, 100 MHz
-``test_mode``         in     static  Selects ``scan_clk`` into every tree
-``scan_en``           in     scan    Scan shift enable
-``scan_in[19:0]``     in     scan    Scan chain inputs
-``scan_out[19:0]``    out    scan    Scan chain outputs
-===================== ====== ======= ==========================================
+====================== ====== ======== ==========================================
+Port                   Dir    Clock    Function
+====================== ====== ======== ==========================================
+``podk_lane[33:0]``    in     fwd_clkk Probe lanes of pod k, both edges
+``fwd_clkk``           in     --       Forwarded clock of pod k
+``fwd_rst_nk``         in     async    Reset of pod k's forwarded domain, low
+``core_clk``           in     --       Core clock, 1.0625 GHz
+``core_rst_n``         in     async    Core reset, low
+``seq_hit[143:0]``     out    core     Term hits to the trigger sequencer
+``seq_mark[7:0]``      in     core     Trigger marks, bit 2k+s for slot s of pod k
+``up_tdata[63:0]``     out    core     Upload stream data (one record)
+``up_tvalid``          out    core     Upload stream valid
+``up_tlast``           out    core     Last record of an upload
+``up_tready``          in     core     Upload stream ready
+``ring_clk``           in     --       Configuration ring clock, 100 MHz
+``ring_rst_n``         in     async    Ring reset, low
+``ring_in_valid``      in     ring     Ring byte valid, from the previous node
+``ring_in_data[7:0]``  in     ring     Ring byte
+``ring_out_valid``     out    ring     Ring byte valid, to the next node
+``ring_out_data[7:0]`` out    ring     Ring byte
+``scan_clk``           in     --       Scan shift clock, 100 MHz
+``test_mode``          in     static   Selects ``scan_clk`` into every tree
+``scan_en``            in     scan     Scan shift enable
+``scan_in[19:0]``      in     scan     Scan chain inputs
+``scan_out[19:0]``     out    scan     Scan chain outputs
+====================== ====== ======== ==========================================
 
 ``seq_hit[36k+35:36k]`` carries pod k's ``hit[35:0]``. Chains ``4k`` to
 ``4k+3`` run through pod k, and chains 16 to 19 through the top's own logic.
@@ -63,28 +63,28 @@ The pod's ports are listed in the table below. The first three lie on the
 south edge in the front end's lane order, with ``fwd_clk`` in the middle; all
 others lie on the north edge.
 
-===================== ====== ======= ==========================================
-Port                  Dir    Clock   Function
-===================== ====== ======= ==========================================
-``lane[33:0]``        in     fwd_clk Probe lanes, 32 data and 2 qualifiers
-``fwd_clk``           in     --      Forwarded clock
-``fwd_rst_n``         in     async   Forwarded-domain reset, low
-``core_clk``          in     --      Core clock (``scan_clk`` in mode shift)
-``core_rst_n``        in     async   Core reset, low, unsynchronized
-``cfg_wr``            in     core    Configuration write strobe
-``cfg_addr[7:0]``     in     core    Configuration register address
-``cfg_wdata[31:0]``   in     core    Configuration write data
-``cfg_rdata[31:0]``   out    core    Configuration read data
-``cfg_arm``           in     core    Start of an acquisition, one cycle
-``cfg_run``           in     core    Acquisition running
-``hit[35:0]``         out    core    Term hits, slot 0 in [17:0], slot 1 in [35:18]
-``rec_valid[1:0]``    out    core    Record valid, one bit per slot
-``rec_data[127:0]``   out    core    Records, slot 0 in [63:0], slot 1 in [127:64]
-``test_mode``         in     static  Selects ``core_clk`` into the forwarded tree
-``scan_en``           in     scan    Scan shift enable
-``scan_in[3:0]``      in     scan    Scan chain inputs
-``scan_out[3:0]``     out    scan    Scan chain outputs
-===================== ====== ======= ==========================================
+====================== ====== ======== ==========================================
+Port                   Dir    Clock    Function
+====================== ====== ======== ==========================================
+``lane[33:0]``         in     fwd_clk  Probe lanes, 32 data and 2 qualifiers
+``fwd_clk``            in     --       Forwarded clock
+``fwd_rst_n``          in     async    Forwarded-domain reset, low
+``core_clk``           in     --       Core clock (``scan_clk`` in mode shift)
+``core_rst_n``         in     async    Core reset, low, unsynchronized
+``cfg_wr``             in     core     Configuration write strobe
+``cfg_addr[7:0]``      in     core     Configuration register address
+``cfg_wdata[31:0]``    in     core     Configuration write data
+``cfg_rdata[31:0]``    out    core     Configuration read data
+``cfg_arm``            in     core     Start of an acquisition, one cycle
+``cfg_run``            in     core     Acquisition running
+``hit[35:0]``          out    core     Term hits, slot 0 in [17:0], slot 1 in [35:18]
+``rec_valid[1:0]``     out    core     Record valid, one bit per slot
+``rec_data[127:0]``    out    core     Records, slot 0 in [63:0], slot 1 in [127:64]
+``test_mode``          in     static   Selects ``core_clk`` into the forwarded tree
+``scan_en``            in     scan     Scan shift enable
+``scan_in[3:0]``       in     scan     Scan chain inputs
+``scan_out[3:0]``      out    scan     Scan chain outputs
+====================== ====== ======== ==========================================
 
 The widths of ``hit`` and ``seq_hit`` are for ``N_TERMS`` = 16. In general
 ``hit`` is ``2H`` bits wide with slot 0 in ``[H-1:0]``, and ``seq_hit`` is
@@ -161,7 +161,8 @@ about 30 core cycles after the clock's last edge.
 The core side reads one pair a cycle whenever the FIFO holds one, so the FIFO
 cannot overflow while ``fwd_clk`` stays below the core clock's frequency. If
 the write side finds the FIFO full, it drops the pair and sets the LOST flag
-of the next pair that it writes. The flag passes to the next record kept.
+of the next pair that it writes. The flag passes to the next record kept in
+the acquisition, and ARM clears a loss that no record has taken yet.
 
 6 Terms and Hits
 ================
@@ -286,7 +287,8 @@ Each pod has the states STOPPED, ARMED and TRIGGERED, and starts STOPPED.
 * After the trigger record, the pod stores the post-trigger count of records
   and enters STOPPED. A later record of the same pair is not written.
 * STOP takes an ARMED or TRIGGERED pod to STOPPED at once. Records still in
-  flight are dropped.
+  flight are dropped. ARM and STOP clear a pending trigger, and marks on pairs
+  that entered P1 before the ARM are ignored.
 
 9.3 Trigger Marks
 -----------------
@@ -330,7 +332,7 @@ Byte   Content
 ====== =======================================================================
 
 The node receives a whole frame before it sends anything. A frame for another
-address leaves unchanged. A frame for this node is carried out in the core
+address, or one whose done bit is already set, leaves unchanged. A frame for this node is carried out in the core
 domain, then leaves with bit 7 of byte 1 set and, for a read, the register's
 value in bytes 4 to 7. The eight bytes leave on eight consecutive cycles with
 ``ring_out_valid`` high. The ring master keeps one frame in flight: bytes that

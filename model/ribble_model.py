@@ -382,6 +382,7 @@ class Pod:
     def arm(self):
         self.previous = None
         self.tagger.clear()
+        self.lost_pending = False
 
     def process(self, pair, running):
         config = self.config
