@@ -74,6 +74,10 @@ layout_work    = $(abspath $(BUILD)/$(1))
 layout_results = $(call layout_work,$(1))/results/$(PLATFORM)/$(1)/base
 layout_reports = $(call layout_work,$(1))/reports/$(PLATFORM)/$(1)/base
 
+# Tree options that laypnr has beyond the stock command. Without a skew
+# limit its tree builder spends skew on timing.
+TREE_OPTIONS_ribble_pod := -max_skew 40
+
 # The netlist comes from synthesis above, so the flow's own synthesis step
 # is marked as done and only the staged netlist and SDC drive the stages.
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -84,7 +88,17 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	SDC_FILE=$(abspath $(SDC_$(1))) \
 	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) \
+	TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
 	-o $(call layout_results,$(1))/1_1_yosys_canonicalize.rtlil
+
+# A change to config.mk, to a stage's scripts or to its settings here
+# removes that stage's first database, so the stage and all after it run
+# again. Arguments: design, stamp name, scripts, first database, settings.
+stage_check = { sha256sum flow/$(1)/config.mk $(3); echo "$(5)"; } > $(call layout_work,$(1))/$(2).sha.new; \
+	cmp -s $(call layout_work,$(1))/$(2).sha.new $(call layout_work,$(1))/$(2).sha \
+	  && rm $(call layout_work,$(1))/$(2).sha.new \
+	  || { mv $(call layout_work,$(1))/$(2).sha.new $(call layout_work,$(1))/$(2).sha; \
+	       rm -f $(call layout_results,$(1))/$(4); }
 
 define layout_rules
 $(call layout_work,$(1))/staged: $(call netlist,$(1)) $(SDC_$(1)) FORCE
@@ -93,16 +107,11 @@ $(call layout_work,$(1))/staged: $(call netlist,$(1)) $(SDC_$(1)) FORCE
 	  || cp $(call netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v
 	@cmp -s $(SDC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc \
 	  || cp $(SDC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc
-	@sha256sum flow/$(1)/config.mk $(FLOORPLAN_SCRIPTS_$(1)) > $(call layout_work,$(1))/floorplan.sha.new
-	@cmp -s $(call layout_work,$(1))/floorplan.sha.new $(call layout_work,$(1))/floorplan.sha \
-	  && rm $(call layout_work,$(1))/floorplan.sha.new \
-	  || { mv $(call layout_work,$(1))/floorplan.sha.new $(call layout_work,$(1))/floorplan.sha; \
-	       rm -f $(call layout_results,$(1))/2_1_floorplan.odb; }
-	@sha256sum flow/$(1)/config.mk $(PLACE_SCRIPTS_$(1)) > $(call layout_work,$(1))/place.sha.new
-	@cmp -s $(call layout_work,$(1))/place.sha.new $(call layout_work,$(1))/place.sha \
-	  && rm $(call layout_work,$(1))/place.sha.new \
-	  || { mv $(call layout_work,$(1))/place.sha.new $(call layout_work,$(1))/place.sha; \
-	       rm -f $(call layout_results,$(1))/3_1_place_gp_skip_io.odb; }
+	@$(call stage_check,$(1),floorplan,$(FLOORPLAN_SCRIPTS_$(1)),2_1_floorplan.odb)
+	@$(call stage_check,$(1),place,$(PLACE_SCRIPTS_$(1)),3_1_place_gp_skip_io.odb)
+	@$(call stage_check,$(1),cts,$(CTS_SCRIPTS_$(1)),4_1_cts.odb,$(TREE_OPTIONS_$(1)))
+	@$(call stage_check,$(1),route,$(ROUTE_SCRIPTS_$(1)),5_1_grt.odb)
+	@$(call stage_check,$(1),finish,$(FINISH_SCRIPTS_$(1)),6_1_fill.odb)
 	@touch $$@
 endef
 
