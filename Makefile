@@ -32,6 +32,10 @@ PROVE_STAGE_ribble_pod        := 3_place
 FLOORPLAN_SCRIPTS_ribble_pod  := flow/scripts/pod_pins.tcl flow/scripts/pod_pdn.tcl \
                                  flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS_ribble_pod      := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl
+CTS_SCRIPTS_ribble_pod        := flow/scripts/pod_tree_setup.tcl flow/scripts/pod_tree.tcl \
+                                 flow/scripts/pod_modes.tcl flow/scripts/pod_lane_delay.tcl \
+                                 flow/scripts/pod_lane_timing.tcl
+ROUTE_SCRIPTS_ribble_pod      := flow/scripts/pod_route_setup.tcl flow/scripts/pod_modes.tcl
 
 RTL_ribble_sce                := $(sort $(wildcard rtl/*.sv))
 SDC_ribble_sce                ?= constraints/ribble_sce.sdc
@@ -65,7 +69,7 @@ lint: $(LINT_CELLS)
 #  Pod layout
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan-pod place-pod report-pod check-pod image-pod equivalence-pod ci-pod early-pod
+.PHONY: floorplan-pod place-pod cts-pod grt-pod route-pod finish-pod lane-skew-pod clocks-pod timing-pod views-pod signoff-pod report-pod check-pod image-pod equivalence-pod ci-pod early-pod
 
 floorplan-pod: $(call layout_work,ribble_pod)/staged
 	$(call layout_stage,ribble_pod,floorplan)
@@ -109,6 +113,50 @@ doc/images/ribble_pod_placed.png: report-pod
 	@mkdir -p $(@D)
 	$(call layout_image,ribble_pod,flow/scripts/draw_layout.tcl,$(POD_RESULTS)/3_place.def,$@)
 
+cts-pod: $(call layout_work,ribble_pod)/staged
+	$(call layout_stage,ribble_pod,cts)
+
+grt-pod: $(call layout_work,ribble_pod)/staged
+	$(call layout_stage,ribble_pod,grt)
+
+route-pod: $(call layout_work,ribble_pod)/staged
+	$(call layout_stage,ribble_pod,route)
+
+finish-pod: $(call layout_work,ribble_pod)/staged
+	$(call layout_stage,ribble_pod,finish)
+
+# Views for the top, each corner in a session of its own, from a copy of
+# the SDC without its set_driving_cell lines
+POD_VIEWS                     := $(BUILD)/ribble_pod/views
+VIEW_CORNERS                  := slow fast typical
+
+views-pod: finish-pod
+	@mkdir -p $(POD_VIEWS)
+	grep -v set_driving_cell $(SDC_ribble_pod) > $(POD_VIEWS)/ribble_pod_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(call layout_script,ribble_pod,flow/scripts/pod_views.tcl) CORNERS=$(corner) \
+	    VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(abspath $(POD_VIEWS)) \
+	    RUN_LOG_NAME_STEM=pod_views_$(corner) > /dev/null &&) true
+	cp $(foreach file,6_final.v 6_final.spef 6_final.def 6_final.gds,$(POD_RESULTS)/$(file)) $(POD_VIEWS)/
+	@ls $(POD_VIEWS)
+
+# Lane skew of the final layout, or of LANE_STAGE
+lane-skew-pod:
+	$(call layout_script,ribble_pod,scripts/lane_skew.tcl)
+
+# Insertion and skew of both trees in the final layout, or in CLOCK_STAGE
+clocks-pod:
+	$(call layout_script,ribble_pod,scripts/clock_report.tcl)
+
+# Slack of the final layout, or of TIMING_STAGE, in both modes and corners
+timing-pod:
+	$(call layout_script,ribble_pod,flow/scripts/pod_timing.tcl)
+
+# Whole sign-off of the routed pod, tens of minutes
+signoff-pod: views-pod
+	signoff run signoff/ribble_pod.toml -j $(THREADS) --out $(BUILD)/signoff/ribble_pod
+
 .PHONY: clean-pod
 clean-pod:
 	rm -rf $(BUILD)/ribble_pod $(BUILD)/synth/ribble_pod $(call prove_dir,ribble_pod)
+

@@ -12,10 +12,17 @@ POD_SCRIPTS                  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..
 #  Libraries
 # -----------------------------------------------------------------------------
 
-# Slow corner only up to placement. LVT is the base flavour and SLVT is
-# allowed for repair.
+# The platform's own lists follow the slow corner. LVT is the base flavour
+# and SLVT is allowed for repair.
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT SLVT
+
+# Placement, the tree and every repair time the slow and the fast corner.
+# The typical list serves only the typical timing view.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES)
 
 # The platform sets this list after the design's file is read, so it is
 # forced here. Scan twins (SDF*) stay usable for repair, while the flops
@@ -27,11 +34,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* \
 #  Floorplan
 # -----------------------------------------------------------------------------
 
-# Sized from synthesis at N_TERMS = 12 (1,944 um2), with the flops counted as
-# their scan twins (2,230 um2), at 58% of the core. The die is on a 0.432 um
-# grid in x (sites and M5 tracks) and on whole rows in y.
-export DIE_AREA               = 0 0 72.576 56.700
-export CORE_AREA              = 1.080 1.080 71.496 55.620
+# Sized from synthesis at N_TERMS = 16 (2,268 um2), with the 4,492 flops
+# counted as their scan twins (2,596 um2), at 58% of the core and the aspect
+# of the first outline. The die is on a 0.432 um grid in x (sites and M5
+# tracks) and on whole rows in y.
+export DIE_AREA               = 0 0 78.192 61.020
+export CORE_AREA              = 1.080 1.080 77.112 59.940
 
 export FOOTPRINT_TCL          = $(POD_SCRIPTS)/pod_pins.tcl
 export POST_FLOORPLAN_TCL     = $(POD_SCRIPTS)/scan_swap.tcl
@@ -64,6 +72,56 @@ export POST_GLOBAL_PLACE_TCL  = $(POD_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(POD_SCRIPTS)/read_source_sdc.tcl
 export PRE_DETAIL_PLACE_TCL   = $(POD_SCRIPTS)/read_source_sdc.tcl
 export PLACE_DENSITY          = 0.66
+
+# The configuration read mux crowds M4 on the west side. Two sites of
+# padding in global placement spread it enough for global routing to end
+# without overflow.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+
+# -----------------------------------------------------------------------------
+#  Clock trees
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5 (19 ohm/um) rather than at the platform's
+# 51 ohm/um, and the trees are built of buffers only, with a strong root.
+# TREE_OPTIONS comes from the build tools' rules and holds the skew limit.
+export CLOCK_WIRE_LAYER       = M5
+export PRE_CTS_TCL            = $(POD_SCRIPTS)/pod_tree_setup.tcl
+export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                                $(TREE_OPTIONS)
+
+# Port budgets follow the trees, so the stock repair after the tree is left
+# out and the hook repairs once the SDC has been read again. The hook also
+# feeds the forwarded mux's shift input from the core_clk root.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(POD_SCRIPTS)/pod_tree.tcl
+export SHIFT_CLOCK_PORT       = core_clk
+export SHIFT_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export PORT_BUFFER            = BUFx2_ASAP7_75t_L
+export FORWARDED_MUX          = u_front.u_capture.u_clock_mux.*
+
+# Each lane gets a chain of one of the tree's buffer types, sized so that
+# its delay follows the latency of its capture flops.
+export LANE_CLOCK             = fwd_clk
+export LANE_DELAY_CELL        = BUFx4_ASAP7_75t_L
+export REPORT_CLOCKS          = core_clk fwd_clk
+
+# -----------------------------------------------------------------------------
+#  Repair
+# -----------------------------------------------------------------------------
+
+# Flat timing at the top reads hold inside the pod about 5 ps worse than
+# the pod alone. Most ends inside that margin are scan links at the fast
+# corner, so it is not raised further.
+export HOLD_SLACK_MARGIN      = 5
+
+# -----------------------------------------------------------------------------
+#  Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(POD_SCRIPTS)/pod_route_setup.tcl
 
 # -----------------------------------------------------------------------------
 #  Checks

@@ -1,0 +1,7 @@
+# =============================================================================
+#  pod_route_setup.tcl : both modes ahead of global routing
+# =============================================================================
+
+# Repair after global routing sees func and shift at both corners
+source [file join [file dirname [info script]] pod_modes.tcl]
+pod_read_modes
