@@ -88,3 +88,23 @@ The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``:
 chains 4k to 4k+3 run through pod k and chains 16 to 19 through the top's own
 logic. ``test_mode`` selects ``scan_clk`` into every clock tree, and
 ``scan_en`` selects the shift path. Both must be 0 in functional operation.
+
+8 Pod Pin Order
+===============
+
+The pod's south-edge pins lie on M5 in the front end's lane order, 1.968 um
+apart, as the table below gives with the centre of each pin from the pod's
+west edge (read from the routed pod's DEF). The top's pins ``podk_lane``,
+``fwd_clkk`` and ``fwd_rst_nk`` lie at the same x plus the pod's offset in
+the die, on the die's south edge.
+
+============================== ======================= ======================
+Pins, west to east             Slot                    Centre x (um)
+============================== ======================= ======================
+``lane[0]`` to ``lane[16]``    0 to 16                 5.628 + 1.968 slot
+``fwd_clk``                    17                      39.084
+``fwd_rst_n``                  18                      41.052
+``lane[17]`` to ``lane[33]``   19 to 35                5.628 + 1.968 slot
+============================== ======================= ======================
+
+All other pod pins lie on its north edge, with ``core_clk`` in the middle.
