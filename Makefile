@@ -160,3 +160,5 @@ signoff-pod: views-pod
 clean-pod:
 	rm -rf $(BUILD)/ribble_pod $(BUILD)/synth/ribble_pod $(call prove_dir,ribble_pod)
 
+# Flat checks of the block and the whole sign-off
+include flow/signoff.mk

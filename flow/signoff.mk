@@ -1,0 +1,186 @@
+# =============================================================================
+#  signoff.mk : flat checks of the block and the whole sign-off
+# =============================================================================
+
+FLAT_DIR                  := $(BUILD)/flat
+FLAT_THREADS              := 4
+FLAT_CORNERS              := slow fast
+FLAT_MODES                := func shift
+POD_INSTANCES             := u_pod0 u_pod1 u_pod2 u_pod3
+SIGNOFF_JOBS              ?= $(THREADS)
+
+# Limits of the specification that the sign-off command does not judge
+CORE_INSERTION_LIMIT      := 590
+BLOCK_SKEW_LIMIT          := 100
+POD_SKEW_LIMIT            := 80
+FORWARDED_INSERTION_LIMIT := 350
+LANE_SKEW_LIMIT           := 60
+SLVT_SHARE_LIMIT          := 25
+POD_CHANNEL_LIMIT         := 12
+
+# Ceiling on the rows of every pair channel and of the whole core. The pair
+# channels take about one hold cell for each SRAM input after the tree, and
+# the write buses cross them, so some room is kept in every one.
+UTILIZATION_LIMIT         := 70
+
+# The north centre pins lie within this share of the die's width either
+# side of its middle.
+CENTRE_SHARE              := 10
+
+# -----------------------------------------------------------------------------
+#  Inputs
+# -----------------------------------------------------------------------------
+
+# The final layout of both levels, or the top at FLAT_STAGE. A stage before
+# routing has no netlist or extraction of its own, so both are written from
+# its database with estimated parasitics.
+FLAT_STAGE                ?= 6_final
+POD_NETLIST               ?= $(POD_VIEWS)/6_final.v
+POD_SPEF                  ?= $(POD_VIEWS)/6_final.spef
+POD_DEF                   ?= $(POD_VIEWS)/6_final.def
+
+ifeq ($(FLAT_STAGE),6_final)
+TOP_NETLIST               ?= $(TOP_RESULTS)/6_final.v
+TOP_SPEF                  ?= $(TOP_RESULTS)/6_final.spef
+TOP_DEF                   ?= $(TOP_RESULTS)/6_final.def
+else
+TOP_NETLIST               ?= $(FLAT_DIR)/ribble_sce_$(FLAT_STAGE).v
+TOP_SPEF                  ?= $(FLAT_DIR)/ribble_sce_$(FLAT_STAGE).spef
+TOP_DEF                   ?= $(TOP_RESULTS)/$(FLAT_STAGE).odb.def
+endif
+
+$(FLAT_DIR)/ribble_sce_%.v $(FLAT_DIR)/ribble_sce_%.spef: $(TOP_RESULTS)/%.odb
+	@mkdir -p $(@D)
+	$(call layout_script,ribble_sce,scripts/flat_estimate.tcl) CORNERS=slow NUM_CORES=$(FLAT_THREADS) \
+	  FLAT_STAGE=$* FLAT_DIR=$(abspath $(FLAT_DIR)) > $(FLAT_DIR)/estimate_$*.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/estimate_$*.log; exit 1; }
+
+# A script on both levels linked flat: script, settings, name of its log.
+# Its report is removed first, so that a run that stops leaves none.
+flat_run = rm -f $(4); \
+	$(call layout_script,ribble_sce,$(1)) NUM_CORES=$(FLAT_THREADS) \
+	  FLAT_DIR=$(abspath $(FLAT_DIR)) POD_INSTANCES="$(POD_INSTANCES)" \
+	  TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SPEF=$(abspath $(TOP_SPEF)) \
+	  POD_NETLIST=$(abspath $(POD_NETLIST)) POD_SPEF=$(abspath $(POD_SPEF)) \
+	  $(2) RUN_LOG_NAME_STEM=$(3) > $(FLAT_DIR)/$(3).log 2>&1 \
+	  || { echo "$(3) failed, log $(FLAT_DIR)/$(3).log"; grep -E '^\[ERROR|^Error' $(FLAT_DIR)/$(3).log; false; }
+
+# -----------------------------------------------------------------------------
+#  Flat checks
+# -----------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-lane-skew flat-clocks check-top-floorplan flat-checks
+
+# Setup and hold of both levels together, one session for each corner and
+# mode. Fails on a negative slack.
+flat-timing: $(TOP_NETLIST) $(TOP_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	{ echo "Flat timing of $(notdir $(TOP_NETLIST)) in ps"; echo; } > $(FLAT_DIR)/timing.txt; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    report=$(FLAT_DIR)/timing_$${mode}_$$corner.txt; \
+	    $(call flat_run,scripts/flat_timing.tcl,FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_SDC=$(abspath $(SDC_ribble_sce)),flat_timing_$${mode}_$$corner,$$report) || status=1; \
+	    [ -f $$report ] || continue; \
+	    grep -q '^mode' $(FLAT_DIR)/timing.txt || sed -n 3p $$report >> $(FLAT_DIR)/timing.txt; \
+	    sed -n 4p $$report >> $(FLAT_DIR)/timing.txt; \
+	  done; \
+	done; \
+	cat $(FLAT_DIR)/timing.txt; \
+	exit $$status
+
+# Data delay less clock latency of the 136 lanes, from the top's pins
+flat-lane-skew: $(TOP_NETLIST) $(TOP_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  report=$(FLAT_DIR)/lane_skew_$$corner.txt; \
+	  $(call flat_run,scripts/flat_lane_skew.tcl,FLAT_CORNER=$$corner \
+	    LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT),flat_lane_skew_$$corner,$$report) || status=1; \
+	  [ -f $$report ] && tail -n 1 $$report; \
+	done; \
+	exit $$status
+
+# Insertion and skew of the core and forwarded trees at the slow corner
+flat-clocks: $(TOP_NETLIST) $(TOP_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@report=$(FLAT_DIR)/clock_trees_slow.txt; status=0; \
+	$(call flat_run,scripts/flat_clocks.tcl,FLAT_CORNER=slow \
+	  CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
+	  POD_SKEW_LIMIT=$(POD_SKEW_LIMIT) FORWARDED_INSERTION_LIMIT=$(FORWARDED_INSERTION_LIMIT),flat_clocks_slow,$$report) \
+	  || status=1; \
+	[ -f $$report ] && tail -n +3 $$report; \
+	exit $$status
+
+check-top-floorplan:
+	@mkdir -p $(FLAT_DIR)
+	python3 scripts/check_top_floorplan.py --def $(TOP_DEF) --pod-def $(POD_DEF) \
+	  --config flow/ribble_sce/config.mk --pod-config flow/ribble_pod/config.mk \
+	  --limits signoff/ribble_sce.limits.toml --pod-limits signoff/ribble_pod.limits.toml \
+	  $(foreach lef,$(KIT_LEF) $(KIT_DIR)/lef/fakeram_256x64.lef $(POD_VIEWS)/ribble_pod.lef,--lef $(lef)) \
+	  --slvt-limit $(SLVT_SHARE_LIMIT) --channel-limit $(POD_CHANNEL_LIMIT) \
+	  --utilization-limit $(UTILIZATION_LIMIT) --centre-share $(CENTRE_SHARE) \
+	  --report $(FLAT_DIR)/floorplan_check_$(FLAT_STAGE).txt
+
+# All four, each run even when another fails
+flat-checks:
+	@failed=""; \
+	for check in flat-timing flat-lane-skew flat-clocks check-top-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# -----------------------------------------------------------------------------
+#  Sign-off
+# -----------------------------------------------------------------------------
+
+# The top's back end ends at this target
+TOP_FINISH_TARGET         ?= finish-top
+
+.PHONY: signoff build-levels signoff-run-pod signoff-run-top scan-shift-top
+
+# Both levels from synthesis to GDS, the pod first, since the top is laid
+# out with the pod's abstract and timing views.
+build-levels:
+	$(MAKE) --no-print-directory views-pod
+	$(MAKE) --no-print-directory $(TOP_FINISH_TARGET)
+
+# The top's run reads the pod's run for its check of the levels, so the
+# pod's output folder is the one that the top expects.
+signoff-run-pod:
+	signoff run signoff/ribble_pod.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ribble_pod
+
+signoff-run-top:
+	signoff run signoff/ribble_sce.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ribble_sce
+
+# The stitch record counts the top's own chains from 0, while the trace
+# counts chains by their scan port, so a copy of the record is renumbered
+# by port before the two are compared.
+$(FLAT_DIR)/ribble_sce_scan_chains.txt: $(TOP_REPORTS)/3_scan_chains.txt
+	@mkdir -p $(@D)
+	sed -E 's/^chain [0-9]+ ([0-9]+) scan_in\[([0-9]+)\]/chain \2 \1 scan_in[\2]/' $< > $@
+
+# Scan shift through the top's chains and the pods' chains in its netlist
+scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift NETLIST="$(TOP_NETLIST) $(POD_NETLIST)" TOP=ribble_sce \
+	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
+
+SIGNOFF_STEPS             := build-levels signoff-run-pod signoff-run-top flat-timing flat-lane-skew \
+                             flat-clocks check-top-floorplan scan-shift-pod scan-shift-top xcheck \
+                             latency unit
+
+# Every step runs even when an earlier one fails, and the verdict of each
+# is listed at the end. A failed build leaves the later steps to fail on
+# their missing inputs.
+signoff:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/signoff.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
+	  printf '%-22s %s\n' $$step $$verdict >> $(FLAT_DIR)/signoff.txt; \
+	done; \
+	echo "== verdicts"; \
+	cat $(FLAT_DIR)/signoff.txt; \
+	! grep -q FAIL $(FLAT_DIR)/signoff.txt
