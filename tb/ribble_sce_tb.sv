@@ -901,6 +901,121 @@ module ribble_sce_tb;
   endfunction
 
   // ==========================================================================
+  // Dense set-ups and hit-seeking states
+  // ==========================================================================
+
+  // Every channel of every term gets one of four kinds: unmasked (with EDGE
+  // and ANY drawn anyway), level, edge to VALUE, or any edge. Fields are
+  // VALUE, MASK, EDGE and ANY.
+  bit [33:0] dense_field [PODS][N_TERMS][4];
+
+  function automatic void draw_dense_terms(int k);
+    for (int j = 0; j < N_TERMS; j++) begin
+      dense_field[k][j][0] = rng.state34();
+      dense_field[k][j][1] = '0;
+      dense_field[k][j][2] = '0;
+      dense_field[k][j][3] = '0;
+      for (int c = 0; c < 34; c++) begin
+        int kind = rng.range(0, 99);
+        if (kind < 15) begin
+          dense_field[k][j][2][c] = rng.chance(50);
+          dense_field[k][j][3][c] = rng.chance(50);
+        end else if (kind < 40) begin
+          dense_field[k][j][1][c] = 1'b1;
+          dense_field[k][j][3][c] = rng.chance(50);
+        end else begin
+          dense_field[k][j][1][c] = 1'b1;
+          dense_field[k][j][2][c] = 1'b1;
+          dense_field[k][j][3][c] = (kind >= 70);
+        end
+      end
+    end
+  endfunction
+
+  // The upper bits of a _HI word are drawn too, because they must be ignored.
+  task automatic write_term_field(int k, int j, int f, bit [33:0] word);
+    pod_write(k, 8 * j + 2 * f, word[31:0]);
+    pod_write(k, 8 * j + 2 * f + 1, (rng.word() & 32'hFFFF_FFFC) | 32'(word[33:32]));
+  endtask
+
+  // Registers 0x80 to 0x8F but the gaps, POD_ID included. CAPTURE keeps
+  // every state valid, with nonzero fields where it can.
+  task automatic configure_dense_controls(int k);
+    bit [31:0] low = '0;
+    for (int a = 'h80; a < 'h90; a++) begin
+      bit [31:0] data = rng.word();
+      if (a == 'h83 || a == 'h87 || a == 'h8D || a == 'h8E) begin
+        continue;
+      end
+      case (a[7:0])
+        POD_RANGE0_LOW, POD_RANGE1_LOW:   low = data;
+        POD_RANGE0_HIGH, POD_RANGE1_HIGH: data = low + (data >> rng.range(1, 6));
+        POD_CAPTURE:                      data[5:0] = {{2{data[5]}}, {2{data[3]}}, {2{data[1]}}};
+        default: ;
+      endcase
+      pod_write(k, a, data);
+    end
+  endtask
+
+  // Each state is built to meet one term drawn at random, given the state
+  // before it, and then half the time one masked channel is flipped so that
+  // it just misses. Where an edge-to-VALUE channel already holds VALUE, an
+  // extra state first moves it away. A few states repeat or are random.
+  // Every state must be valid, so CAPTURE has to accept all of them.
+  task automatic queue_seek(int k, int count);
+    bit [33:0] previous;
+    if (stimulus[k].size() != 0) begin
+      previous = stimulus[k][$];
+    end else if (driven_state[k].size() != 0) begin
+      previous = driven_state[k][$];
+    end else begin
+      previous = pods[k].last_state;
+    end
+    for (int i = 0; i < count; i++) begin
+      bit [33:0] next_state;
+      int        choice = rng.range(0, 99);
+      if (choice < 8) begin
+        next_state = previous;
+      end else if (choice < 16) begin
+        next_state = rng.state34();
+      end else begin
+        int        j         = rng.range(0, N_TERMS - 1);
+        bit [33:0] mask      = pods[k].term_mask[j];
+        bit [33:0] value     = pods[k].term_value[j];
+        bit [33:0] edge_bits = mask & pods[k].term_edge[j];
+        bit [33:0] stale     = edge_bits & ~pods[k].term_any[j] & ~(previous ^ value);
+        if (stale != 0) begin
+          previous ^= stale;
+          stimulus[k].push_back(previous);
+        end
+        next_state = (rng.state34() & ~mask) | (value & mask & ~edge_bits) | (~previous & edge_bits);
+        if (mask != 0 && rng.chance(50)) begin
+          int c = rng.range(0, 33);
+          while (!mask[c]) begin
+            c = (c + 1) % 34;
+          end
+          next_state[c] = ~next_state[c];
+        end
+      end
+      stimulus[k].push_back(next_state);
+      previous = next_state;
+    end
+  endtask
+
+  // hits of every pod against the model
+  task automatic seek_all(int pairs);
+    for (int k = 0; k < PODS; k++) begin
+      queue_seek(k, 2 * pairs);
+    end
+    drive_all(4'hF, 1.25);
+    settle_all();
+    check_all_hits();
+    for (int k = 0; k < PODS; k++) begin
+      forget(k);
+    end
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -1318,7 +1433,7 @@ module ribble_sce_tb;
     check_status_register();
     clear_status();
     for (int k = 0; k < PODS; k++) begin
-      queue_walk(k, 2 * 2600, 2);
+      queue_walk(k, pod_active(1, k) ? 2 * 2600 : 2 * 300, 2);
     end
     drive_all(4'hF, 1.25);
     finish_acquisitions(4'b0101, 100);
@@ -1333,7 +1448,7 @@ module ribble_sce_tb;
     pod_write(0, POD_RANGE0_HIGH, 32'hFFFF_FFFF);
     for (int k = 0; k < PODS; k++) begin
       command(k, OP_ARM);
-      queue_walk(k, 2 * 4350, 2);
+      queue_walk(k, pod_active(2, k) ? 2 * 4350 : 2 * 300, 2);
     end
     check_status_register();
     clear_status();
@@ -1365,11 +1480,8 @@ module ribble_sce_tb;
   // ==========================================================================
 
   task automatic test_registers();
-    bit [31:0] data;
     bit [15:0] unused [] = '{16'h0004, 16'h00FF, 16'h0104, 16'h0140, 16'h0200, 16'h0FFF,
                              16'h1400, 16'h2000, 16'h8000, 16'hFFFF};
-    bit [7:0]  sample [] = '{8'h00, 8'h0B, 8'h5D, 8'h5F, 8'h60, 8'h80, 8'h81, 8'h82,
-                             8'h85, 8'h88, 8'h89, 8'h8A, 8'h8B, 8'h8C, 8'h8F, 8'hFF};
 
     // top registers
     reg_check(REG_ID, "ID");
@@ -1403,28 +1515,90 @@ module ribble_sce_tb;
       reg_check(unused[i], "unused");
     end
 
-    // every register of pod 0, a sample of the others
-    for (int a = 0; a < 8'h90; a++) begin
-      if (a < 8 * N_TERMS || a >= 8'h80 || a[2:0] == 3'd0 || a == 8'h7F) begin
-        pod_write(0, a, rng.word());
+    // Pod registers, MASK and EDGE first. A VALUE or ANY word that kept its
+    // start value through the first reset then shows in the hits, and so
+    // does EDGE in the quarter of the terms that get it later.
+    for (int k = 0; k < PODS; k++) begin
+      draw_dense_terms(k);
+      for (int j = 0; j < N_TERMS; j++) begin
+        write_term_field(k, j, 1, dense_field[k][j][1]);
+        if ((j + k) % 4 != 0) begin
+          write_term_field(k, j, 2, dense_field[k][j][2]);
+        end
       end
     end
-    for (int a = 0; a < 8'h90; a++) begin
-      if (a < 8 * N_TERMS || a >= 8'h80 || a[2:0] == 3'd0 || a == 8'h7F) begin
-        reg_check(pod_register(0, a), "pod 0");
+    seek_all(250);
+
+    // the rest of every pod register
+    for (int k = 0; k < PODS; k++) begin
+      for (int j = 0; j < N_TERMS; j++) begin
+        write_term_field(k, j, 0, dense_field[k][j][0]);
+        write_term_field(k, j, 3, dense_field[k][j][3]);
+        if ((j + k) % 4 == 0) begin
+          write_term_field(k, j, 2, dense_field[k][j][2]);
+        end
+      end
+      configure_dense_controls(k);
+    end
+    for (int k = 0; k < PODS; k++) begin
+      int j = rng.range(0, N_TERMS - 1);
+      for (int a = 0; a < 8; a++) begin
+        reg_check(pod_register(k, 8 * j + a), $sformatf("pod %0d", k));
+      end
+      for (int a = 'h80; a < 'h90; a++) begin
+        if (a != 'h83 && a != 'h87 && a != 'h8D && a != 'h8E) begin
+          reg_check(pod_register(k, a), $sformatf("pod %0d", k));
+        end
+      end
+    end
+
+    // A register whose clock gate opens at the wrong time takes the data of
+    // the last pod access, so the states run once after an all-ones write
+    // and once after a read, which carries zeros.
+    pod_write(PODS - 1, POD_ID, 32'hFFFF_FFFF);
+    seek_all(300);
+    reg_check(pod_register(0, POD_ID), "pod 0");
+    seek_all(300);
+
+    // edges become levels and levels edges
+    for (int k = 0; k < PODS; k++) begin
+      for (int j = 0; j < N_TERMS; j++) begin
+        write_term_field(k, j, 2, dense_field[k][j][1] & ~dense_field[k][j][2]);
+      end
+    end
+    seek_all(300);
+
+    // A core reset clears every pod register, which random states show for
+    // the masks and reads show for the rest. The first edges after it may be
+    // lost while the write side leaves reset, so a steady warm-up comes first.
+    pulse_core_reset();
+    core_reset_model();
+    core_cycles(20);
+    for (int k = 0; k < PODS; k++) begin
+      repeat (12) stimulus[k].push_back(lane[k]);
+    end
+    drive_all(4'hF, 1.25);
+    for (int k = 0; k < PODS; k++) begin
+      forget(k);
+      pods[k].last_state   = lane[k];
+      pods[k].has_previous = 1'b1;
+      repeat (40) stimulus[k].push_back(rng.state34());
+    end
+    flush_hits();
+    drive_all(4'hF, 1.25);
+    settle_all();
+    check_all_hits();
+    for (int k = 0; k < PODS; k++) begin
+      forget(k);
+      for (int a = 'h80; a < 'h8D; a++) begin
+        if (a != 'h83 && a != 'h87) begin
+          reg_check(pod_register(k, a), $sformatf("pod %0d after a core reset", k));
+        end
       end
     end
     for (int a = 'h90; a < 'h100; a += 'h1B) begin
       pod_write(0, a, 32'hFFFF_FFFF);
       reg_check(pod_register(0, a), "pod 0 unused");
-    end
-    for (int k = 1; k < PODS; k++) begin
-      foreach (sample[i]) begin
-        pod_write(k, sample[i], rng.word());
-      end
-      foreach (sample[i]) begin
-        reg_check(pod_register(k, sample[i]), $sformatf("pod %0d", k));
-      end
     end
 
     // frames for other nodes pass unchanged, with gaps too
@@ -1748,6 +1922,40 @@ module ribble_sce_tb;
       check_pod_status(k);
     end
     upload(2);
+    check_status_register();
+
+    // Post-trigger counts of 0 to 3 end in pairs of one or two records, with
+    // the trigger on either slot. Terms 1 and 2 keep three states in four, so
+    // the write index is often odd when a pair brings two records, and in
+    // every other round lane 0 is held high so that every state is kept.
+    for (int k = 0; k < PODS; k++) begin
+      pod_write(k, POD_STORE_ANY, 32'h0000_0006);
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < PODS; k++) begin
+        bit every = (round + k) % 2 == 0;
+        reg_write(pod_status_register(k, REG_POST_TRIGGER), (round + k) % 4);
+        set_rule(k, 0, rng.range(1, 24), rng.chance(20));
+        command(k, OP_ARM);
+        for (int i = 0; i < 2 * 40; i++) begin
+          bit [33:0] value = rng.state34();
+          value[0] |= every;
+          stimulus[k].push_back(value);
+        end
+      end
+      drive_all(4'hF, 1.25);
+      settle_all();
+      check_all_hits();
+      for (int k = 0; k < PODS; k++) begin
+        if (acquisitions[k].state != STOPPED) begin
+          command(k, OP_STOP);
+        end
+      end
+      for (int k = 0; k < PODS; k++) begin
+        upload(k);
+        forget(k);
+      end
+    end
     check_status_register();
   endtask
 
