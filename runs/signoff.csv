@@ -1,0 +1,16 @@
+name,figure,value
+ribble_pod,bench_cycles,67955
+ribble_pod,bench_pod_states_per_kcycle,1990
+ribble_pod,cell_area_um2,2971.14
+ribble_pod,core_area_um2,4475.24
+ribble_pod,die_area_um2,4771.28
+ribble_pod,excepted_endpoints,608
+ribble_pod,exceptions,15
+ribble_pod,hold_slack_ns,0.00595
+ribble_pod,max_delays_ns,0.94
+ribble_pod,period_ns,0.9412
+ribble_pod,power_mw,1.50298
+ribble_pod,setup_slack_ns,0.073196
+ribble_pod,synth_cells,13321
+ribble_pod,timed_endpoints,23363
+ribble_pod,wire_length_um,124005
