@@ -1,0 +1,34 @@
+..
+   ===========================================================================
+   README.rst : table of the runs that decided something
+   ===========================================================================
+
+Ribble-SCE Runs
+###############
+
+Each run that decided something is listed in the table below, with its
+record. Slacks are the worst of the stage's own report at SS (setup) and at
+the worst corner (hold), in ps; a dash marks a figure that the stage does not
+give. Area is the cell area without taps and fill, except where the record
+says otherwise.
+
+===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
+Run   Level    Stage reached     WNS       TNS     Hold   Overflow DRC   Area (um2)  Record
+===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
+S1    pod      synthesis, N 8-16 --        --      --     --       --    1,621-2,268 ``synthesis.rst``
+P1    pod      placement, N 12   +11.1     0       +29.7  --       --    1,944 synth ``pod_route.rst``
+P2    pod      route, N 12       +48.4     0       +6.8   0        0     not read    ``pod_route.rst``
+P3    pod      route, N 16       +44.7     0       +6.5   0        0     2,971       ``pod_route.rst``
+P4    pod      sign-off, N 16    +73.2     0       +5.95  --       0     2,971       ``pod_route.rst``
+T1    top      placement         -204      -16,400 --     --       --    not read    ``top_place.rst``
+T2    top      placement         -377      -23,758 --     --       --    45,855 all  ``top_place.rst``
+T3    top      placement         -105      -18,888 --     --       --    45,855 all  ``top_place.rst``
+T4    top      placement         +7.2      -18,726 --     --       --    45,855 all  ``top_place.rst``
+===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
+
+The top's TNS counts the 136 lane ends, which miss through the pod's timing
+view (``top_place.rst``). Its area counts the SRAMs and the pods' outlines
+with its own cells. The pod's clock trees, lane delay chains and hold margin
+were decided in runs of their own, recorded in ``pod_clock_trees.rst``,
+``pod_lane_delay.rst`` and ``pod_hold_margin.rst``. ``signoff.csv`` holds the
+figures of the pod's recorded sign-off run.
