@@ -123,10 +123,17 @@ check-top-floorplan:
 	  --utilization-limit $(UTILIZATION_LIMIT) --centre-share $(CENTRE_SHARE) \
 	  --report $(FLAT_DIR)/floorplan_check_$(FLAT_STAGE).txt
 
-# All four, each run even when another fails
+# Top pins laid on the pods' lane pins, with buffers behind them in the pod.
+# The sign-off command finds no wire to extract on these nets and no port
+# buffer at the top, so this check stands in for those two items.
+check-abutted-ports:
+	python3 scripts/check_abutted_ports.py --top-def $(TOP_DEF) \
+	  --pod-lef $(POD_VIEWS)/ribble_pod.lef --pod-netlist $(POD_NETLIST)
+
+# Each run even when another fails
 flat-checks:
 	@failed=""; \
-	for check in flat-timing flat-lane-skew flat-clocks check-top-floorplan; do \
+	for check in flat-timing flat-lane-skew flat-clocks check-top-floorplan check-abutted-ports; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
@@ -167,7 +174,8 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
 
 SIGNOFF_STEPS             := build-levels signoff-run-pod signoff-run-top flat-timing flat-lane-skew \
-                             flat-clocks check-top-floorplan scan-shift-pod scan-shift-top xcheck \
+                             flat-clocks check-top-floorplan check-abutted-ports scan-shift-pod \
+                             scan-shift-top xcheck \
                              latency unit
 
 # Every step runs even when an earlier one fails, and the verdict of each
