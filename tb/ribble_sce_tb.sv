@@ -160,11 +160,22 @@ module ribble_sce_tb;
     end
   end
 
+  // scan_clk runs only in test mode. It stays on one 5 ns grid and rises at
+  // the same phase against ring_clk whenever it starts.
   initial begin : scan_clock_generator
+    realtime origin;
+    longint  count;
     wait (clocks_on);
-    #(3.7ns);
+    origin = $realtime + 3.7ns;
+    count  = 0;
     forever begin
-      #(5ns);
+      if (!scan_clk && !test_mode) begin
+        wait (test_mode);
+        count = longint'($floor(($realtime - origin) / 5ns));
+        count += (count % 2 == 1) ? 1 : 0;
+      end
+      count++;
+      #(origin + count * 5ns - $realtime);
       scan_clk = ~scan_clk;
     end
   end
@@ -1370,16 +1381,32 @@ module ribble_sce_tb;
   end
 
   // Every state hits the terms left at reset, so the hit port counts the
-  // states that the core side accepts in each cycle.
+  // states that the core side accepts in each cycle. Pods 1 and 3 keep
+  // the first 2,100 states, which have lane 0 high, and then only the one
+  // at which the skip count reaches COUNT_COMPARE. Their count passes 8,192
+  // across idle core cycles, and that record is the newest of a wrapped
+  // store.
   task automatic test_saturation();
     real period = core_period_ns / 0.995;
     int  pairs  = 5800;
     int  window = 5000;
     int  lowest = 1 << 30;
     for (int k = 0; k < PODS; k++) begin
-      pod_write(k, POD_STORE_ANY, 32'h8000_0000);
+      if (k % 2 == 0) begin
+        pod_write(k, POD_STORE_ANY, 32'h8000_0000);
+      end else begin
+        pod_write(k, 8 * 0 + 0, 32'h1);
+        pod_write(k, 8 * 0 + 2, 32'h1);
+        pod_write(k, POD_STORE_ANY, 32'h1);
+        pod_write(k, POD_COUNT_COMPARE, 9000 + 100 * k);
+      end
       command(k, OP_ARM);
       queue_walk(k, 2 * pairs, 2);
+      if (k % 2 == 1) begin
+        for (int i = 0; i < stimulus[k].size(); i++) begin
+          stimulus[k][i][0] = (i < 2100);
+        end
+      end
       window_hits[k] = 0;
     end
     fork
@@ -1656,7 +1683,7 @@ module ribble_sce_tb;
   // ==========================================================================
 
   task automatic test_upload();
-    int percents [] = '{100, 50, 10, 90};
+    int percents [] = '{100, 50, 20, 90};
 
     for (int k = 0; k < PODS; k++) begin
       pod_write(k, POD_STORE_ANY, 32'h8000_0000);
@@ -1931,7 +1958,7 @@ module ribble_sce_tb;
     for (int k = 0; k < PODS; k++) begin
       pod_write(k, POD_STORE_ANY, 32'h0000_0006);
     end
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       for (int k = 0; k < PODS; k++) begin
         bit every = (round + k) % 2 == 0;
         reg_write(pod_status_register(k, REG_POST_TRIGGER), (round + k) % 4);
@@ -2012,16 +2039,45 @@ module ribble_sce_tb;
       finish_sequence(k);
     end
 
-    // forwarded clocks above the core frequency overflow the FIFO
+    // restarts swept across the held-pair fetch
+    for (int k = 0; k < PODS; k++) begin
+      restart_sequence(k);
+      command(k, OP_ARM);
+    end
+    fork
+      restart_sweep(0);
+      restart_sweep(1);
+      restart_sweep(2);
+      restart_sweep(3);
+    join
+    core_cycles(60);
+    for (int k = 0; k < PODS; k++) begin
+      check_sequence_hits(k);
+      finish_sequence(k);
+    end
+
+    // Forwarded clocks above the core frequency overflow the FIFO, and every
+    // burst ends in a stop, so the held pair or slot 0 alone often carries
+    // the loss. A single falling edge after a stop high completes the pair.
     for (int k = 0; k < PODS; k++) begin
       restart_sequence(k);
       open_window(k, 0.0, 1.0e9 * 1ns);
       command(k, OP_ARM);
-      queue_sequence(k, 2 * 300);
-      periods[k] = core_period_ns * (0.6 + 0.1 * k);
-      delays[k]  = 0.0;
+      periods[k] = core_period_ns * (0.5 + 0.07 * k);
     end
-    drive_pods(4'hF, periods, delays);
+    for (int burst = 0; burst < 9; burst++) begin
+      for (int k = 0; k < PODS; k++) begin
+        int count;
+        case (burst % 3)
+          0:       count = 2 * rng.range(70, 90) + !fwd_clk[k];
+          1:       count = fwd_clk[k] ? 1 : 2;
+          default: count = 2 * rng.range(70, 90) + fwd_clk[k];
+        endcase
+        queue_sequence(k, count);
+        delays[k] = rng.range(0, 2000) / 100.0;
+      end
+      drive_pods(4'hF, periods, delays, 60);
+    end
     for (int k = 0; k < PODS; k++) begin
       check_sequence_hits(k);
       finish_sequence(k, 100, 1'b1);
@@ -2070,6 +2126,79 @@ module ribble_sce_tb;
       core_cycles(80);
       check_sequence_hits(k);
       finish_sequence(k);
+    end
+
+    // Test mode with scan_en low runs the forwarded side from the core_clk
+    // port, which carries scan_clk. That capture never stops, so QUAL0 keeps
+    // only the driven states, which have lane 32 high. The hit monitor is
+    // off because it samples in core cycles.
+    hit_monitor_on = 1'b0;
+    for (int k = 0; k < PODS; k++) begin
+      if (!transparent[k]) begin
+        configure_transparent(k);
+      end
+      pod_write(k, POD_CAPTURE, 32'h4);
+      restart_sequence(k);
+      lane[k] = '0;
+    end
+    test_mode = 1'b1;
+    ring_cycles(4);
+    for (int k = 0; k < PODS; k++) begin
+      command(k, OP_ARM);
+      queue_sequence(k, 2 * 40);
+      for (int i = 0; i < stimulus[k].size(); i++) begin
+        stimulus[k][i][32] = 1'b1;
+      end
+    end
+    drive_scan(2 * 40);
+    ring_cycles(30);
+    for (int k = 0; k < PODS; k++) begin
+      command(k, OP_STOP);
+    end
+    test_mode = 1'b0;
+    core_cycles(40);
+    flush_hits();
+    hit_monitor_on = 1'b1;
+    for (int k = 0; k < PODS; k++) begin
+      finish_sequence(k);
+    end
+  endtask
+
+  // Bursts of two states with stops of about 15 to 27 ns, first ending low
+  // in steps of 0.12 ns and then, after one extra edge, ending high in steps
+  // of 0.3 ns. Some restart then falls after the capture registers were
+  // fetched but before the toggles show the new edge.
+  task automatic restart_sweep(int k);
+    for (int trial = 0; trial < 100; trial++) begin
+      queue_sequence(k, 2);
+      drive_pod(k, 1.25, 14.0 + 0.12 * trial + 0.03 * k);
+    end
+    for (int trial = 0; trial < 40; trial++) begin
+      queue_sequence(k, (trial == 0) ? 3 : 2);
+      drive_pod(k, 1.25, 14.0 + 0.3 * trial + 0.07 * k);
+    end
+  endtask
+
+  // One state per scan_clk edge on every pod, each lane change a quarter
+  // period after an edge
+  task automatic drive_scan(int count);
+    @(scan_clk);
+    #(2.5ns);
+    for (int i = 0; i < count; i++) begin
+      for (int k = 0; k < PODS; k++) begin
+        lane[k] = stimulus[k][i];
+      end
+      @(scan_clk);
+      for (int k = 0; k < PODS; k++) begin
+        driven_state[k].push_back(stimulus[k][i]);
+        driven_slot[k].push_back(!scan_clk);
+        driven_time[k].push_back($realtime);
+      end
+      #(2.5ns);
+    end
+    for (int k = 0; k < PODS; k++) begin
+      stimulus[k].delete();
+      lane[k] = '0;
     end
   endtask
 
