@@ -77,6 +77,7 @@ layout_reports = $(call layout_work,$(1))/reports/$(PLATFORM)/$(1)/base
 # Tree options that laypnr has beyond the stock command. Without a skew
 # limit its tree builder spends skew on timing.
 TREE_OPTIONS_ribble_pod := -max_skew 40
+TREE_OPTIONS_ribble_sce := -max_skew 30
 
 # The netlist comes from synthesis above, so the flow's own synthesis step
 # is marked as done and only the staged netlist and SDC drive the stages.
