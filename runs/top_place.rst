@@ -74,3 +74,7 @@ the view does not yet carry the pod's lane timing to the top. That is open,
 together with the top's clock tree, routing and sign-off. The design area
 counts the top's own cells, the 32 SRAMs and the four pods' outlines, 71% of
 the core.
+
+The 143 ps come from the ideal clocks of the placement stage, as Lane Ends at
+the Top, section 1, shows, and every lane end passes once the clocks are
+propagated.

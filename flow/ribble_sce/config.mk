@@ -21,15 +21,25 @@ export ASAP7_USE_VT           = LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* \
                                  DFFHQx4* DFFLQx4*
 
-# The pod's abstract and slow timing view come from its own flow. Another
+# The pod's abstract, timing views and GDS come from its own flow. Another
 # view of the pod may be given on make's command line.
 POD_VIEWS                    := $(abspath $(TOP_DIR)../../build/ribble_pod/views)
 POD_LEF                      ?= $(POD_VIEWS)/ribble_pod.lef
 POD_LIB                      ?= $(wildcard $(POD_VIEWS)/ribble_pod_slow.lib)
+POD_FAST_LIB                 ?= $(wildcard $(POD_VIEWS)/ribble_pod_fast.lib)
+POD_GDS                      ?= $(POD_VIEWS)/6_final.gds
+SRAM_LIB                      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(POD_LEF)
-export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(POD_LIB)
+export ADDITIONAL_LIBS        = $(SRAM_LIB) $(POD_LIB)
+export ADDITIONAL_GDS         = $(POD_GDS)
 export GDS_ALLOW_EMPTY        = fakeram.*
+
+# Every step times the slow and the fast corner. The SRAM has a typical
+# view only, which serves both, derated by the SDC.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(POD_LIB)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(POD_FAST_LIB)
 
 # -----------------------------------------------------------------------------
 #  Floorplan
@@ -78,3 +88,57 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/read_source_sdc.tcl
 export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/read_source_sdc.tcl
+
+# -----------------------------------------------------------------------------
+#  Clock trees
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, as in the pod, and the trees are built of
+# buffers only, with a strong root. TREE_OPTIONS comes from the build tools'
+# rules and holds a skew limit of 30 ps on the registers, which leaves room
+# for the SRAM lead and the pods inside the block's 100 ps.
+export CLOCK_WIRE_LAYER       = M5
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_tree_setup.tcl
+export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                                $(TREE_OPTIONS)
+
+# The core clock mux is moved under its pin before the tree is built. The
+# tree builder reads a copy of the SRAM's view that states SRAM_LEAD ps of
+# insertion. It balances at SS, and the lead at FF comes out at a little
+# over half of it.
+export CORE_CLOCK_PORT        = core_clk
+export CORE_CLOCK_MUX         = u_core_clock_mux.*
+export RING_CLOCK_MUX         = u_ring_clock_mux.*
+export RING_DELAY_CELL        = BUFx4_ASAP7_75t_L
+export SRAM_MASTER            = fakeram_256x64
+export SRAM_CLOCK_PIN         = clk
+export SRAM_LEAD              = 62
+export SRAM_TREE_LIB          = $(OBJECTS_DIR)/fakeram_256x64_tree.lib
+
+# Port budgets follow the trees, so the stock repair after the tree is left
+# out and the hook repairs once both modes have been read. The hook first
+# delays the ring tree to the core tree's mean, since both carry scan_clk
+# in mode shift.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_tree.tcl
+export PORT_BUFFER            = BUFx2_ASAP7_75t_L
+export CLOCK_PORTS            = core_clk ring_clk scan_clk
+export CLOCK_PORT_BUFFER      = BUFx12f_ASAP7_75t_L
+
+# Clock report
+export REPORT_CLOCKS          = core_clk ring_clk
+export POD_CLOCK_REPORT       = $(abspath $(TOP_DIR)../../build/ribble_pod/reports/asap7/ribble_pod/base/clock_report_6_final.txt)
+
+# -----------------------------------------------------------------------------
+#  Repair
+# -----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN      = 5
+
+# -----------------------------------------------------------------------------
+#  Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_route_setup.tcl

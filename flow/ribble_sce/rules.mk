@@ -8,6 +8,10 @@ FLOORPLAN_SCRIPTS_ribble_sce := flow/scripts/top_floorplan.tcl flow/scripts/top_
                                 flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS_ribble_sce     := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl \
                                 flow/scripts/top_place_repair.tcl
+CTS_SCRIPTS_ribble_sce       := flow/scripts/top_tree_setup.tcl flow/scripts/top_tree.tcl \
+                                flow/scripts/top_modes.tcl flow/scripts/top_clock_nets.tcl \
+                                scripts/top_sram_tree_lib.py
+ROUTE_SCRIPTS_ribble_sce     := flow/scripts/top_route_setup.tcl flow/scripts/top_modes.tcl
 SYNTH_MACRO_LIBS_ribble_sce   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 TOP_WORK    = $(abspath $(BUILD)/ribble_sce)
@@ -54,6 +58,47 @@ early-top: floorplan-top place-top
 	signoff run signoff/ribble_sce.toml --early $(TOP_RESULTS)/3_place.odb.def
 
 # -----------------------------------------------------------------------------
+#  Clock trees, routing and GDS
+# -----------------------------------------------------------------------------
+
+.PHONY: cts-top grt-top route-top finish-top
+
+# The tree builder's copy of the SRAM view, with the SRAM lead as insertion
+SRAM_TREE_LIB = $(TOP_WORK)/objects/asap7/ribble_sce/base/fakeram_256x64_tree.lib
+
+$(SRAM_TREE_LIB): scripts/top_sram_tree_lib.py flow/ribble_sce/config.mk
+	python3 scripts/top_sram_tree_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $@ \
+	  --lead-ps $$(sed -n 's/^export SRAM_LEAD *= *//p' flow/ribble_sce/config.mk)
+
+# Each target goes on from the last stage that is up to date.
+cts-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
+	$(call layout_stage,ribble_sce,cts)
+
+grt-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
+	$(call layout_stage,ribble_sce,grt)
+
+route-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
+	$(call layout_stage,ribble_sce,route)
+
+finish-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
+	$(call layout_stage,ribble_sce,finish)
+
+# -----------------------------------------------------------------------------
+#  Reports
+# -----------------------------------------------------------------------------
+
+.PHONY: timing-top clocks-top
+
+# Slack in both modes and corners, of the final layout or of TIMING_STAGE
+timing-top:
+	$(call layout_script,ribble_sce,flow/scripts/top_timing.tcl)
+
+# Insertion, skew and SRAM lead of the core tree, of the final layout or
+# of CLOCK_STAGE
+clocks-top:
+	$(call layout_script,ribble_sce,scripts/top_clock_report.tcl)
+
+# -----------------------------------------------------------------------------
 #  Pictures
 # -----------------------------------------------------------------------------
 
@@ -63,6 +108,13 @@ images-top: floorplan-top place-top
 	@mkdir -p $(TOP_IMAGES)
 	$(call layout_image,ribble_sce,flow/scripts/draw_layout.tcl,$(TOP_RESULTS)/2_floorplan.odb.def,$(TOP_IMAGES)/ribble_sce_floorplan.png)
 	$(call layout_image,ribble_sce,flow/scripts/draw_layout.tcl,$(TOP_RESULTS)/3_place.odb.def,$(TOP_IMAGES)/ribble_sce_placed.png)
+
+# The routed top, once finish-top has written it
+.PHONY: image-routed-top
+
+image-routed-top:
+	@mkdir -p $(TOP_IMAGES)
+	$(call layout_image,ribble_sce,flow/scripts/draw_layout.tcl,$(TOP_RESULTS)/6_final.def,$(TOP_IMAGES)/ribble_sce_routed.png)
 
 .PHONY: clean-top
 clean-top:

@@ -270,9 +270,11 @@ set east_ports [concat [ports_matching {ring_out_.*}] [ports_matching {scan_out.
 set_io_pin_constraint -pin_names $west_ports -region left:$side_low-$side_high
 set_io_pin_constraint -pin_names $east_ports -region right:$side_low-$side_high
 
+# The north edge pins go on M7, because on M5 they stood between the ends
+# of the core's M5 straps and ten wires into them broke M4 and M5 spacing.
 place_pins \
   -hor_layers M6 \
-  -ver_layers M5 \
+  -ver_layers M7 \
   -corner_avoidance 2 \
   -exclude bottom:*
 

@@ -45,7 +45,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # M7 straps over each pod cross its M6 supply pins and rise to the M8 mesh.
-define_pdn_grid -name pod -macro -cells {ribble_pod} -voltage_domains CORE
+# The core's M5 straps stop 0.54 um above each pod. Without the halo the
+# ground straps came down to 0.15 um above the pod, where the pod's M5 pins
+# at 0.24 um pitch lie under them, and 186 wires into those pins broke M5
+# spacing at the strap ends. The rows allow no larger halo.
+define_pdn_grid -name pod -macro -cells {ribble_pod} -voltage_domains CORE \
+  -halo {0 0 0 0.54}
 add_pdn_stripe -grid pod -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid pod -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid pod -layers {M7 M8} -cut_pitch 0.078

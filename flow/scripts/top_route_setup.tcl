@@ -1,0 +1,16 @@
+# =============================================================================
+#  top_route_setup.tcl : both modes and layer room ahead of global routing
+# =============================================================================
+
+source [file join [file dirname [info script]] top_modes.tcl]
+top_read_modes
+
+# The SRAMs block M1 to M4, so M6 is the only horizontal layer over the
+# SRAM rows, and the gap between the rows carries most horizontal wires. At
+# the platform's reduction of 0.25 about 50 gcell edges there ended one
+# track over, all with free tracks left, so the horizontal layers keep more
+# of their tracks. The detailed router closes these layers without
+# violations.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M6 0.05
