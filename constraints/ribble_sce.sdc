@@ -186,9 +186,13 @@ if {$sdc_mode eq "func"} {
     # the lanes and the functional ports included.
     set scan_edge [at_mean_arrival scan_clk]
 
+    # The tester launches shift inputs at most 20% into the scan period and
+    # holds them 10% past the edge. The falling-edge capture flops of the
+    # pods take scan_en half a period after the rising edge, which leaves no
+    # room for the top's and the pod's scan_en trees after a 40% budget.
     set shift_inputs [get_ports {pod*_lane* seq_mark* up_tready ring_in_* scan_en scan_in*}]
-    set_input_delay  {*}$scan_edge -max [expr {0.40 * $scan_period}] $shift_inputs
-    set_input_delay  {*}$scan_edge -min 0                            $shift_inputs
+    set_input_delay  {*}$scan_edge -max [expr {0.20 * $scan_period}] $shift_inputs
+    set_input_delay  {*}$scan_edge -min [expr {0.10 * $scan_period}] $shift_inputs
 
     set shift_outputs [get_ports {seq_hit* up_tdata* up_tvalid up_tlast ring_out_* scan_out*}]
     set_output_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $shift_outputs

@@ -1,0 +1,62 @@
+..
+   ===========================================================================
+   flat_checks.rst : flat checks of the block and the shift budgets
+   ===========================================================================
+
+Flat Checks of the Block
+########################
+
+The block's own checks read the top's routed netlist with the pods' routed
+netlists linked under their instances, each pod's extraction read with its
+instance path, one corner per session (``make flat-checks``). They measure
+what the sign-off command does not: timing across the hierarchy, the skew of
+all 136 lanes, insertion and skew to every sink, the floorplan rules and the
+abutted lane pins.
+
+1 Shift Budgets
+===============
+
+The first flat timing, on the top's tree database, failed in mode shift while
+each level alone passed:
+
+.. code-block:: text
+
+   mode   corner  setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
+   shift  slow       -697.8     -69783.0      140        2.2          0.0        0
+   shift  fast       -130.2      -4203.0      ...      -41.9      -4436.0      136
+
+The worst setup path ran from ``scan_en`` into the pods' falling-edge capture
+flops, which take it half a scan period after the rising edge. The top's shift
+budget let ``scan_en`` arrive at 40% of the period, and the top's and the
+pod's ``scan_en`` trees then did not fit in the remaining 10%. The pods' views
+are written in mode func, so the top's own analysis could not see these paths.
+The hold misses were the 136 lane capture flops, whose inputs had a minimum
+delay of 0 against a clock that reaches them through the core tree and the
+forwarded tree in mode shift. The top's shift inputs now arrive at most 20%
+into the scan period and are held 10% past the edge, a tester's usual
+figures, and the top was rebuilt from them.
+
+2 Results
+=========
+
+The flat figures of the rebuilt top are given in the table below, in ps.
+
+=============================== ============== ============== ========
+Check                           SS             FF             Limit
+=============================== ============== ============== ========
+Setup WNS, func / shift         63.8 / 436.8   143.0 / 670.3  >= 0
+Hold WNS, func / shift          18.5 / 18.5    6.5 / 6.5      >= 0
+Lane skew, 272 lane edges       22.5           -17.3          +-60
+core_clk insertion, every sink  390.6 - 472.5  --             <= 590
+core_clk skew, block            82.0           --             <= 100
+core_clk skew, worst pod        31.3           --             <= 80
+SRAM clock pins                 390.6 - 406.1  --             --
+fwd_clk insertion, every pod    255.1 - 267.5  --             <= 350
+=============================== ============== ============== ========
+
+The floorplan check passes its 24 items: the core is 26.7% filled by the top's
+cells and taps, the fullest pair channel 61.9%, SLVT 4.8% of the top's cells
+and 0.1% of the pod's, the gaps between pods 11.7 and 11.9 um, every pin on its
+side and in lane order, every left SRAM mirrored. All 144 lane, forwarded
+clock and forwarded reset pins of the top lie on their pod pins with no wire,
+and each pod pin drives only buffers. The clock check was run at SS only.

@@ -1,0 +1,51 @@
+..
+   ===========================================================================
+   rtl_freeze.rst : RTL freeze and the outlines it fixes
+   ===========================================================================
+
+RTL Freeze
+##########
+
+The RTL is frozen at commit e8bc1d0, the last change that a layout run called
+for. Both levels have since been routed to GDS from it and judged by whole
+sign-off runs (``pod_route.rst``, ``top_route.rst``). A later change of the
+RTL needs a reason from a report, a review or a failing test, and is recorded
+here.
+
+1 Changes Before the Freeze
+===========================
+
+The RTL changes that runs and tests called for are given in the table below.
+
+======== ==================================================== ==================
+Commit   Change                                               Reason
+======== ==================================================== ==================
+00c364f  pods instantiated without a parameter override       design check
+794269d  ring bytes delayed by the reset synchronizer depth   ``resets`` run
+c2878e3  ``N_TERMS`` set to 16                                ``synthesis.rst``
+ddf025e  each bank pair takes only its possible sources       ``top_place.rst``
+e8bc1d0  data selects from the pods' valid registers          ``top_place.rst``
+======== ==================================================== ==================
+
+2 Outlines
+==========
+
+The outlines at the freeze are given in the table below, in micrometres, as
+the floorplans set them and the sign-off runs measured them.
+
+================== ============================ ==============================
+Item               Pod                          Top
+================== ============================ ==============================
+Die                0 0 78.192 61.020            0 0 360 180
+Core               1.080 1.080 77.112 59.940    0 0.27 359.964 179.82
+Core area          4,475.2 um2                  64,631.5 um2
+Cells at 58%       2,596 um2 as scan twins      --
+Placed             60.9% with taps              --
+Routed cell area   2,971.1 um2, 66.4% of core   5,173.3 um2 of own cells
+Core use           --                           72.7% with SRAMs and pods
+================== ============================ ==============================
+
+The pod's outline is the one that the 58% start gives from its first
+synthesis at 16 terms (2,268 um2, or 2,596 um2 with every flop counted as its
+scan twin), at the aspect of the plan's outline. Clock trees, the lane delay
+chains and 2,055 hold buffers take it to 66.4% once routed.
