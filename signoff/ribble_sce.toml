@@ -55,12 +55,18 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Every data port against scan_clk while the chains shift
+# Every data port against scan_clk while the chains shift. The tester
+# launches inputs at most 20% into the scan period and holds them 10% past
+# the edge, so that scan_en still reaches the pods' falling-edge flops within
+# half a period through both levels' scan_en trees.
 [[timing.port]]
-name       = ["pod*_lane*", "seq_*", "up_*", "ring_in_*", "ring_out_*",
-              "scan_en", "scan_in*", "scan_out*"]
+name       = ["pod*_lane*", "seq_mark*", "up_tready", "ring_in_*", "scan_en", "scan_in*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [10.0, 20.0]
+
+[[timing.port]]
+name       = ["seq_hit*", "up_tdata*", "up_tvalid", "up_tlast", "ring_out_*", "scan_out*"]
+modes      = ["shift"]
 output_pct = [0.0, 40.0]
 
 # -----------------------------------------------------------------------------
