@@ -113,6 +113,12 @@ doc/images/ribble_pod_placed.png: report-pod
 	@mkdir -p $(@D)
 	$(call layout_image,ribble_pod,flow/scripts/draw_layout.tcl,$(POD_RESULTS)/3_place.def,$@)
 
+# The routed pod, once finish-pod has written it
+.PHONY: image-routed-pod
+
+image-routed-pod:
+	$(call layout_image,ribble_pod,flow/scripts/draw_layout.tcl,$(POD_RESULTS)/6_final.def,doc/images/ribble_pod_routed.png)
+
 cts-pod: $(call layout_work,ribble_pod)/staged
 	$(call layout_stage,ribble_pod,cts)
 

@@ -115,6 +115,7 @@ images-top: floorplan-top place-top
 image-routed-top:
 	@mkdir -p $(TOP_IMAGES)
 	$(call layout_image,ribble_sce,flow/scripts/draw_layout.tcl,$(TOP_RESULTS)/6_final.def,$(TOP_IMAGES)/ribble_sce_routed.png)
+	cp $(TOP_IMAGES)/ribble_sce_routed.png doc/images/ribble_sce_routed.png
 
 .PHONY: clean-top
 clean-top:
