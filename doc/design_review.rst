@@ -38,10 +38,10 @@ DR-6   medium   Arming or a mode write during an upload      Upload latches pod,
                 stalled or redirected it                     length; refusals with status bits    ``test_dr6_*``
 DR-7   medium   A pair channel fed by three write buses was  10 um channels, halos of 0.5 um at   early sign-off of the placed top;
                 too narrow, and its short rows had no taps   most, taps placed in every row       ``make channels-top``
-DR-8   medium   The top's 2% drop share was below what the   Shares of 0.5% pod and 2.5% top;     sign-off drop check of each level
-                SRAM field draws                             M9 bumps at 40 um pitch or less      (not yet run)
-DR-9   medium   A 40 ps SRAM clock lead at SS shrank to      Lead of at least 20 ps at FF, about  FF hold of the routed top; clock
-                23 ps at FF and failed the SRAM's 50 ps hold one delay cell per SRAM input        report (not yet run)
+DR-8   medium   The top's 2% drop share was below what the   Shares of 0.5% pod and 2.5% top;     sign-off drop check of each level;
+                SRAM field draws                             M9 bumps at 40 um pitch or less      ``runs/top_route.rst``
+DR-9   medium   A 40 ps SRAM clock lead at SS shrank to      Lead of at least 20 ps at FF, about  FF hold at the SRAM pins of the
+                23 ps at FF and failed the SRAM's 50 ps hold one delay cell per SRAM input        routed top; ``make flat-clocks``
 DR-10  medium   A deep FIFO branch of the forwarded tree put Forwarded tree balanced over all its FF hold report of the pod after
                 about 145 ps of hold on the FIFO             sinks within 60 ps; lanes matched    the tree; lane-skew report
 DR-11  low      Pairs placed 41.4 um apart overlapped        Positions from the SRAM's LEF by     CI floorplan check; sign-off
@@ -69,8 +69,8 @@ SR-3   medium   An upload of a pod with no records latched   Upload accepted onl
 SR-4   high     ``fwd_rst_n`` alone: the core saw the new    Write pointer synchronized one stage bench ``bursts``, ``resets``; pod
                 write pointer before the reset status and    more than the reset status; status   front unit bench ``reset``
                 popped a stale entry                         forces the FIFO empty at once
-SR-5   medium   The top's drop analysis had no current for   Pod power added to the top's drop    sign-off drop check of the top
-                the pods, and no bumps over them             analysis; bumps over the pods too    (not yet run)
+SR-5   medium   The top's drop analysis had no current for   Pod power added to the top's drop    sign-off drop check of the top;
+                the pods, and no bumps over them             analysis; bumps over the pods too    ``runs/top_route.rst``
 SR-6   medium   A mode write between capture and upload made Accepted CONFIG write clears every   bench ``triggers``, ``modes``;
                 the stored records ambiguous                 pod's count, WRAPPED and trigger     model ``test_config_clears``
                                                              status
