@@ -127,3 +127,26 @@ clean-top:
 
 image-top: images-top
 	cp $(TOP_IMAGES)/ribble_sce_placed.png doc/images/ribble_sce_placed.png
+
+# -----------------------------------------------------------------------------
+#  Hand-off views
+# -----------------------------------------------------------------------------
+
+# One session for each mode and corner, from a copy of the SDC without its
+# set_driving_cell lines. The layout runs at two corners, so the typical
+# libraries are named here for the views alone.
+TOP_VIEWS      = $(BUILD)/ribble_sce/views
+TOP_VIEW_MODES = func shift
+
+.PHONY: views-top
+
+views-top:
+	@mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(SDC_ribble_sce) > $(TOP_VIEWS)/ribble_sce_views.sdc
+	$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  $(call layout_script,ribble_sce,flow/scripts/top_views.tcl) CORNERS=$(corner) \
+	    VIEW_MODE=$(mode) VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(POD_VIEWS))/ribble_pod_typical.lib' \
+	    RUN_LOG_NAME_STEM=top_views_$(mode)_$(corner) > /dev/null &&)) true
+	cp $(foreach file,6_final.v 6_final.spef 6_final.def 6_final.gds,$(TOP_RESULTS)/$(file)) $(TOP_VIEWS)/
+	@ls $(TOP_VIEWS)
