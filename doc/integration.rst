@@ -15,20 +15,21 @@ the architecture and budgets are in the Ribble-SCE Specification.
 ================
 
 The views of each level are given in the table below, as the Makefile writes
-them under ``build/`` (``make views-pod`` for the pod). The top's views follow
-its routing, which is not complete yet.
+them under ``build/`` (``make views-pod`` and ``make views-top``). The top's
+Liberty views are written for modes func and shift, the pod's for func, in
+which the top reads them.
 
-============= =============================================
-View          Pod
-============= =============================================
-GDS           ``build/ribble_pod/views/6_final.gds``
-LEF abstract  ``build/ribble_pod/views/ribble_pod.lef``
-Liberty       ``build/ribble_pod/views/ribble_pod_slow.lib``,
-              ``_typical.lib`` and ``_fast.lib``
-Netlist       ``build/ribble_pod/views/6_final.v``
-SPEF          ``build/ribble_pod/views/6_final.spef``
-SDC           ``constraints/ribble_pod.sdc``
-============= =============================================
+============= ============================================ =============================================
+View          Top                                          Pod
+============= ============================================ =============================================
+GDS           ``build/ribble_sce/views/6_final.gds``       ``build/ribble_pod/views/6_final.gds``
+LEF abstract  ``build/ribble_sce/views/ribble_sce.lef``    ``build/ribble_pod/views/ribble_pod.lef``
+Liberty       ``ribble_sce_MODE_CORNER.lib`` there, for    ``ribble_pod_CORNER.lib`` there, for
+              modes func and shift at slow, typical, fast  slow, typical and fast
+Netlist       ``build/ribble_sce/views/6_final.v``         ``build/ribble_pod/views/6_final.v``
+SPEF          ``build/ribble_sce/views/6_final.spef``      ``build/ribble_pod/views/6_final.spef``
+SDC           ``constraints/ribble_sce.sdc``               ``constraints/ribble_pod.sdc``
+============= ============================================ =============================================
 
 Each Liberty view is written in a session with one corner loaded, from a copy
 of the SDC without its driving cells, so that no view carries another
