@@ -60,3 +60,14 @@ and 0.1% of the pod's, the gaps between pods 11.7 and 11.9 um, every pin on its
 side and in lane order, every left SRAM mirrored. All 144 lane, forwarded
 clock and forwarded reset pins of the top lie on their pod pins with no wire,
 and each pod pin drives only buffers. The clock check was run at SS only.
+
+3 From a Clean Checkout
+=======================
+
+``make THREADS=4 signoff`` was run in a fresh clone with every step but the
+two sign-off runs (``SIGNOFF_STEPS`` without ``signoff-run-pod`` and
+``signoff-run-top``). It synthesized and laid out both levels from RTL to GDS
+and views and passed every check above, the scan shifts, the reset X check,
+the latency bench and the unit benches, in 7.5 minutes. The two sign-off runs
+were made on the main build (``pod_route.rst``, ``top_route.rst``), whose
+layouts came from the same scripts at other thread counts.
