@@ -14,3 +14,18 @@ ribble_pod,setup_slack_ns,0.073196
 ribble_pod,synth_cells,13321
 ribble_pod,timed_endpoints,23363
 ribble_pod,wire_length_um,124005
+ribble_sce,bench_cycles,67955
+ribble_sce,bench_pod_states_per_kcycle,1990
+ribble_sce,cell_area_um2,5148.46
+ribble_sce,core_area_um2,64631.5
+ribble_sce,die_area_um2,64800
+ribble_sce,excepted_endpoints,684
+ribble_sce,exceptions,17
+ribble_sce,hold_slack_ns,0.007639
+ribble_sce,max_delays_ns,0.94
+ribble_sce,period_ns,0.9412
+ribble_sce,power_mw,202.887
+ribble_sce,setup_slack_ns,0.075125
+ribble_sce,synth_cells,16002
+ribble_sce,timed_endpoints,32200
+ribble_sce,wire_length_um,468701

@@ -131,3 +131,17 @@ were removed before this run. Four checks stay open, each on its own row:
 The first two follow from the pin plan of the pods, in which the top adds no
 wire to a lane. They need a decision on the plan or on the sign-off
 configuration, not a change of the layout.
+
+5 Recorded Run
+==============
+
+After the shift budgets changed (``flat_checks.rst``) the top was rebuilt from
+its floorplan and judged again with ``signoff run signoff/ribble_sce.toml -j
+12 --record``, which took 20 minutes and wrote its figures into
+``runs/signoff.csv``. It gave 75.1 ps of setup slack at SS in func and 676.4
+ps in shift, 7.6 ps of hold at FF, 1.13% of static drop with each pod counted
+at its own run's 1.50 mW and the SRAMs at 3 mW each, 202.9 mW of workload
+power and 72.6% core use. All 30 drawn mutants and 18 of 20 in control logic
+were caught, with every line and branch covered. The excerpt is in
+``signoff_ribble_sce.txt``. Parasitics and the port buffer item stay open on
+the 144 abutted nets, as the pending list says.
