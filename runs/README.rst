@@ -20,15 +20,22 @@ P1    pod      placement, N 12   +11.1     0       +29.7  --       --    1,944 s
 P2    pod      route, N 12       +48.4     0       +6.8   0        0     not read    ``pod_route.rst``
 P3    pod      route, N 16       +44.7     0       +6.5   0        0     2,971       ``pod_route.rst``
 P4    pod      sign-off, N 16    +73.2     0       +5.95  --       0     2,971       ``pod_route.rst``
+P5    pod      sign-off, final   +73.2     0       +5.95  --       0     2,971       ``signoff_ribble_pod.txt``
 T1    top      placement         -204      -16,400 --     --       --    not read    ``top_place.rst``
 T2    top      placement         -377      -23,758 --     --       --    45,855 all  ``top_place.rst``
 T3    top      placement         -105      -18,888 --     --       --    45,855 all  ``top_place.rst``
 T4    top      placement         +7.2      -18,726 --     --       --    45,855 all  ``top_place.rst``
+T5    top      route             +63.3     0       +7.0   1 edge   0     5,173       ``top_route.rst``
+T6    top      route, new budget +63.3     0       +7.0   1 edge   0     5,148       ``flat_checks.rst``
+T7    top      sign-off          +75.1     0       +7.6   --       0     5,148       ``top_route.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
 view (``top_place.rst``). Its area counts the SRAMs and the pods' outlines
 with its own cells. The pod's clock trees, lane delay chains and hold margin
 were decided in runs of their own, recorded in ``pod_clock_trees.rst``,
-``pod_lane_delay.rst`` and ``pod_hold_margin.rst``. ``signoff.csv`` holds the
-figures of the pod's recorded sign-off run.
+``pod_lane_delay.rst`` and ``pod_hold_margin.rst``, and the top's clock trees
+and lane ends in ``top_clock_tree.rst`` and ``top_lane_ends.rst``. The top's
+overflow is one gcell edge one track over, with the track free. Run P5 is the
+pod's SIGNOFF PASS. ``signoff.csv`` holds the figures of both levels' recorded
+sign-off runs, and ``rtl_freeze.rst`` declares the RTL freeze.
