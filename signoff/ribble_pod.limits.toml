@@ -38,3 +38,8 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at the 58% starting utilization, 78.192 x 61.020 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 4771.3

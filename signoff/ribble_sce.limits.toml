@@ -84,3 +84,8 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_pod_states_per_kcycle"
 min    = 1980
+
+# 2:1 outline of 360 x 180 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 64800
