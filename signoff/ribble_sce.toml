@@ -123,3 +123,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# -----------------------------------------------------------------------------
+#  Power
+# -----------------------------------------------------------------------------
+
+# The window of sustained capture in the workload run: all four pods at
+# 800 MHz DDR with every state stored, the worst sustained operation
+[power]
+from_ns = "capture_start_ns"
+to_ns   = "capture_end_ns"

@@ -1345,7 +1345,34 @@ module ribble_sce_tb;
   // Run: workload
   // ==========================================================================
 
+  // Sustained capture, the worst sustained operation for power and drop:
+  // all four pods at 800 MHz DDR with every state stored and random lanes
+  // (each lane changes in about half of the states). The two FIGURE lines
+  // bound the window of the power and drop analysis; it opens once every
+  // pod's first states have crossed its FIFO into the store and closes
+  // before the first stream ends.
+  localparam int WINDOW_PAIRS = 1600;
+
+  task automatic capture_window();
+    for (int k = 0; k < PODS; k++) begin
+      pod_write(k, POD_STORE_ANY, 32'h8000_0000);
+      command(k, OP_ARM);
+      queue_walk(k, 2 * WINDOW_PAIRS, 1);
+    end
+    fork
+      drive_all(4'hF, 1.25);
+      begin
+        #100ns;
+        $display("FIGURE capture_start_ns %0.1f", $realtime / 1ns);
+        #((WINDOW_PAIRS - 160) * 1.25ns);
+        $display("FIGURE capture_end_ns %0.1f", $realtime / 1ns);
+      end
+    join
+    finish_acquisitions(4'hF, 10);
+  endtask
+
   task automatic test_workload();
+    capture_window();
     for (int round = 0; round < 2; round++) begin
       int pairs = (round == 0) ? 2600 : 1400;
       for (int k = 0; k < PODS; k++) begin
