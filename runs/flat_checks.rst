@@ -71,3 +71,28 @@ and views and passed every check above, the scan shifts, the reset X check,
 the latency bench and the unit benches, in 7.5 minutes. The two sign-off runs
 were made on the main build (``pod_route.rst``, ``top_route.rst``), whose
 layouts came from the same scripts at other thread counts.
+
+4 Abutted Ports on a Bad Input
+==============================
+
+The abutted-port check was run once on a copy of the top's routed DEF with
+the pin ``pod0_lane[5]`` moved 0.48 um east, and a copy of the pod's routed
+netlist whose first cell behind ``lane[5]`` is an AND gate instead of a
+buffer:
+
+.. code-block:: text
+
+   make check-abutted-ports TOP_DEF=build/abut/moved.def POD_NETLIST=build/abut/gate.v
+
+   FAIL pod0_lane[5]: top pin on M5 [21.888, 0.0, 21.912, 0.084] does not lie on u_pod0/lane[5]
+   FAIL pod0_lane[5]: u_pod0/lane[5] drives [('AND2x2_ASAP7_75t_L', 'lane_delay_lane_5_71389', 'A')], not buffers alone
+   FAIL pod1_lane[5]: u_pod1/lane[5] drives [('AND2x2_ASAP7_75t_L', 'lane_delay_lane_5_71389', 'A')], not buffers alone
+   FAIL pod2_lane[5]: u_pod2/lane[5] drives [('AND2x2_ASAP7_75t_L', 'lane_delay_lane_5_71389', 'A')], not buffers alone
+   FAIL pod3_lane[5]: u_pod3/lane[5] drives [('AND2x2_ASAP7_75t_L', 'lane_delay_lane_5_71389', 'A')], not buffers alone
+   abutted ports: 144 checked, 5 faults
+
+It exited with status 2 from make. The copies were made from the routed
+files with two one-line edits (``FIXED ( 21420 42 )`` to ``( 21900 42 )`` in
+the pin's entry, ``BUFx4_ASAP7_75t_L lane_delay_lane_5_71389`` to
+``AND2x2_ASAP7_75t_L``). The same check on the routed files reports 144
+checked and 0 faults.
