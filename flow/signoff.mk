@@ -90,27 +90,62 @@ flat-timing: $(TOP_NETLIST) $(TOP_SPEF)
 	cat $(FLAT_DIR)/timing.txt; \
 	exit $$status
 
-# Data delay less clock latency of the 136 lanes, from the top's pins
+# Each corner's report is read back: every lane of every pod on both edges,
+# each row with six figures and a verdict, and one summary line.
+lane_report_check = awk ' \
+	  /^lane +edge/ { table = 1; next } \
+	  table && /^$$/ { table = 0; next } \
+	  table { \
+	    parsed = NF == 9 && $$1 ~ /^pod[0-3]_lane\[([0-9]|[12][0-9]|3[0-3])\]$$/ \
+	      && $$2 ~ /^(rise|fall)$$/ && $$9 ~ /^(pass|FAIL)$$/; \
+	    for (i = 3; i <= 8; i++) parsed = parsed && $$i ~ /^-?[0-9]+\.[0-9]$$/; \
+	    if (!parsed) { print FILENAME ": unparsed row: " $$0; bad++ } \
+	    else if (seen[$$1 " " $$2]++) { print FILENAME ": repeated row: " $$1 " " $$2; bad++ } \
+	    else rows++; \
+	    next } \
+	  /^Lane skew [a-z]+: / { summary++ } \
+	  END { if (rows != 272 || summary != 1) print FILENAME ": " rows + 0 " of 272 lane edges, " \
+	          summary + 0 " summary lines"; exit bad || rows != 272 || summary != 1 }' $(1)
+
+# Run and commit of the combined report, filled in by the rule
+LANE_REPORT_RUN           ?=
+
+# Data delay less clock latency of the 136 lanes from the top's pins, and
+# the slack of their capture flops in mode func. One report for each corner
+# and one for both.
 flat-lane-skew: $(TOP_NETLIST) $(TOP_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  report=$(FLAT_DIR)/lane_skew_$$corner.txt; \
 	  $(call flat_run,scripts/flat_lane_skew.tcl,FLAT_CORNER=$$corner \
-	    LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT),flat_lane_skew_$$corner,$$report) || status=1; \
+	    FLAT_SDC=$(abspath $(SDC_ribble_sce)) LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT),flat_lane_skew_$$corner,$$report) \
+	    || status=1; \
+	  $(call lane_report_check,$$report) || status=1; \
 	  [ -f $$report ] && tail -n 1 $$report; \
 	done; \
+	{ echo "Lane skew and capture slack of the 136 lanes, corners $(FLAT_CORNERS)"; \
+	  echo "Written by scripts/flat_lane_skew.tcl through make flat-lane-skew"; \
+	  echo "Run:"; \
+	  echo "Commit:"; \
+	  for corner in $(FLAT_CORNERS); do echo; cat $(FLAT_DIR)/lane_skew_$$corner.txt; done; \
+	} | sed -e 's|^Run:$$|Run:    $(LANE_REPORT_RUN)|' \
+	        -e "s|^Commit:$$|Commit: $$(git rev-parse --short HEAD)|" > $(FLAT_DIR)/lane_skew.txt; \
 	exit $$status
 
-# Insertion and skew of the core and forwarded trees at the slow corner
+# Insertion and skew of the core and forwarded trees at each corner. The
+# limits are those of SS, which FF meets with room to spare.
 flat-clocks: $(TOP_NETLIST) $(TOP_SPEF)
 	@mkdir -p $(FLAT_DIR)
-	@report=$(FLAT_DIR)/clock_trees_slow.txt; status=0; \
-	$(call flat_run,scripts/flat_clocks.tcl,FLAT_CORNER=slow \
-	  CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
-	  POD_SKEW_LIMIT=$(POD_SKEW_LIMIT) FORWARDED_INSERTION_LIMIT=$(FORWARDED_INSERTION_LIMIT),flat_clocks_slow,$$report) \
-	  || status=1; \
-	[ -f $$report ] && tail -n +3 $$report; \
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  report=$(FLAT_DIR)/clock_trees_$$corner.txt; \
+	  $(call flat_run,scripts/flat_clocks.tcl,FLAT_CORNER=$$corner \
+	    CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
+	    POD_SKEW_LIMIT=$(POD_SKEW_LIMIT) FORWARDED_INSERTION_LIMIT=$(FORWARDED_INSERTION_LIMIT),flat_clocks_$$corner,$$report) \
+	    || status=1; \
+	  [ -f $$report ] && tail -n +3 $$report; \
+	done; \
 	exit $$status
 
 check-top-floorplan:
@@ -130,10 +165,21 @@ check-abutted-ports:
 	python3 scripts/check_abutted_ports.py --top-def $(TOP_DEF) \
 	  --pod-lef $(POD_VIEWS)/ribble_pod.lef --pod-netlist $(POD_NETLIST)
 
+PIN_ORDER_DOC             ?= doc/integration.rst
+
+.PHONY: check-pin-order
+
+# The pod pin order table of the integration notes, section 8, against the
+# pins of the routed pod
+check-pin-order:
+	@mkdir -p $(FLAT_DIR)
+	python3 scripts/check_pin_order.py --doc $(PIN_ORDER_DOC) --def $(POD_DEF) \
+	  --report $(FLAT_DIR)/pin_order.txt
+
 # Each run even when another fails
 flat-checks:
 	@failed=""; \
-	for check in flat-timing flat-lane-skew flat-clocks check-top-floorplan check-abutted-ports; do \
+	for check in flat-timing flat-lane-skew flat-clocks check-top-floorplan check-abutted-ports check-pin-order; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
@@ -174,7 +220,7 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
 
 SIGNOFF_STEPS             := build-levels signoff-run-pod signoff-run-top flat-timing flat-lane-skew \
-                             flat-clocks check-top-floorplan check-abutted-ports scan-shift-pod \
+                             flat-clocks check-top-floorplan check-abutted-ports check-pin-order scan-shift-pod \
                              scan-shift-top xcheck \
                              latency unit
 

@@ -1,5 +1,5 @@
 # =============================================================================
-#  flat_lane_skew.tcl : lane skew of every pod in the flat block
+#  flat_lane_skew.tcl : lane skew and capture slack of every pod
 # =============================================================================
 
 source [file join [file dirname [info script]] flat_load.tcl]
@@ -9,7 +9,7 @@ set limit  [expr {[info exists ::env(LANE_SKEW_LIMIT)] ? $::env(LANE_SKEW_LIMIT)
 set output $::env(FLAT_DIR)/lane_skew_$flat_corner.txt
 
 # -----------------------------------------------------------------------------
-#  Constraints of the measurement
+#  Mode lanes
 # -----------------------------------------------------------------------------
 
 # Forwarded clocks and lanes alone, without derates or uncertainty, so that
@@ -26,67 +26,162 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {fwd_clk* pod*_lane*}]
 set_propagated_clock [get_clocks fwd_clk*]
 
+# -----------------------------------------------------------------------------
+#  Mode func
+# -----------------------------------------------------------------------------
+
+# The slack of each capture flop is taken from the top's own constraints,
+# with the lane budgets stated against the forwarded clock pins.
+set_mode func
+define_scene func_$flat_corner -mode func -liberty $libraries
+set ::mode func
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The mux of each forwarded tree passes core_clk through its consensus term
+# although test_mode deselects it. Its inputs that carry core_clk are
+# disabled, as in the pod's own constraints, or core_clk would capture the
+# lanes too.
+foreach instance $pod_instances {
+    set write_mux [get_cells -quiet $instance/u_front.u_capture.u_clock_mux.*]
+    foreach pin [get_pins -quiet -of_objects $write_mux -filter "direction == input"] {
+        set sources [get_fanin -to $pin -flat -startpoints_only]
+        if {"core_clk" in [lmap source $sources {get_full_name $source}]} {
+            set_disable_timing $pin
+        }
+    }
+}
+
 flat_read_parasitics
 
 # -----------------------------------------------------------------------------
 #  Lanes
 # -----------------------------------------------------------------------------
 
-set file [open $output w]
-puts $file "Lane skew of [file tail $::env(TOP_NETLIST)] with the pods flat, $flat_corner corner,\
-            limit +-$limit ps"
-puts $file "Skew is the data delay from the lane pin to D less the clock latency from"
-puts $file "the forwarded clock pin of its pod (fwd_clk0 to fwd_clk3) to CLK, late against"
-puts $file "late and early against early."
-puts $file ""
-puts $file [format "%-15s %-5s %9s %9s %9s %9s  %s" lane edge data clock late early verdict]
-
-set worst 0.0
-set failed 0
-set rows 0
-set lanes 0
-foreach pod {0 1 2 3} {
-    set ports [lsort -dictionary [lmap port [get_ports -quiet pod${pod}_lane*] {get_full_name $port}]]
-    if {![llength $ports]} {
-        puts $file "pod${pod}_lane    no lanes  FAIL"
-        incr failed
+# Worst slack of the paths from a lane pin to one D pin
+proc lane_slack {lane data_pin side scene} {
+    set paths [find_timing_paths -from [get_ports $lane] -to [get_pins $data_pin] \
+                   -path_delay $side -scenes $scene -sort_by_slack]
+    if {![llength $paths]} {
+        error "no $side path from $lane to $data_pin at $scene"
     }
-    incr lanes [llength $ports]
-    foreach lane $ports {
-        foreach row [lane_skew_rows $lane fwd_clk$pod $flat_corner] {
+    return [get_property [lindex $paths 0] slack]
+}
+
+set lanes_per_pod 34
+set lines         {}
+set faults        {}
+set lanes         0
+set rows          0
+set outside       0
+set negative      0
+set worst_skew    0.0
+set worst_setup   ""
+set worst_hold    ""
+
+foreach pod {0 1 2 3} {
+    for {set bit 0} {$bit < $lanes_per_pod} {incr bit} {
+        set lane "pod${pod}_lane\[$bit\]"
+        if {[get_ports -quiet $lane] eq ""} {
+            lappend faults "$lane: no such port"
+            continue
+        }
+        incr lanes
+
+        set_mode lanes
+        set flops [lane_flops $lane]
+        if {[catch {lane_skew_rows $lane fwd_clk$pod $flat_corner} skew_rows]} {
+            lappend faults "$lane: $skew_rows"
+            continue
+        }
+        set edges [lsort [lmap row $skew_rows {lindex $row 1}]]
+        if {$edges ne {fall rise}} {
+            lappend faults "$lane: capture edges [list $edges], not one fall and one rise"
+        }
+
+        set_mode func
+        foreach row $skew_rows flop $flops {
             lassign $row name edge data clock late early
+            set data_pin [lindex $flop 0]
+            if {[catch {
+                set setup [lane_slack $lane $data_pin max func_$flat_corner]
+                set hold  [lane_slack $lane $data_pin min func_$flat_corner]
+            } message]} {
+                lappend faults "$lane $edge: $message"
+                continue
+            }
+
             set verdict pass
             foreach skew [list $late $early] {
-                if {abs($skew) > abs($worst)} {
-                    set worst $skew
+                if {abs($skew) > abs($worst_skew)} {
+                    set worst_skew $skew
                 }
                 if {abs($skew) > $limit} {
                     set verdict FAIL
                 }
             }
             if {$verdict ne "pass"} {
-                incr failed
+                incr outside
+            }
+            if {$setup < 0 || $hold < 0} {
+                set verdict FAIL
+                incr negative
+            }
+            if {$worst_setup eq "" || $setup < $worst_setup} {
+                set worst_setup $setup
+            }
+            if {$worst_hold eq "" || $hold < $worst_hold} {
+                set worst_hold $hold
             }
             incr rows
-            puts $file [format "%-15s %-5s %9.1f %9.1f %9.1f %9.1f  %s" $name $edge \
-                            $data $clock $late $early $verdict]
+            lappend lines [format "%-15s %-5s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $name $edge \
+                               $data $clock $late $early $setup $hold $verdict]
         }
     }
 }
 
-set summary [format "Lane skew %s: %d lanes, %d lane edges, worst %.1f ps, %d outside +-%s ps" \
-                 $flat_corner $lanes $rows $worst $failed $limit]
+# -----------------------------------------------------------------------------
+#  Report
+# -----------------------------------------------------------------------------
+
+set expected [expr {4 * $lanes_per_pod}]
+if {$lanes != $expected || $rows != 2 * $expected} {
+    lappend faults "$lanes lanes and $rows lane edges, expected $expected and [expr {2 * $expected}]"
+}
+set setup_text [expr {$worst_setup eq "" ? "-" : [format %.1f $worst_setup]}]
+set hold_text  [expr {$worst_hold eq "" ? "-" : [format %.1f $worst_hold]}]
+
+set summary [format "Lane skew %s: %d lanes, %d lane edges, worst skew %.1f ps, worst setup %s ps,\
+                     worst hold %s ps, %d outside +-%s ps, %d with negative slack" \
+                 $flat_corner $lanes $rows $worst_skew $setup_text $hold_text $outside $limit $negative]
+
+set file [open $output w]
+puts $file "Lane skew of [file tail $::env(TOP_NETLIST)] with the pods flat, $flat_corner corner,\
+            limit +-$limit ps"
+puts $file "Skew is the data delay from the lane pin to D less the clock latency from"
+puts $file "the forwarded clock pin of its pod (fwd_clk0 to fwd_clk3) to CLK, late against"
+puts $file "late and early against early, without derates. Setup and hold are the worst"
+puts $file "slacks from the lane pin to D in mode func of [file tail $::env(FLAT_SDC)]."
 puts $file ""
+puts $file [format "%-15s %-5s %8s %8s %8s %8s %8s %8s  %s" lane edge data clock late early \
+                setup hold verdict]
+foreach line $lines {
+    puts $file $line
+}
+puts $file ""
+foreach fault $faults {
+    puts $file "FAIL $fault"
+}
 puts $file $summary
 close $file
+
+foreach fault $faults {
+    puts "Lane skew: $fault"
+}
 puts $summary
 puts "Report: $output"
 
-# Every lane must reach one rising and one falling capture flop
-if {$rows != 2 * $lanes} {
-    puts "Lane skew: $lanes lanes but $rows capture flops"
-    exit 1
-}
-if {$failed > 0} {
+if {[llength $faults] || $outside || $negative} {
     exit 1
 }
