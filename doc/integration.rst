@@ -51,8 +51,50 @@ corner's clock-to-output or the input driver's delay.
   ``BUFx4_ASAP7_75t_L``. ``seq_*`` use 50% (inputs) and 55% (outputs) of the
   core period, ``up_*`` 40% and 45%, and ``ring_*`` 40% of the ring period.
 
+The clock insertion of the final layouts, from each clock pin to the clock
+pins of its sinks, is given in the table below for the chip's tree balancing.
+The core and forwarded figures come from the flat clock check
+(``make flat-clocks``), the ring and scan figures from the top's sign-off run,
+which gives the mean over the registers at the ports.
+
+=============================== ============== ============== =============
+Clock and sinks                 SS (ps)        FF (ps)        Sinks
+=============================== ============== ============== =============
+``core_clk``, top registers     451.7 - 472.5  269.4 - 288.4  5,155
+``core_clk``, pod registers     421.8 - 461.0  257.0 - 281.2  4 x 3,282
+``core_clk``, SRAM clock pins   390.6 - 406.1  235.0 - 248.5  32
+``fwd_clkk``, pod k registers   255.1 - 267.5  146.0 - 162.3  1,214 per pod
+``ring_clk``, ring node         496.2 (mean)   305.7 (mean)   18 at ports
+``scan_clk``, every register    454.8 (mean)   283.4 (mean)   5,250 at ports
+=============================== ============== ============== =============
+
+The SRAM clock pins are reached ahead of the registers on purpose, so that
+their input hold is met with few delay cells. The lead is at least 45.6 ps at
+SS and 20.9 ps at FF.
+
 3 Trigger Sequencer
 ===================
+
+The block drives 144 term-hit bits on ``seq_hit``, since each pod evaluates
+``N_TERMS`` = 16 pattern terms and 2 range terms for each of its two slots.
+The bit order is given in the table below, for pod k (0 to 3), slot s (0 for
+the state of the rising edge, 1 for the falling edge) and term t.
+
+=============================== ===============================================
+Bits                            Content
+=============================== ===============================================
+``seq_hit[36k + 18s + t]``      pattern term t of slot s of pod k, t = 0 to 15
+``seq_hit[36k + 18s + 16]``     range term 0 of slot s of pod k
+``seq_hit[36k + 18s + 17]``     range term 1 of slot s of pod k
+=============================== ===============================================
+
+The trigger sequencer was planned for 12 pattern terms, so 14 bits per slot
+and a bus of 4 x 2 x 14 = 112 bits. At 16 terms the bus is 144 bits, each
+pod's field is 36 bits instead of 28, and the range terms move from bits 12
+and 13 of a slot to bits 16 and 17. The sequencer's input port, its term
+selection and its pin budget across the north edge must follow. The marks on
+``seq_mark[7:0]`` are unchanged.
+
 
 The sequencer must answer the hits of each pair with its marks exactly
 ``MARK_DELAY`` = 2 core cycles later (Interface, section 9.3), one mark bit per
@@ -71,26 +113,93 @@ forwarded clock may stop at any time, also during its reset.
 5 Configuration Ring
 ====================
 
-The block is one node of the register ring, with the address 0x5C. The ring
-master must keep one frame in flight and wait for it to return before it sends
-the next.
+The block is one node of the register ring, with the address 0x5C in byte 0
+of each eight-byte frame. Bytes 2 and 3 give the register address: the top's
+registers from 0x0000, its per-pod status at 0x0100 + 0x10k, and pod k's
+configuration register ``a`` at 0x1000 + 0x100k + a (Interface, sections 11.2
+and 11.3). A frame for another address, or one whose
+done bit is set, passes the node unchanged. A frame for this node returns with
+the done bit set, and for a read with the register's value in bytes 4 to 7.
+The ring master must keep one frame in flight and wait for it to return before
+it sends the next, because bytes that arrive while the node holds a frame are
+discarded.
 
 6 Power
 =======
 
-The block's supplies are fed from an M9 bump array of at most 40 um pitch over
-the SRAM rows and the pods. The static drop limit of 3% per rail is shared as
-2.5% in the top and 0.5% in each pod. The SRAMs are taken at 3 mW each.
+The block's power at TT is given in the table below, during sustained capture
+(all four pods at 800 MHz DDR, every state stored, random lanes) and averaged
+over the whole workload run, which is mostly configuration and upload. Each
+SRAM is counted at 3 mW for the drop analysis, as the specification's power
+budget takes it.
 
-7 Test
+=============================== ================ ================
+Part (mW)                       Capture window   Whole run
+=============================== ================ ================
+Each pod                        5.30             1.50
+Top's own cells                 11.73            5.29
+32 SRAMs                        96.0             96.0
+=============================== ================ ================
+
+The block's supplies are fed from an array of 81 VDD and 81 VSS bumps on M9,
+in a checkerboard of 20 um, so the bumps of each rail are 40 um apart, with
+12 um pads, over the whole die with the pods. The grid is an M8 and M9
+mesh of 1.6 um straps at 10 um pitch, which reaches the pods' M6 straps
+through M7 and the SRAMs' M4 pins through M5. The static drop limit of 3% per rail is shared as
+2.5% in the top and 0.5% in each pod.
+
+7 Resets
+========
+
+Each reset input is asynchronous and active low, and is released inside the
+block through a reset synchronizer in each domain that it clears. The chip
+must hold each reset for at least the length given in the table below.
+
+================ =============================================================
+Reset            Minimum length
+================ =============================================================
+``core_rst_n``   4 ``core_clk`` cycles and 4 ``ring_clk`` cycles, clocks running
+``ring_rst_n``   4 ``ring_clk`` cycles
+``fwd_rst_nk``   4 ``fwd_clkk`` cycles while the forwarded clock runs
+================ =============================================================
+
+At power-up all six resets are asserted together, and ``core_rst_n`` and
+``ring_rst_n`` are released once ``core_clk`` and ``ring_clk`` have run for
+their lengths. A forwarded reset may be released while its forwarded clock
+is stopped. The pod's write side then leaves reset at the second rising edge
+of ``fwd_clkk`` after the clock starts, and no stale state reaches the core.
+The first ring byte, upload ready or probe edge may come in the cycle after a
+release. What each reset clears alone is given in the Interface, section 12.
+
+8 Test
 ======
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``:
-chains 4k to 4k+3 run through pod k and chains 16 to 19 through the top's own
-logic. ``test_mode`` selects ``scan_clk`` into every clock tree, and
-``scan_en`` selects the shift path. Both must be 0 in functional operation.
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
+Chains 4k to 4k+3 run through pod k and chains 16 to 19 through the top's own
+logic. The chain lengths of the final layouts are given in the table below.
 
-8 Pod Pin Order
+=============================== ============ =================================
+Chains                          Flops each   Order
+=============================== ============ =================================
+0 to 15 (four in each pod)      1,123        falling-edge flops first
+16 and 18                       1,312        falling-edge flops first
+17 and 19                       1,313        falling-edge flops first
+=============================== ============ =================================
+
+With ``test_mode`` high, ``scan_clk`` (10 ns) clocks every register of the
+core and ring trees, and each pod clocks its forwarded domain from its
+``core_clk`` port, so one scan clock reaches every chain. ``scan_en`` selects
+the shift path and the clock gates' test enable. Both are 0 in functional
+operation. In mode shift the tester must apply ``scan_en``, ``scan_in`` and
+every other data input at most 20% of the scan period (2 ns) after the rising
+edge of ``scan_clk`` and hold them for at least 10% (1 ns) after it, so that
+``scan_en`` reaches the pods' falling-edge flops within half a period through
+both levels' trees. ``scan_out`` is valid at most 60% of the period (6 ns)
+after the rising edge, which leaves 40% to the tester.
+The reset synchronizers are outside the chains, and the scan flops have no
+asynchronous reset, so the resets do not act on the shift path.
+
+9 Pod Pin Order
 ===============
 
 The pod's south-edge pins lie on M5 in the front end's lane order, 1.968 um
