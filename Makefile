@@ -131,18 +131,26 @@ route-pod: $(call layout_work,ribble_pod)/staged
 finish-pod: $(call layout_work,ribble_pod)/staged
 	$(call layout_stage,ribble_pod,finish)
 
-# Views for the top, each corner in a session of its own, from a copy of
-# the SDC without its set_driving_cell lines
+# Views for the top, each mode and corner in a session of its own, from a
+# copy of the SDC without its set_driving_cell lines. The func views keep
+# the names without the mode, under which the top reads them.
 POD_VIEWS                     := $(BUILD)/ribble_pod/views
 VIEW_CORNERS                  := slow fast typical
+POD_VIEW_MODES                := func shift
+
+.PHONY: views-pod-final
 
 views-pod: finish-pod
+	$(MAKE) --no-print-directory views-pod-final
+
+# The same views of the final layout as it stands, without running the flow
+views-pod-final:
 	@mkdir -p $(POD_VIEWS)
 	grep -v set_driving_cell $(SDC_ribble_pod) > $(POD_VIEWS)/ribble_pod_views.sdc
-	$(foreach corner,$(VIEW_CORNERS),\
+	$(foreach mode,$(POD_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call layout_script,ribble_pod,flow/scripts/pod_views.tcl) CORNERS=$(corner) \
-	    VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(abspath $(POD_VIEWS)) \
-	    RUN_LOG_NAME_STEM=pod_views_$(corner) > /dev/null &&) true
+	    VIEW_MODE=$(mode) VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(abspath $(POD_VIEWS)) \
+	    RUN_LOG_NAME_STEM=pod_views_$(mode)_$(corner) > /dev/null &&)) true
 	cp $(foreach file,6_final.v 6_final.spef 6_final.def 6_final.gds,$(POD_RESULTS)/$(file)) $(POD_VIEWS)/
 	@ls $(POD_VIEWS)
 
@@ -168,3 +176,6 @@ clean-pod:
 
 # Flat checks of the block and the whole sign-off
 include flow/signoff.mk
+
+# Hand-off views for chip integration
+include flow/handoff.mk
