@@ -75,3 +75,30 @@ SR-6   medium   A mode write between capture and upload made Accepted CONFIG wri
                 the stored records ambiguous                 pod's count, WRAPPED and trigger     model ``test_config_clears``
                                                              status
 ====== ======== ============================================ ==================================== ====================================
+
+3 Closure Reading
+=================
+
+A reading of the routed and signed-off design before hand-off found the cases
+given in the table below.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+CR-1   high     Power and drop were averaged over the whole  The workload run opens with all      sign-off ``power`` and ``ir`` of
+                workload run, mostly ring configuration and  four pods at 800 MHz DDR storing     both levels over the window;
+                upload, so the drop shares were judged at    every state, and both levels'        ``runs/power_window.rst``
+                under half of the sustained current          power window is set to that phase
+CR-2   medium   The top's shift timing read the pod's func   Pod Liberty views for modes func     ``make handoff``; flat timing in
+                view, and no pod view for shift existed for  and shift at every corner            mode shift (``make flat-timing``)
+                the hand-off
+CR-3   medium   The block's SDC picks its mode by variables  Stand-alone SDC for each mode,       ``make handoff``, which reads each
+                and Tcl control and sources a helper, so an  written by the timer from the        written SDC back and times it
+                integrator's timer cannot read it as it is   signed-off session
+CR-4   low      The pod pin order in the integration notes   Table checked against the routed     ``make check-pin-order``
+                was typed by hand                            pod's pins
+CR-5   low      The lane-skew report gave skews but not the  Report gives each lane edge's skew   ``make flat-lane-skew``
+                capture flops' slack under the lane budgets  and setup and hold slack at SS, FF
+CR-6   low      The outlines fixed at RTL freeze were not    Die area goals of both levels in     sign-off ``goals`` of both levels
+                judged by the sign-off                       the locked limits
+====== ======== ============================================ ==================================== ====================================

@@ -14,26 +14,44 @@ the architecture and budgets are in the Ribble-SCE Specification.
 1 Hand-off Views
 ================
 
-The views of each level are given in the table below, as the Makefile writes
-them under ``build/`` (``make views-pod`` and ``make views-top``). The top's
-Liberty views are written for modes func and shift, the pod's for func, in
-which the top reads them.
+``make handoff`` writes the views of the block from the final layouts of both
+levels into ``build/handoff/``, with ``MANIFEST.txt`` listing each file, its
+SHA-256 and the target that wrote it. The files are given in the table below.
 
-============= ============================================ =============================================
-View          Top                                          Pod
-============= ============================================ =============================================
-GDS           ``build/ribble_sce/views/6_final.gds``       ``build/ribble_pod/views/6_final.gds``
-LEF abstract  ``build/ribble_sce/views/ribble_sce.lef``    ``build/ribble_pod/views/ribble_pod.lef``
-Liberty       ``ribble_sce_MODE_CORNER.lib`` there, for    ``ribble_pod_CORNER.lib`` there, for
-              modes func and shift at slow, typical, fast  slow, typical and fast
-Netlist       ``build/ribble_sce/views/6_final.v``         ``build/ribble_pod/views/6_final.v``
-SPEF          ``build/ribble_sce/views/6_final.spef``      ``build/ribble_pod/views/6_final.spef``
-SDC           ``constraints/ribble_sce.sdc``               ``constraints/ribble_pod.sdc``
-============= ============================================ =============================================
+================================================== ============================================== ==============================
+File                                               Content                                        Written by
+================================================== ============================================== ==============================
+``ribble_sce.gds``                                 block GDS with the four pods merged            ``make finish-top``
+``ribble_sce.lef``                                 LEF abstract of the block                      ``make views-top``
+``ribble_pod.lef``                                 LEF abstract of the pod                        ``make views-pod``
+``ribble_sce_MODE_CORNER.lib``                     block timing model, modes func and shift,      ``make views-top``
+                                                   corners slow, typical and fast
+``ribble_pod_MODE_CORNER.lib``                     pod timing model, modes func and shift,        ``make views-pod``
+                                                   corners slow, typical and fast
+``ribble_sce.v``, ``ribble_pod.v``                 final netlists                                 ``make finish-top``,
+                                                                                                  ``finish-pod``
+``ribble_sce.spef``, ``ribble_pod.spef``           final extraction (one RC set in ASAP7)         ``make finish-top``,
+                                                                                                  ``finish-pod``
+``ribble_sce_func.sdc``, ``ribble_sce_shift.sdc``  stand-alone constraints of each mode           ``make handoff-sdc``
+``checks/``                                        slack of the written SDCs read back, pods in   ``make handoff-check``
+                                                   the merged GDS
+================================================== ============================================== ==============================
 
 Each Liberty view is written in a session with one corner loaded, from a copy
 of the SDC without its driving cells, so that no view carries another
-corner's clock-to-output or the input driver's delay.
+corner's clock-to-output or the input driver's delay. The top's views of mode
+shift, like its shift sign-off, read the pod's func views, and the flat
+timing check covers shift across the hierarchy.
+
+The stand-alone SDC of each mode is written with ``write_sdc`` from a timing
+session of the final layout that reads ``constraints/ribble_sce.sdc`` as the
+sign-off does, so it holds no sourced file, environment variable or Tcl
+control. Its banner names the command. ``make handoff`` reads each back in a
+fresh session on the hand-off netlist and extraction at every corner and fails
+when its worst slack differs by more than 0.5 ps from that of the committed
+constraints. The committed constraints in ``constraints/`` stay the source.
+The SRAM cells in the GDS are the kit's empty placeholders (``fakeram``), so
+the chip must merge the real SRAM layout.
 
 2 Clocks and Timing at the Boundary
 ===================================
