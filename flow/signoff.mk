@@ -200,12 +200,15 @@ build-levels:
 	$(MAKE) --no-print-directory $(TOP_FINISH_TARGET)
 
 # The top's run reads the pod's run for its check of the levels, so the
-# pod's output folder is the one that the top expects.
+# pod's output folder is the one that the top expects. SIGNOFF_RECORD=--record
+# writes the figures of both runs into runs/signoff.csv.
+SIGNOFF_RECORD            ?=
+
 signoff-run-pod:
-	signoff run signoff/ribble_pod.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ribble_pod
+	signoff run signoff/ribble_pod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_pod
 
 signoff-run-top:
-	signoff run signoff/ribble_sce.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ribble_sce
+	signoff run signoff/ribble_sce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_sce
 
 # The stitch record counts the top's own chains from 0, while the trace
 # counts chains by their scan port, so a copy of the record is renumbered
