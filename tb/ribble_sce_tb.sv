@@ -210,6 +210,7 @@ module ribble_sce_tb;
       lane[k] = stimulus[k][i];
       #(origin + i * period / 2.0 - $realtime);
       fwd_clk[k] = ~fwd_clk[k];
+      edge_cycle[k] = core_cycle;
       driven_state[k].push_back(stimulus[k][i]);
       driven_slot[k].push_back(!fwd_clk[k]);
       driven_time[k].push_back($realtime);
@@ -252,13 +253,16 @@ module ribble_sce_tb;
   // Trigger sequencer, hit monitor, upload sink
   // ==========================================================================
 
-  bit [7:0]  mark_stage [2];
-  bit        live_carry [PODS];
-  bit        last_valid = 1'b0;
-  bit        last_ready = 1'b0;
-  bit        last_last  = 1'b0;
-  bit [63:0] last_data  = '0;
-  bit        busy_seen  = 1'b0;
+  bit [7:0]   mark_stage [2];
+  bit         live_carry [PODS];
+  bit         last_valid = 1'b0;
+  bit         last_ready = 1'b0;
+  bit         last_last  = 1'b0;
+  bit [63:0]  last_data  = '0;
+  bit         busy_seen  = 1'b0;
+  longint     edge_cycle [PODS];
+  longint     last_hit_cycle [PODS];
+  bit [H-1:0] last_hit_vector [PODS];
 
   initial begin
     mark_stage[0] = '0;
@@ -290,6 +294,10 @@ module ribble_sce_tb;
         hit_vector = seq_hit[2 * H * k + H * s +: H];
         if (hit_monitor_on && hit_vector != 0) begin
           observed_hits[k].push_back(hit_vector);
+        end
+        if (hit_vector != 0) begin
+          last_hit_cycle[k]  = core_cycle;
+          last_hit_vector[k] = hit_vector;
         end
         verdict = live_rule[k].observe(hit_vector);
         if (verdict == 1) begin
@@ -377,13 +385,15 @@ module ribble_sce_tb;
   task automatic wait_frame(output bit [63:0] frame, output bit ok, input int limit = 120);
     ok    = 1'b0;
     frame = '0;
+    // Polled at the rising edge, so that a frame completed at a falling edge
+    // is taken in time for the next byte to leave one cycle later.
     for (int i = 0; i < limit; i++) begin
       if (received_frames.size() != 0) begin
         frame = received_frames.pop_front();
         ok    = 1'b1;
         return;
       end
-      @(negedge ring_clk);
+      @(posedge ring_clk);
     end
   endtask
 
@@ -1118,17 +1128,25 @@ module ribble_sce_tb;
     end
   endtask
 
-  // Terms 0 to 7 copy lanes 7:0 into the hits and range 0 always hits, so the
-  // hit port names every state modulo 256.
+  // A set-up write that the model shows would change nothing is left out,
+  // because every ring access costs about 230 core cycles.
+  task automatic pod_setup(int k, bit [7:0] address, bit [31:0] data);
+    if (pods[k].read(address) != data) begin
+      pod_write(k, address, data);
+    end
+  endtask
+
+  // Term j < 8 hits while lane j is low, and range 0 always hits, so the hit
+  // port names every state modulo 256. VALUE stays at its reset value of 0.
   task automatic configure_transparent(int k);
     for (int j = 0; j < 8; j++) begin
-      pod_write(k, 8 * j + 0, 32'h1 << j);
-      pod_write(k, 8 * j + 2, 32'h1 << j);
+      pod_setup(k, 8 * j + 0, 32'h0);
+      pod_setup(k, 8 * j + 2, 32'h1 << j);
     end
-    pod_write(k, POD_RANGE0_HIGH, 32'hFFFF_FFFF);
-    pod_write(k, POD_STORE_ANY, 32'h8000_0000);
-    pod_write(k, POD_CAPTURE, 32'h0);
-    pod_write(k, POD_MARKERS, 32'h0);
+    pod_setup(k, POD_RANGE0_HIGH, 32'hFFFF_FFFF);
+    pod_setup(k, POD_STORE_ANY, 32'h8000_0000);
+    pod_setup(k, POD_CAPTURE, 32'h0);
+    pod_setup(k, POD_MARKERS, 32'h0);
     transparent[k] = 1'b1;
   endtask
 
@@ -1214,7 +1232,7 @@ module ribble_sce_tb;
         return;
       end
       for (int j = position; j < driven_state[k].size() && j < position + 400; j++) begin
-        if (driven_state[k][j][7:0] == hit_vector[7:0]) begin
+        if (driven_state[k][j][7:0] == ~hit_vector[7:0]) begin
           found = j;
           break;
         end
@@ -1354,6 +1372,11 @@ module ribble_sce_tb;
   localparam int WINDOW_PAIRS = 1600;
 
   task automatic capture_window();
+    // Idle after reset, with only the core and ring clocks running, for the
+    // idle power figure
+    $display("FIGURE idle_start_ns %0.1f", $realtime / 1ns);
+    core_cycles(400);
+    $display("FIGURE idle_end_ns %0.1f", $realtime / 1ns);
     for (int k = 0; k < PODS; k++) begin
       pod_write(k, POD_STORE_ANY, 32'h8000_0000);
       command(k, OP_ARM);
@@ -1368,7 +1391,7 @@ module ribble_sce_tb;
         $display("FIGURE capture_end_ns %0.1f", $realtime / 1ns);
       end
     join
-    finish_acquisitions(4'hF, 10);
+    finish_acquisitions(4'hF, 100);
   endtask
 
   task automatic test_workload();
@@ -1721,9 +1744,11 @@ module ribble_sce_tb;
     drive_all(4'hF, 1.25);
     finish_acquisitions(4'hF, 100);
 
-    // the same records under several ready patterns
+    // The same records under several ready patterns. Pod 0 is uploaded again
+    // in full, because a stray write shows only in a second upload, and the
+    // slow patterns go to pod 1, which holds the fewest records.
     foreach (percents[i]) begin
-      upload(0, percents[i]);
+      upload((percents[i] >= 90) ? 0 : 1, percents[i]);
     end
 
     // up_tready low from the start and for 300 cycles
@@ -2203,6 +2228,28 @@ module ribble_sce_tb;
     for (int trial = 0; trial < 40; trial++) begin
       queue_sequence(k, (trial == 0) ? 3 : 2);
       drive_pod(k, 1.25, 14.0 + 0.3 * trial + 0.07 * k);
+    end
+    check_fetch_latency(k);
+  endtask
+
+  // The held pair reaches seq_hit FETCH_LATENCY core cycles after the last
+  // forwarded edge before a stop: two synchronizer stages, 16 quiet cycles,
+  // the fetch, the four-cycle recheck and the P0, P1 and P2 registers. The
+  // check is cycle-exact and runs with a whole pair held and with slot 0
+  // alone.
+  localparam int FETCH_LATENCY = 26;
+
+  task automatic check_fetch_latency(int k);
+    for (int trial = 0; trial < 2; trial++) begin
+      core_cycles(60);
+      queue_sequence(k, (trial == 0) ? 2 + fwd_clk[k] : 3);
+      drive_pod(k, 1.25);
+      core_cycles(60);
+      if (last_hit_vector[k][7:0] != ~driven_state[k][$][7:0] ||
+          last_hit_cycle[k] - edge_cycle[k] != FETCH_LATENCY) begin
+        fail($sformatf("pod %0d held state %0d reached seq_hit %0d cycles after its edge, expected %0d",
+                       k, driven_state[k][$][15:0], last_hit_cycle[k] - edge_cycle[k], FETCH_LATENCY));
+      end
     end
   endtask
 
