@@ -145,19 +145,20 @@ discarded.
 6 Power
 =======
 
-The block's power at TT is given in the table below, during sustained capture
-(all four pods at 800 MHz DDR, every state stored, random lanes) and averaged
-over the whole workload run, which is mostly configuration and upload. Each
-SRAM is counted at 3 mW for the drop analysis, as the specification's power
-budget takes it.
+The block's power at TT is given in the table below during sustained capture
+(all four pods at 800 MHz DDR, every state stored, random lanes), at idle
+(core and ring clocks running, no forwarded clock, ring frame or upload) and
+averaged over the whole workload run, which is mostly configuration and
+upload. Each SRAM is counted at 3 mW, as the specification's power budget
+takes it.
 
-=============================== ================ ================
-Part (mW)                       Capture window   Whole run
-=============================== ================ ================
-Each pod                        5.30             1.50
-Top's own cells                 11.73            5.29
-32 SRAMs                        96.0             96.0
-=============================== ================ ================
+=============================== ================ ================ ================
+Part (mW)                       Capture window   Idle             Whole run
+=============================== ================ ================ ================
+Each pod                        5.30             1.37             1.50
+Top's own cells                 11.73            5.22             5.29
+32 SRAMs                        96.0             96.0             96.0
+=============================== ================ ================ ================
 
 The block's supplies are fed from an array of 81 VDD and 81 VSS bumps on M9,
 in a checkerboard of 20 um, so the bumps of each rail are 40 um apart, with

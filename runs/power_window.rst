@@ -78,3 +78,17 @@ The top's own cells draw 2.2 times as much in the window, with combinational
 power again rising the most. The worst
 drop lies at the SRAMs of pairs 10 and 11 in both runs. The clean run of both
 levels (``signoff_ribble_sce.txt``) counts each pod at its window power.
+
+4 Idle
+======
+
+The workload run also marks an idle window of 400 core cycles right after
+reset, between ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, with the
+core and ring clocks running and no forwarded clock, ring frame or upload. The
+idle power was measured once with copies of both configurations whose power
+window names these two figures (``signoff run --only power`` at commit
+f3e5734). The pod drew 1.368 mW (clock network 0.795, registers 0.557,
+combinational 0.016), and the top's own cells 5.215 mW (clock network 2.912,
+registers 2.214, combinational 0.089). The whole-run averages of 1.503 and
+5.290 mW are therefore close to idle, and the capture window draws 3.9 times
+the idle power in the pod and 2.2 times in the top's cells.
