@@ -1,5 +1,9 @@
 name,figure,value
-ribble_pod,bench_cycles,67955
+ribble_pod,bench_capture_end_ns,4276.3
+ribble_pod,bench_capture_start_ns,2476.3
+ribble_pod,bench_cycles,86820
+ribble_pod,bench_idle_end_ns,612.7
+ribble_pod,bench_idle_start_ns,236.2
 ribble_pod,bench_pod_states_per_kcycle,1990
 ribble_pod,cell_area_um2,2971.14
 ribble_pod,core_area_um2,4475.24
@@ -9,12 +13,16 @@ ribble_pod,exceptions,15
 ribble_pod,hold_slack_ns,0.00595
 ribble_pod,max_delays_ns,0.94
 ribble_pod,period_ns,0.9412
-ribble_pod,power_mw,1.50298
+ribble_pod,power_mw,5.30225
 ribble_pod,setup_slack_ns,0.073196
 ribble_pod,synth_cells,13321
 ribble_pod,timed_endpoints,23363
 ribble_pod,wire_length_um,124005
-ribble_sce,bench_cycles,67955
+ribble_sce,bench_capture_end_ns,4276.3
+ribble_sce,bench_capture_start_ns,2476.3
+ribble_sce,bench_cycles,86820
+ribble_sce,bench_idle_end_ns,612.7
+ribble_sce,bench_idle_start_ns,236.2
 ribble_sce,bench_pod_states_per_kcycle,1990
 ribble_sce,cell_area_um2,5148.46
 ribble_sce,core_area_um2,64631.5
@@ -24,7 +32,7 @@ ribble_sce,exceptions,17
 ribble_sce,hold_slack_ns,0.007639
 ribble_sce,max_delays_ns,0.94
 ribble_sce,period_ns,0.9412
-ribble_sce,power_mw,202.887
+ribble_sce,power_mw,224.645
 ribble_sce,setup_slack_ns,0.075125
 ribble_sce,synth_cells,16002
 ribble_sce,timed_endpoints,32200

@@ -1,0 +1,103 @@
+..
+   ===========================================================================
+   clean_signoff.rst : run C1, make signoff of both levels from a clean clone
+   ===========================================================================
+
+Run C1: Clean Sign-off of Both Levels
+#####################################
+
+Run C1 rebuilt both levels from RTL to GDS and views in a fresh clone of
+commit f3e5734, with an empty ``build/`` linked to a new folder, and ran both
+whole sign-off runs and every check of the project in one command:
+
+.. code-block:: text
+
+   make THREADS=8 SIGNOFF_RECORD=--record signoff
+
+It ended with exit status 0 after 2,532 s (42 minutes), of which the pod's
+sign-off run took 14 minutes and the top's 23, by the time of their last
+check. ``--record`` was given because the power window and the
+testbench had moved the recorded figures, so the check ``record`` of both runs
+wrote ``signoff.csv`` instead of comparing it (N/A). The layouts of C1 are
+identical to those of the main build (same SHA-256 of both ``6_final.def``),
+and a rehearsal of the same command at commit 7b0a3d9 gave the same layout
+figures.
+
+1 Verdicts
+==========
+
+The verdict lines of both sign-off runs are given below. The check lines are
+in ``signoff_ribble_pod.txt`` and ``signoff_ribble_sce.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ribble_sce (not signed off): 27 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run passed ``levels`` (the pod's run says PASS on the same GDS and
+RTL) and ``goals`` (die area 64,800 um2 of 64,800, 1,990 accepted states per
+kcycle of at least 1,980), and the pod's ``goals`` (die area 4,771.3 um2 of
+4,771.3). The two open checks are the rows of ``signoff/pending`` whose
+reasons start with 'tool:', and nothing else failed. After C1 their reasons
+were reworded to quote the command's reports, with the same keys.
+
+2 Own Checks
+============
+
+The closing lines of the project's own checks in C1 are given below.
+
+.. code-block:: text
+
+   mode   corner  setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
+   func   slow         63.8          0.0        0       18.5          0.0        0
+   func   fast        143.0          0.0        0        6.5          0.0        0
+   shift  slow        436.8          0.0        0       18.5          0.0        0
+   shift  fast        670.3          0.0        0        6.5          0.0        0
+   Lane skew slow: 136 lanes, 272 lane edges, worst skew 22.5 ps, worst setup 82.8 ps, worst hold 133.8 ps, 0 outside +-60 ps, 0 with negative slack
+   Lane skew fast: 136 lanes, 272 lane edges, worst skew -17.3 ps, worst setup 143.0 ps, worst hold 167.2 ps, 0 outside +-60 ps, 0 with negative slack
+   core_clk  block    18315     390.6     450.0     472.5      82.0       590       100  pass    (slow)
+   core_clk  block    18315     235.0     272.4     288.4      53.4       590       100  pass    (fast)
+   fwd_clk0  u_pod0    1214     255.1     263.4     267.5      12.4       350            pass    (slow)
+   0 checks failed                                                   (top floorplan, 24 items)
+   abutted ports: 144 checked, 0 faults
+   Pin order: 36 table pins, 253 other signal pins, 0 differences
+   FIGURE scan chains 20 shifted 2898 cycles failed 0
+   FIGURE xcheck from 40.00 ns over 10000 core cycles, groups 11, unknown groups 0
+   FIGURE fifo_to_sram_cycles_max 6
+   pod_core_tb: 9529 hit checks, 1444 record checks, 0 errors
+
+The verdict table of ``make signoff`` listed every step as pass:
+``build-levels``, ``signoff-run-pod``, ``signoff-run-top``, ``flat-timing``,
+``flat-lane-skew``, ``flat-clocks``, ``check-top-floorplan``,
+``check-abutted-ports``, ``check-pin-order``, ``scan-shift-pod``,
+``scan-shift-top``, ``xcheck``, ``latency`` and ``unit``. The lane-skew report
+of C1 is kept in ``lane_skew.txt``, written again from the same layouts with
+its run named (the figures are the same as those of the run itself).
+
+3 Figures
+=========
+
+The main figures of C1 are given in the table below. Times are in ps, power
+at TT over the sustained capture window.
+
+=============================== ===================== =====================
+Figure                          Pod                   Top
+=============================== ===================== =====================
+Setup, func SS / FF             +73.2 / +139.4        +75.1 / +143.5
+Setup, shift SS / FF            +206.0 / +411.2       +676.4 / +805.2
+Hold, SS / FF                   +19.2 / +6.0          +20.5 / +7.6
+Cells placed / cell area        16,961 / 2,971.1 um2  36,845 / 5,148.5 um2
+Power                           5.30 mW               224.6 mW (with pods
+                                                      and 32 SRAMs)
+Static drop, worst rail         0.394%                1.140%
+Mutants, all / control          26 of 30 / 18 of 20   30 of 30 / 18 of 20
+Coverage, lines / branches      100% / 100%           100% / 100%
+Testbench, ten runs             24.9 s                26.2 s
+=============================== ===================== =====================
+
+4 After C1
+==========
+
+``make handoff`` ran in the same clone after C1 (``integration.rst``,
+section 1), and ``signoff run --release`` on each level, whose verdicts are
+given in the README's section on release 1.0.
