@@ -93,7 +93,7 @@ CR-2   medium   The top's shift timing read the pod's func   Pod Liberty views f
                 view, and no pod view for shift existed for  and shift at every corner            mode shift (``make flat-timing``)
                 the hand-off
 CR-3   medium   The block's SDC picks its mode by variables  Stand-alone SDC for each mode,       ``make handoff``, which reads each
-                and Tcl control and sources a helper, so an  written by the timer from the        written SDC back and times it
+                and Tcl control and sources a script, so an  written by the timer from the        written SDC back and times it
                 integrator's timer cannot read it as it is   signed-off session
 CR-4   low      The pod pin order in the integration notes   Table checked against the routed     ``make check-pin-order``
                 was typed by hand                            pod's pins

@@ -98,6 +98,21 @@ Testbench, ten runs             24.9 s                26.2 s
 4 After C1
 ==========
 
-``make handoff`` ran in the same clone after C1 (``integration.rst``,
-section 1), and ``signoff run --release`` on each level, whose verdicts are
-given in the README's section on release 1.0.
+In the same clone, ``make handoff`` ended with exit status 0 and wrote the
+views that ``integration.rst``, section 1, lists. Its read-back of the two
+stand-alone SDCs matched the committed constraints' worst slack at every
+corner, and its check found the four pods in the merged GDS. The release runs
+of the sign-off command were then made on the layouts of C1, one a level, at
+six jobs each:
+
+.. code-block:: text
+
+   signoff run signoff/ribble_pod.toml --release -j 6 --out build/signoff/ribble_pod_release
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/ribble_sce.toml --release -j 6 --out build/signoff/ribble_sce_release
+   SIGNOFF FAIL ribble_sce (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs compared the figures that C1 had recorded and passed
+``record`` (21 of 21 items each). The top's release run fails only on the two
+checks of its 'tool:' rows, because a release allows no open item.
