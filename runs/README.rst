@@ -29,6 +29,7 @@ T5    top      route             +63.3     0       +7.0   1 edge   0     5,173  
 T6    top      route, new budget +63.3     0       +7.0   1 edge   0     5,148       ``flat_checks.rst``
 T7    top      sign-off          +75.1     0       +7.6   --       0     5,148       ``top_route.rst``
 C1    both     clean sign-off    +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
+C2    both     clean, compared   +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -42,7 +43,8 @@ pod's SIGNOFF PASS. ``signoff.csv`` holds the figures of both levels' recorded
 sign-off runs, and ``rtl_freeze.rst`` declares the RTL freeze.
 
 Run C1 is the clean ``make signoff`` of both levels from a fresh clone, whose
-figures the README's table gives. It is read further in
+figures the README's table gives, and run C2 repeats it with the recorded
+figures compared. It is read further in
 ``power_window.rst`` (power and drop at sustained capture and at idle),
 ``timing_margins.rst`` (worst paths and clock margins) and
 ``mutant_survivors.rst``. ``testbench_time.rst`` records the run time of the

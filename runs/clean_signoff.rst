@@ -116,3 +116,29 @@ six jobs each:
 Both release runs compared the figures that C1 had recorded and passed
 ``record`` (21 of 21 items each). The top's release run fails only on the two
 checks of its 'tool:' rows, because a release allows no open item.
+
+5 Run C2
+========
+
+Run C1 could not judge ``record``, since ``--record`` wrote the figures it
+would have compared. Run C2 repeated the clean build and sign-off without
+``--record`` in another fresh clone, at commit 22362d4, whose design, flow and
+sign-off settings are those of f3e5734:
+
+.. code-block:: text
+
+   make THREADS=8 signoff
+
+It ended with exit status 0 after 2,318 s, with every step of the verdict
+table passing, and gave these verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``levels``, ``record`` (21 of 21 items at each level) and ``goals`` passed in
+the same run. The top's layout was identical to that of C1 (same SHA-256 of
+``6_final.def``), and the slacks, drop, power, mutant and flat figures were
+the same. Only the testbench's wall time differs, 25.7 s for the pod and
+20.2 s for the top.
