@@ -123,7 +123,8 @@ checks of its 'tool:' rows, because a release allows no open item.
 Run C1 could not judge ``record``, since ``--record`` wrote the figures it
 would have compared. Run C2 repeated the clean build and sign-off without
 ``--record`` in another fresh clone, at commit 22362d4, whose design, flow and
-sign-off settings are those of f3e5734:
+sign-off settings are those of f3e5734 apart from the wording of the pending
+reasons:
 
 .. code-block:: text
 
