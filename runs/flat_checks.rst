@@ -96,3 +96,27 @@ files with two one-line edits (``FIXED ( 21420 42 )`` to ``( 21900 42 )`` in
 the pin's entry, ``BUFx4_ASAP7_75t_L lane_delay_lane_5_71389`` to
 ``AND2x2_ASAP7_75t_L``). The same check on the routed files reports 144
 checked and 0 faults.
+
+5 Lane Report, Pin Order and Hand-off on Bad Inputs
+===================================================
+
+The lane-skew report, the pin-order check and the hand-off checks were each
+run once on bad inputs, with the results below. Each run ended with a
+non-zero exit status.
+
+=================================================== ==================================================
+Bad input                                           Result
+=================================================== ==================================================
+``make flat-lane-skew LANE_SKEW_LIMIT=10``          260 lane edges outside +-10 ps at SS, 192 at FF
+SDC copy with the lanes' ``-max`` at 560 ps         worst setup -72.2 ps at SS, 272 edges negative
+pod netlist with lane 5's delay chain bypassed      8 outside +-60 ps, 8 with negative slack at SS
+slow report with one row deleted                    271 of 272 lane edges, 1 summary lines
+slow report with one figure replaced by ``nan``     unparsed row: ``pod1_lane[5] fall nan``
+pod DEF copy with ``lane[20]`` moved one track      3 differences (centre x and both pitches)
+pin table with ``fwd_rst_n`` at 41.100 um           ``FAIL fwd_rst_n: centre x 41.052, table 41.100``
+pin table cut at ``lane[32]``                       ``lane[33]`` on the south edge, not in the table
+top GDS copy with the pod cell's shapes cleared     shapes of its own 0 against 202,863, FAIL
+written SDC with the period at 900 ps, a changed    slack read back 216 ps off, ``source`` found,
+input delay and a ``source`` line, and an empty     ``ribble_sce.lef`` missing or empty
+LEF
+=================================================== ==================================================
