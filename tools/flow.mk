@@ -79,6 +79,11 @@ layout_reports = $(call layout_work,$(1))/reports/$(PLATFORM)/$(1)/base
 TREE_OPTIONS_ribble_pod := -max_skew 40
 TREE_OPTIONS_ribble_sce := -max_skew 30
 
+# Hold repair options that laypnr has beyond the stock command. Without
+# -hold_missed_only it pads ends that already meet the hold margin, which
+# at the top's global route added 4,681 cells for 3 failing ends.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # The netlist comes from synthesis above, so the flow's own synthesis step
 # is marked as done and only the staged netlist and SDC drive the stages.
 layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -90,6 +95,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC_$(1))) \
 	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) \
 	TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
+	HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
 	-o $(call layout_results,$(1))/1_1_yosys_canonicalize.rtlil
 
 # A change to config.mk, to a stage's scripts or to its settings here
@@ -110,8 +116,8 @@ $(call layout_work,$(1))/staged: $(call netlist,$(1)) $(SDC_$(1)) FORCE
 	  || cp $(SDC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc
 	@$(call stage_check,$(1),floorplan,$(FLOORPLAN_SCRIPTS_$(1)),2_1_floorplan.odb)
 	@$(call stage_check,$(1),place,$(PLACE_SCRIPTS_$(1)),3_1_place_gp_skip_io.odb)
-	@$(call stage_check,$(1),cts,$(CTS_SCRIPTS_$(1)),4_1_cts.odb,$(TREE_OPTIONS_$(1)))
-	@$(call stage_check,$(1),route,$(ROUTE_SCRIPTS_$(1)),5_1_grt.odb)
+	@$(call stage_check,$(1),cts,$(CTS_SCRIPTS_$(1)),4_1_cts.odb,$(TREE_OPTIONS_$(1)) $(HOLD_REPAIR_OPTIONS))
+	@$(call stage_check,$(1),route,$(ROUTE_SCRIPTS_$(1)),5_1_grt.odb,$(HOLD_REPAIR_OPTIONS))
 	@$(call stage_check,$(1),finish,$(FINISH_SCRIPTS_$(1)),6_1_fill.odb)
 	@touch $$@
 endef
