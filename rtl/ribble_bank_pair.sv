@@ -150,8 +150,28 @@ module ribble_bank_pair (
   // SRAMs
   // ---------------------------------------------------------------------------
 
+  // Each SRAM is clocked only in cycles that may access it. The enables
+  // come straight from the P5 write flag and the read enable, a superset of
+  // ce_in, so that running and allow_slot1 stay on ce_in and we_in alone.
+  logic sram_even_clk;
+  logic sram_odd_clk;
+
+  ribble_clock_gate u_sram_even_gate (
+    .clk         (clk),
+    .enable      (p5_write_even || read_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_even_clk)
+  );
+
+  ribble_clock_gate u_sram_odd_gate (
+    .clk         (clk),
+    .enable      (p5_write_odd || read_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_odd_clk)
+  );
+
   ribble_sram_256x64 u_sram_even (
-    .clk        (clk),
+    .clk        (sram_even_clk),
     .enable     (sram_write_even || read_enable[0]),
     .write      (sram_write_even),
     .address    (read_enable[0] ? read_address_q : p5_address_even),
@@ -160,7 +180,7 @@ module ribble_bank_pair (
   );
 
   ribble_sram_256x64 u_sram_odd (
-    .clk        (clk),
+    .clk        (sram_odd_clk),
     .enable     (sram_write_odd || read_enable[1]),
     .write      (sram_write_odd),
     .address    (read_enable[1] ? read_address_q : p5_address_odd),

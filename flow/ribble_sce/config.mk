@@ -53,7 +53,10 @@ export CORE_AREA              = 0 0.27 359.964 179.82
 # Pods, SRAMs, taps and pins are all placed by the floorplan script, which
 # leaves nothing to the stock macro, tap and pin steps.
 export FOOTPRINT_TCL          = $(TOP_SCRIPTS)/top_floorplan.tcl
-export POST_FLOORPLAN_TCL     = $(TOP_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL     = $(TOP_SCRIPTS)/top_sram_gates.tcl
+
+# Each SRAM has a clock gate of its own, strong enough for its clock pin
+export SRAM_GATE_CELL         = ICGx8DC_ASAP7_75t_L
 export TAPCELL_TCL            = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL                = $(TOP_SCRIPTS)/top_pdn.tcl
 
@@ -136,6 +139,14 @@ export POD_CLOCK_REPORT       = $(abspath $(TOP_DIR)../../build/ribble_pod/repor
 # -----------------------------------------------------------------------------
 
 export HOLD_SLACK_MARGIN      = 5
+
+# Scan chains stitched again along the tree's leaves, which spares most
+# hold cells on scan inputs (flow/scripts/scan_restitch.tcl)
+export SCAN_RESTITCH          = 1
+
+# Delay cells for hold repair only, freed by flow/scripts/hold_cells.tcl
+export HOLD_CELLS             = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                                HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 #  Routing

@@ -4,14 +4,20 @@
 
 # Read by the stage stamps and by synthesis of the top, so this file must be
 # included ahead of the tool rules.
+# A new pod abstract or view lays the top out again from its floorplan.
+TOP_POD_VIEWS                := $(wildcard $(addprefix $(BUILD)/ribble_pod/views/,\
+                                  ribble_pod.lef ribble_pod_slow.lib ribble_pod_fast.lib 6_final.gds))
 FLOORPLAN_SCRIPTS_ribble_sce := flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl \
-                                flow/scripts/scan_swap.tcl
+                                flow/scripts/scan_swap.tcl flow/scripts/top_sram_gates.tcl \
+                                $(TOP_POD_VIEWS)
 PLACE_SCRIPTS_ribble_sce     := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl \
                                 flow/scripts/top_place_repair.tcl
 CTS_SCRIPTS_ribble_sce       := flow/scripts/top_tree_setup.tcl flow/scripts/top_tree.tcl \
                                 flow/scripts/top_modes.tcl flow/scripts/top_clock_nets.tcl \
-                                scripts/top_sram_tree_lib.py
-ROUTE_SCRIPTS_ribble_sce     := flow/scripts/top_route_setup.tcl flow/scripts/top_modes.tcl
+                                scripts/top_sram_tree_lib.py flow/scripts/hold_cells.tcl \
+                                flow/scripts/scan_restitch.tcl
+ROUTE_SCRIPTS_ribble_sce     := flow/scripts/top_route_setup.tcl flow/scripts/top_modes.tcl \
+                                flow/scripts/hold_cells.tcl
 SYNTH_MACRO_LIBS_ribble_sce   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 TOP_WORK    = $(abspath $(BUILD)/ribble_sce)
