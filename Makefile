@@ -34,8 +34,10 @@ FLOORPLAN_SCRIPTS_ribble_pod  := flow/scripts/pod_pins.tcl flow/scripts/pod_pdn.
 PLACE_SCRIPTS_ribble_pod      := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl
 CTS_SCRIPTS_ribble_pod        := flow/scripts/pod_tree_setup.tcl flow/scripts/pod_tree.tcl \
                                  flow/scripts/pod_modes.tcl flow/scripts/pod_lane_delay.tcl \
-                                 flow/scripts/pod_lane_timing.tcl
-ROUTE_SCRIPTS_ribble_pod      := flow/scripts/pod_route_setup.tcl flow/scripts/pod_modes.tcl
+                                 flow/scripts/pod_lane_timing.tcl flow/scripts/hold_cells.tcl \
+                                 flow/scripts/scan_restitch.tcl
+ROUTE_SCRIPTS_ribble_pod      := flow/scripts/pod_route_setup.tcl flow/scripts/pod_modes.tcl \
+                                 flow/scripts/hold_cells.tcl
 
 RTL_ribble_sce                := $(sort $(wildcard rtl/*.sv))
 SDC_ribble_sce                ?= constraints/ribble_sce.sdc

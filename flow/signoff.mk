@@ -213,7 +213,7 @@ signoff-run-top:
 # The stitch record counts the top's own chains from 0, while the trace
 # counts chains by their scan port, so a copy of the record is renumbered
 # by port before the two are compared.
-$(FLAT_DIR)/ribble_sce_scan_chains.txt: $(TOP_REPORTS)/3_scan_chains.txt
+$(FLAT_DIR)/ribble_sce_scan_chains.txt: $(TOP_REPORTS)/4_scan_chains.txt
 	@mkdir -p $(@D)
 	sed -E 's/^chain [0-9]+ ([0-9]+) scan_in\[([0-9]+)\]/chain \2 \1 scan_in[\2]/' $< > $@
 

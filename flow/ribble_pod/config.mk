@@ -117,6 +117,14 @@ export REPORT_CLOCKS          = core_clk fwd_clk
 # corner, so it is not raised further.
 export HOLD_SLACK_MARGIN      = 5
 
+# Scan chains stitched again along the tree's leaves, which spares most
+# hold cells on scan inputs (flow/scripts/scan_restitch.tcl)
+export SCAN_RESTITCH          = 1
+
+# Delay cells for hold repair only, freed by flow/scripts/hold_cells.tcl
+export HOLD_CELLS             = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                                HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # -----------------------------------------------------------------------------
 #  Routing
 # -----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 set scripts [file dirname [info script]]
 source $scripts/pod_modes.tcl
+source $scripts/scan_restitch.tcl
 
 # -----------------------------------------------------------------------------
 #  Shift clock into the forwarded tree
@@ -126,6 +127,7 @@ source $scripts/pod_lane_delay.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+source $scripts/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] top_modes.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 top_read_modes
 
 # The SRAMs block M1 to M4, so M6 is the only horizontal layer over the

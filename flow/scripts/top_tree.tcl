@@ -4,6 +4,7 @@
 
 set scripts [file dirname [info script]]
 source $scripts/top_modes.tcl
+source $scripts/scan_restitch.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -171,6 +172,7 @@ utl::info FLW 970 [format "Ring tree delay: %d buffers, ring tree now %.1f ps" $
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
+source $scripts/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
