@@ -135,10 +135,13 @@ finish-pod: $(call layout_work,ribble_pod)/staged
 
 # Views for the top, each mode and corner in a session of its own, from a
 # copy of the SDC without its set_driving_cell lines. The func views keep
-# the names without the mode, under which the top reads them.
+# the names without the mode, under which the top's layout reads them.
 POD_VIEWS                     := $(BUILD)/ribble_pod/views
 VIEW_CORNERS                  := slow fast typical
 POD_VIEW_MODES                := func shift
+
+# The pod's view of a mode and corner
+pod_view                       = $(POD_VIEWS)/ribble_pod_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 
 .PHONY: views-pod-final
 

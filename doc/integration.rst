@@ -40,8 +40,11 @@ File                                               Content                      
 Each Liberty view is written in a session with one corner loaded, from a copy
 of the SDC without its driving cells, so that no view carries another
 corner's clock-to-output or the input driver's delay. The top's views of mode
-shift, like its shift sign-off, read the pod's func views, and the flat
-timing check covers shift across the hierarchy.
+shift, like its shift sign-off, read the pod's shift views, so they hold the
+checks of the pods' ``scan_in``, ``scan_en``, lane and ``fwd_rst_n`` pins
+against ``scan_clk``. The top's shift views of release 1.0 were written from
+the pod's func views and lack those checks (``runs/top_shift_views.rst``). The
+flat timing check covers shift across the hierarchy.
 
 The stand-alone SDC of each mode is written with ``write_sdc`` from a timing
 session of the final layout that reads ``constraints/ribble_sce.sdc`` as the

@@ -30,9 +30,6 @@ HANDOFF_SOURCE_$(1)  := $(2)
 HANDOFF_WRITER_$(1)  := $(3)
 endef
 
-# The top reads the pod's func views under their corner alone
-pod_view = $(POD_VIEWS)/ribble_pod_$(if $(filter func,$(1)),,$(1)_)$(2).lib
-
 $(eval $(call handoff_copy,ribble_sce.gds,$(TOP_RESULTS)/6_final.gds,make finish-top: GDS merge of the finish stage (KLayout)))
 $(eval $(call handoff_copy,ribble_sce.lef,$(TOP_VIEWS)/ribble_sce.lef,make views-top: write_abstract_lef in flow/scripts/top_views.tcl))
 $(eval $(call handoff_copy,ribble_pod.lef,$(POD_VIEWS)/ribble_pod.lef,make views-pod-final: write_abstract_lef in flow/scripts/pod_views.tcl))

@@ -30,6 +30,7 @@ T6    top      route, new budget +63.3     0       +7.0   1 edge   0     5,148  
 T7    top      sign-off          +75.1     0       +7.6   --       0     5,148       ``top_route.rst``
 C1    both     clean sign-off    +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 C2    both     clean, compared   +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
+T8    top      sign-off, timing  +75.1     0       +7.6   --       --    not read    ``top_shift_views.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -48,4 +49,6 @@ figures compared. It is read further in
 ``power_window.rst`` (power and drop at sustained capture and at idle),
 ``timing_margins.rst`` (worst paths and clock margins) and
 ``mutant_survivors.rst``. ``testbench_time.rst`` records the run time of the
-testbench runs before and after the changes that C1 includes.
+testbench runs before and after the changes that C1 includes. Run T8 times
+the top's mode shift with the pod's shift views, on the layouts of C1
+(``top_shift_views.rst``).

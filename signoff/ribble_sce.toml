@@ -21,12 +21,45 @@ gds   = "$results/6_final.gds"
 # -----------------------------------------------------------------------------
 
 [[mode]]
-name = "func"
-sdc  = ["constraints/ribble_sce.sdc"]
+name    = "func"
+sdc     = ["constraints/ribble_sce.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/ribble_sce.sdc"]
+name    = "shift"
+sdc     = ["constraints/ribble_sce.sdc"]
+corners = ["WC", "TC", "BC"]
+
+# -----------------------------------------------------------------------------
+#  Corners
+# -----------------------------------------------------------------------------
+
+# A macro's Liberty is chosen by corner and not by mode, so mode shift is
+# timed at the kit's other names for the same three corners. WC, TC and BC
+# read the same cell libraries as SS, TT and FF, and the pod's shift views.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
 
 # -----------------------------------------------------------------------------
 #  Macros
@@ -41,10 +74,14 @@ name = "ribble_pod"
 lef  = "$pod_views/ribble_pod.lef"
 gds  = "$pod_views/6_final.gds"
 
+# The func views at SS, TT and FF, the shift views at WC, TC and BC
 [macro.lib]
-slow    = "$pod_views/ribble_pod_slow.lib"
-typical = "$pod_views/ribble_pod_typical.lib"
-fast    = "$pod_views/ribble_pod_fast.lib"
+SS = "$pod_views/ribble_pod_slow.lib"
+TT = "$pod_views/ribble_pod_typical.lib"
+FF = "$pod_views/ribble_pod_fast.lib"
+WC = "$pod_views/ribble_pod_shift_slow.lib"
+TC = "$pod_views/ribble_pod_shift_typical.lib"
+BC = "$pod_views/ribble_pod_shift_fast.lib"
 
 # -----------------------------------------------------------------------------
 #  Port drivers, loads and shift budgets

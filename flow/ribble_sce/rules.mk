@@ -139,8 +139,9 @@ image-top: images-top
 # -----------------------------------------------------------------------------
 
 # One session for each mode and corner, from a copy of the SDC without its
-# set_driving_cell lines. The layout runs at two corners, so the typical
-# libraries are named here for the views alone.
+# set_driving_cell lines. Each session reads the pod's view of its own mode
+# and corner. The layout runs at two corners, so the typical libraries are
+# named here for the views alone.
 TOP_VIEWS      = $(BUILD)/ribble_sce/views
 TOP_VIEW_MODES = func shift
 
@@ -152,7 +153,8 @@ views-top:
 	$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call layout_script,ribble_sce,flow/scripts/top_views.tcl) CORNERS=$(corner) \
 	    VIEW_MODE=$(mode) VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(POD_VIEWS))/ribble_pod_typical.lib' \
+	    POD_LIB=$(abspath $(call pod_view,$(mode),slow)) POD_FAST_LIB=$(abspath $(call pod_view,$(mode),fast)) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(call pod_view,$(mode),typical))' \
 	    RUN_LOG_NAME_STEM=top_views_$(mode)_$(corner) > /dev/null &&)) true
 	cp $(foreach file,6_final.v 6_final.spef 6_final.def 6_final.gds,$(TOP_RESULTS)/$(file)) $(TOP_VIEWS)/
 	@ls $(TOP_VIEWS)

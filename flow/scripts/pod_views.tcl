@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 # The model would carry the source latency in its arcs
 set_clock_latency -source 0 [all_clocks]
 
-# The top and its sign-off read the func views by corner alone
+# The func views are named by corner alone, as the top's layout reads them
 if {$view_mode eq "func"} {
     set view_name ribble_pod_$view_corner
 } else {

@@ -18,6 +18,19 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The pod's view of this mode and corner. A func view in mode shift leaves
+# the pods' scan_in, scan_en and lane pins without checks.
+if {$view_mode eq "func"} {
+    set pod_library ribble_pod_$view_corner
+} else {
+    set pod_library ribble_pod_${view_mode}_$view_corner
+}
+set pod_libraries [lmap library [get_libs -quiet ribble_pod*] {get_name $library}]
+if {$pod_libraries ne [list $pod_library]} {
+    utl::error FLW 955 "The $view_mode view at $view_corner reads $pod_libraries, not $pod_library."
+}
+
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
