@@ -167,6 +167,16 @@ lane-skew-pod:
 clocks-pod:
 	$(call layout_script,ribble_pod,scripts/clock_report.tcl)
 
+# Hold repair cells by the kind of end they serve, in the final layout or
+# in HOLD_STAGE. HOLD_RESULTS names another results folder.
+HOLD_STAGE                    ?= 6_final
+
+.PHONY: hold-repair-pod
+
+hold-repair-pod:
+	$(call layout_script,ribble_pod,scripts/hold_repair.tcl) HOLD_STAGE=$(HOLD_STAGE) \
+	  RUN_LOG_NAME_STEM=hold_repair_$(HOLD_STAGE)
+
 # Slack of the final layout, or of TIMING_STAGE, in both modes and corners
 timing-pod:
 	$(call layout_script,ribble_pod,flow/scripts/pod_timing.tcl)

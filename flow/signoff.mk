@@ -210,6 +210,28 @@ signoff-run-pod:
 signoff-run-top:
 	signoff run signoff/ribble_sce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_sce
 
+# -----------------------------------------------------------------------------
+#  Idle power
+# -----------------------------------------------------------------------------
+
+# Power of both levels over the workload's idle window, which the workload
+# marks right after reset, and the registers that are clocked there by
+# module. The sign-off configurations take the window from their variable
+# window, whose default is the capture window.
+IDLE_POWER_DIR            := $(BUILD)/signoff
+
+.PHONY: power-idle
+
+power-idle:
+	signoff run signoff/ribble_pod.toml --only power -j $(SIGNOFF_JOBS) -D window=idle \
+	  -D results=$(POD_RESULTS) --out $(IDLE_POWER_DIR)/ribble_pod_idle
+	python3 scripts/power_groups.py --run $(IDLE_POWER_DIR)/ribble_pod_idle \
+	  --report $(IDLE_POWER_DIR)/ribble_pod_idle_groups.txt
+	signoff run signoff/ribble_sce.toml --only power -j $(SIGNOFF_JOBS) -D window=idle \
+	  -D results=$(TOP_RESULTS) -D pod_views=$(POD_VIEWS) --out $(IDLE_POWER_DIR)/ribble_sce_idle
+	python3 scripts/power_groups.py --run $(IDLE_POWER_DIR)/ribble_sce_idle \
+	  --report $(IDLE_POWER_DIR)/ribble_sce_idle_groups.txt
+
 # The stitch record counts the top's own chains from 0, while the trace
 # counts chains by their scan port, so a copy of the record is renumbered
 # by port before the two are compared.

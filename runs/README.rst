@@ -12,9 +12,9 @@ the worst corner (hold), in ps; a dash marks a figure that the stage does not
 give. Area is the cell area without taps and fill, except where the record
 says otherwise.
 
-===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
+===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 Run   Level    Stage reached     WNS       TNS     Hold   Overflow DRC   Area (um2)  Record
-===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
+===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 S1    pod      synthesis, N 8-16 --        --      --     --       --    1,621-2,268 ``synthesis.rst``
 P1    pod      placement, N 12   +11.1     0       +29.7  --       --    1,944 synth ``pod_route.rst``
 P2    pod      route, N 12       +48.4     0       +6.8   0        0     not read    ``pod_route.rst``
@@ -31,7 +31,8 @@ T7    top      sign-off          +75.1     0       +7.6   --       0     5,148  
 C1    both     clean sign-off    +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 C2    both     clean, compared   +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 T8    top      sign-off, timing  +75.1     0       +7.6   --       --    not read    ``top_shift_views.rst``
-===== ======== ================= ========= ======= ====== ======== ===== =========== =====================
+I1    both     idle power, C1    --        --      --     --       --    2,971/5,148 ``release_1_0_baseline.rst``
+===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
 view (``top_place.rst``). Its area counts the SRAMs and the pods' outlines
@@ -51,4 +52,7 @@ figures compared. It is read further in
 ``mutant_survivors.rst``. ``testbench_time.rst`` records the run time of the
 testbench runs before and after the changes that C1 includes. Run T8 times
 the top's mode shift with the pod's shift views, on the layouts of C1
-(``top_shift_views.rst``).
+(``top_shift_views.rst``). ``release_1_0_baseline.rst`` is the baseline of
+release 1.0 on the layouts of C1, with its hold cells by the kind of end they
+serve, and runs I1, the power of both levels in the idle window with the
+registers clocked there.

@@ -8,10 +8,12 @@ design  = "designs/ribble_pod.json"
 # The lane clock is virtual and has the waveform of fwd_clk at the pin
 related_clocks = [["fwd_clk", "fwd_clk_pin"]]
 
-# Another stage or layout can be judged with -D stage=3_place or -D results=DIR
+# Another stage or layout can be judged with -D stage=3_place or -D results=DIR,
+# and the idle window with -D window=idle
 [vars]
 results = "build/ribble_pod/results/asap7/ribble_pod/base"
 stage   = "6_final"
+window  = "capture"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -153,5 +155,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # The window of sustained capture in the workload run: all four pods at
 # 800 MHz DDR with every state stored, the worst sustained operation
 [power]
-from_ns = "capture_start_ns"
-to_ns   = "capture_end_ns"
+from_ns = "${window}_start_ns"
+to_ns   = "${window}_end_ns"

@@ -10,6 +10,7 @@ design  = "design.json"
 results   = "build/ribble_sce/results/asap7/ribble_sce/base"
 stage     = "6_final"
 pod_views = "build/ribble_pod/views"
+window    = "capture"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -168,5 +169,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # The window of sustained capture in the workload run: all four pods at
 # 800 MHz DDR with every state stored, the worst sustained operation
 [power]
-from_ns = "capture_start_ns"
-to_ns   = "capture_end_ns"
+from_ns = "${window}_start_ns"
+to_ns   = "${window}_end_ns"

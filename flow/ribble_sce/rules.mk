@@ -93,7 +93,7 @@ finish-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
 #  Reports
 # -----------------------------------------------------------------------------
 
-.PHONY: timing-top clocks-top
+.PHONY: timing-top clocks-top hold-repair-top
 
 # Slack in both modes and corners, of the final layout or of TIMING_STAGE
 timing-top:
@@ -103,6 +103,11 @@ timing-top:
 # of CLOCK_STAGE
 clocks-top:
 	$(call layout_script,ribble_sce,scripts/top_clock_report.tcl)
+
+# Hold repair cells by the kind of end they serve, as hold-repair-pod
+hold-repair-top:
+	$(call layout_script,ribble_sce,scripts/hold_repair.tcl) HOLD_STAGE=$(HOLD_STAGE) \
+	  RUN_LOG_NAME_STEM=hold_repair_$(HOLD_STAGE)
 
 # -----------------------------------------------------------------------------
 #  Pictures
