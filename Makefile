@@ -13,6 +13,7 @@ KIT_DIR                       := $(FLOW_HOME)/platforms/$(PLATFORM)
 KIT_LEF                       := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                                  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SIGNOFF_DIR                   ?= /opt/signoff
+PYTHON_EXE                    ?= python3
 
 WRAPPERS                      := rtl/ribble_clock_gate.sv rtl/ribble_clock_mux.sv rtl/ribble_sync.sv \
                                  rtl/ribble_reset_sync.sv rtl/ribble_sram_256x64.sv

@@ -34,7 +34,8 @@ File                                               Content                      
                                                                                                   ``finish-pod``
 ``ribble_sce_func.sdc``, ``ribble_sce_shift.sdc``  stand-alone constraints of each mode           ``make handoff-sdc``
 ``checks/``                                        slack of the written SDCs read back, pods in   ``make handoff-check``
-                                                   the merged GDS
+                                                   the merged GDS, its standard cells against
+                                                   the kit's GDS
 ================================================== ============================================== ==============================
 
 Each Liberty view is written in a session with one corner loaded, from a copy

@@ -47,10 +47,12 @@ HANDOFF_SDCS              := $(foreach mode,$(HANDOFF_MODES),ribble_sce_$(mode).
 $(foreach sdc,$(HANDOFF_SDCS),\
   $(eval HANDOFF_WRITER_$(sdc) := make handoff-sdc: write_sdc in flow/scripts/write_sdc.tcl))
 
-HANDOFF_REPORTS           := checks/sdc_reference.txt checks/sdc_read_back.txt checks/gds_cells.txt
+HANDOFF_REPORTS           := checks/sdc_reference.txt checks/sdc_read_back.txt checks/gds_cells.txt \
+                             checks/gds_kit_cells.txt
 HANDOFF_WRITER_checks/sdc_reference.txt := make handoff-sdc: report_worst_slack in flow/scripts/write_sdc.tcl
 HANDOFF_WRITER_checks/sdc_read_back.txt := make handoff-check-sdc: flow/scripts/read_back_sdc.tcl
 HANDOFF_WRITER_checks/gds_cells.txt     := make handoff-check-gds: KLayout reading of both GDS
+HANDOFF_WRITER_checks/gds_kit_cells.txt := make handoff-check-gds-cells: scripts/check_gds_cells.py
 
 HANDOFF_FILES             := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
@@ -71,7 +73,7 @@ handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) CORNER
 # -----------------------------------------------------------------------------
 
 .PHONY: handoff handoff-copy handoff-sdc handoff-check handoff-check-files handoff-check-gds \
-        handoff-check-sdc handoff-manifest
+        handoff-check-gds-cells handoff-check-sdc handoff-manifest
 
 # Views of both final layouts, the pod's first since the top's read them
 handoff:
@@ -98,7 +100,7 @@ handoff-sdc:
 # Each check runs even when another fails
 handoff-check:
 	@failed=""; \
-	for check in handoff-check-files handoff-check-gds handoff-check-sdc; do \
+	for check in handoff-check-files handoff-check-gds handoff-check-gds-cells handoff-check-sdc; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
@@ -154,6 +156,11 @@ handoff-check-gds:
 	@$(PYTHON_EXE) -c "$$HANDOFF_GDS_CHECK" $(HANDOFF_DIR)/ribble_sce.gds $(POD_RESULTS)/6_final.gds \
 	  $(HANDOFF_POD_CELL) $(HANDOFF_POD_COUNT) > $(HANDOFF_CHECKS)/gds_cells.txt; \
 	status=$$?; cat $(HANDOFF_CHECKS)/gds_cells.txt; exit $$status
+
+# The standard cells of the hand-off GDS against the kit's GDS
+handoff-check-gds-cells:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call gds_cell_check,$(HANDOFF_DIR)/ribble_sce.gds,$(HANDOFF_CHECKS)/gds_kit_cells.txt)
 
 # Each written SDC in a fresh session on the hand-off netlist, extraction
 # and pod views, at every corner, and free of Tcl that a timer would not read

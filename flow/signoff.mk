@@ -176,6 +176,28 @@ check-pin-order:
 	python3 scripts/check_pin_order.py --doc $(PIN_ORDER_DOC) --def $(POD_DEF) \
 	  --report $(FLAT_DIR)/pin_order.txt
 
+# -----------------------------------------------------------------------------
+#  GDS cells
+# -----------------------------------------------------------------------------
+
+GDS_KIT_FILES             := $(sort $(wildcard $(KIT_DIR)/gds/*.gds))
+GDS_EMPTY_CELLS           := fakeram_256x64
+
+# A GDS file and the report of its check
+gds_cell_check = $(PYTHON_EXE) scripts/check_gds_cells.py $(1) $(foreach gds,$(GDS_KIT_FILES),--kit $(gds)) \
+	--allow-empty '$(GDS_EMPTY_CELLS)' --report $(2)
+
+.PHONY: check-gds-cells
+
+# Every standard cell in the pod's GDS and the top's merged GDS drawn once,
+# as in the kit, and every referenced cell defined once
+check-gds-cells:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(call gds_cell_check,$(POD_VIEWS)/6_final.gds,$(FLAT_DIR)/gds_cells_ribble_pod.txt) || status=1; \
+	$(call gds_cell_check,$(TOP_RESULTS)/6_final.gds,$(FLAT_DIR)/gds_cells_ribble_sce.txt) || status=1; \
+	exit $$status
+
 # Each run even when another fails
 flat-checks:
 	@failed=""; \
@@ -245,8 +267,8 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
 
 SIGNOFF_STEPS             := build-levels signoff-run-pod signoff-run-top flat-timing flat-lane-skew \
-                             flat-clocks check-top-floorplan check-abutted-ports check-pin-order scan-shift-pod \
-                             scan-shift-top xcheck \
+                             flat-clocks check-top-floorplan check-abutted-ports check-pin-order \
+                             check-gds-cells scan-shift-pod scan-shift-top xcheck \
                              latency unit
 
 # Every step runs even when an earlier one fails, and the verdict of each

@@ -32,6 +32,7 @@ C1    both     clean sign-off    +73.2     0       +6.0   --       0     2,971/5
 C2    both     clean, compared   +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 T8    top      sign-off, timing  +75.1     0       +7.6   --       --    not read    ``top_shift_views.rst``
 I1    both     idle power, C1    --        --      --     --       --    2,971/5,148 ``release_1_0_baseline.rst``
+G1    top      GDS merge of C1   --        --      --     --       0     --          ``gds_merge.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -55,4 +56,5 @@ the top's mode shift with the pod's shift views, on the layouts of C1
 (``top_shift_views.rst``). ``release_1_0_baseline.rst`` is the baseline of
 release 1.0 on the layouts of C1, with its hold cells by the kind of end they
 serve, and runs I1, the power of both levels in the idle window with the
-registers clocked there.
+registers clocked there. Run G1 merged C1's top again with each standard cell
+drawn once, and its DRC is that of the sign-off command's drc check alone.

@@ -27,13 +27,17 @@ POD_VIEWS                    := $(abspath $(TOP_DIR)../../build/ribble_pod/views
 POD_LEF                      ?= $(POD_VIEWS)/ribble_pod.lef
 POD_LIB                      ?= $(wildcard $(POD_VIEWS)/ribble_pod_slow.lib)
 POD_FAST_LIB                 ?= $(wildcard $(POD_VIEWS)/ribble_pod_fast.lib)
-POD_GDS                      ?= $(POD_VIEWS)/6_final.gds
 SRAM_LIB                      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(POD_LEF)
 export ADDITIONAL_LIBS        = $(SRAM_LIB) $(POD_LIB)
-export ADDITIONAL_GDS         = $(POD_GDS)
 export GDS_ALLOW_EMPTY        = fakeram.*
+
+# The merge adds every GDS it reads into the cells of the same name, so the
+# pod's own GDS would draw the kit cells and the shared vias a second time.
+# It reads instead a copy made by rules.mk from POD_GDS, in which the kit
+# cells are references only and the pod's vias carry the pod's name.
+export ADDITIONAL_GDS         = $(OBJECTS_DIR)/ribble_pod_merge.gds
 
 # Every step times the slow and the fast corner. The SRAM has a typical
 # view only, which serves both, derated by the SDC.

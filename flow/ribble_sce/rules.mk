@@ -67,7 +67,7 @@ early-top: floorplan-top place-top
 #  Clock trees, routing and GDS
 # -----------------------------------------------------------------------------
 
-.PHONY: cts-top grt-top route-top finish-top
+.PHONY: cts-top grt-top route-top finish-top gds-top
 
 # The tree builder's copy of the SRAM view, with the SRAM lead as insertion
 SRAM_TREE_LIB = $(TOP_WORK)/objects/asap7/ribble_sce/base/fakeram_256x64_tree.lib
@@ -75,6 +75,16 @@ SRAM_TREE_LIB = $(TOP_WORK)/objects/asap7/ribble_sce/base/fakeram_256x64_tree.li
 $(SRAM_TREE_LIB): scripts/top_sram_tree_lib.py flow/ribble_sce/config.mk
 	python3 scripts/top_sram_tree_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $@ \
 	  --lead-ps $$(sed -n 's/^export SRAM_LEAD *= *//p' flow/ribble_sce/config.mk)
+
+# The pod's GDS as the GDS merge reads it, from the same kit files as the
+# merge for ASAP7_USE_VT
+POD_GDS       ?= $(abspath $(BUILD)/ribble_pod/views/6_final.gds)
+POD_MERGE_GDS  = $(TOP_WORK)/objects/asap7/ribble_sce/base/ribble_pod_merge.gds
+MERGE_KIT_GDS  = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(POD_MERGE_GDS): $(POD_GDS) flow/scripts/pod_merge_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/scripts/pod_merge_gds.py $(POD_GDS) $@ $(foreach gds,$(MERGE_KIT_GDS),--kit $(gds))
 
 # Each target goes on from the last stage that is up to date.
 cts-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
@@ -86,8 +96,12 @@ grt-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
 route-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
 	$(call layout_stage,ribble_sce,route)
 
-finish-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB)
+finish-top: $(TOP_WORK)/staged $(SRAM_TREE_LIB) $(POD_MERGE_GDS)
 	$(call layout_stage,ribble_sce,finish)
+
+# The GDS merge alone, on the final layout as it stands
+gds-top: $(POD_MERGE_GDS)
+	$(call layout_stage,ribble_sce,do-gds)
 
 # -----------------------------------------------------------------------------
 #  Reports
