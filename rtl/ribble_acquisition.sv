@@ -5,6 +5,7 @@
 module ribble_acquisition (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [1:0]  mode,
   input  logic        arm,
   input  logic        stop,
@@ -54,6 +55,28 @@ module ribble_acquisition (
   assign depth = {1'b0, index_mask} + 14'd1;
 
   // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+
+  // A stopped pod changes only on ARM, a CONFIG write or reset, and its last
+  // records have reached the status counters once run_delay is empty. cfg_run
+  // is high exactly while the pod is not STOPPED, and stands in for the state
+  // to keep the gate off the state decode of the trigger merge. A new mode,
+  // which the counters follow, arrives together with config_clear.
+  //
+  // mark goes stale while the gate is off. acquisition_mark takes it only
+  // while run_delay[RUN_TO_P5-1] is set, and the gate is open the cycle before.
+  logic                 acquisition_clk;
+  logic [RUN_TO_P5-1:0] run_delay;
+
+  ribble_clock_gate u_acquisition_gate (
+    .clk         (clk),
+    .enable      (reset || arm || config_clear || cfg_run || run_delay != '0),
+    .test_enable (scan_en),
+    .gated_clk   (acquisition_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Store index of the records in P4
   // ---------------------------------------------------------------------------
 
@@ -65,7 +88,7 @@ module ribble_acquisition (
   assign index_plus_one = (write_index + 13'd1) & index_mask;
   assign index_plus_two = (write_index + 13'd2) & index_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (reset || arm || config_clear) begin
       write_index <= '0;
     end else if (accept == 2'b11) begin
@@ -83,9 +106,8 @@ module ribble_acquisition (
   logic [12:0]         p5_index0;
   logic [12:0]         p5_index1;
   logic [1:0]          mark;
-  logic [RUN_TO_P5-1:0] run_delay;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (reset) begin
       p5_valid  <= '0;
       mark      <= '0;
@@ -97,7 +119,7 @@ module ribble_acquisition (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (accept != 2'b00) begin
       p5_index0 <= write_index;
       p5_index1 <= accept[0] ? index_plus_one : write_index;
@@ -180,7 +202,7 @@ module ribble_acquisition (
 
   assign post_limit = (post_trigger > index_mask) ? index_mask : post_trigger;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (reset) begin
       state          <= STOPPED;
       cfg_arm        <= 1'b0;
@@ -226,7 +248,7 @@ module ribble_acquisition (
   assign commit_sum = {1'b0, commit_index} + {12'd0, written_late};
   assign count_sum  = record_count + {12'd0, written_late};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (reset) begin
       written_late <= '0;
     end else begin
@@ -234,7 +256,7 @@ module ribble_acquisition (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (reset || arm || config_clear) begin
       commit_index <= '0;
       record_count <= '0;
@@ -248,7 +270,7 @@ module ribble_acquisition (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acquisition_clk) begin
     if (reset || arm || config_clear) begin
       triggered       <= 1'b0;
       trigger_address <= '0;

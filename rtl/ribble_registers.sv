@@ -111,7 +111,21 @@ module ribble_registers (
 
   assign config_accepted = pods_stopped && !upload_busy && (access_wdata[1:0] != 2'd3);
 
-  always_ff @(posedge clk) begin
+  // Commands, status bits, the pod write strobes, the read wait and the read
+  // data change only in an access and in the cycle that completes it. Every
+  // strobe is set by a write, which completes in the next cycle, so
+  // access_done also lets the strobes fall.
+  logic       access_clk;
+  logic [1:0] read_wait;
+
+  ribble_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (reset || access_valid || access_done || read_wait != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       arm          <= '0;
       stop         <= '0;
@@ -143,7 +157,7 @@ module ribble_registers (
   logic arm_refused;
   logic config_refused;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       upload_refused <= 1'b0;
       arm_refused    <= 1'b0;
@@ -219,7 +233,6 @@ module ribble_registers (
   logic       pod_access;
   logic       bus_clk;
   logic [1:0] read_pod;
-  logic [1:0] read_wait;
 
   assign pod_access = access_valid && select_pod_register;
 
@@ -242,7 +255,7 @@ module ribble_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       cfg_wr <= '0;
     end else begin
@@ -253,7 +266,7 @@ module ribble_registers (
   end
 
   // Pod reads hold cfg_addr for three cycles, then sample cfg_rdata.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       read_wait <= '0;
     end else if (do_read && select_pod_register) begin
@@ -287,7 +300,7 @@ module ribble_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       access_done  <= 1'b0;
       access_rdata <= '0;

@@ -293,6 +293,7 @@ module ribble_sce #(
     ribble_acquisition u_acquisition (
       .clk                (core_clock),
       .reset              (core_reset),
+      .scan_en            (scan_en),
       .mode               (mode),
       .arm                (arm[pod]),
       .stop               (stop[pod]),
@@ -333,6 +334,7 @@ module ribble_sce #(
     .reset         (core_reset),
     .scan_en       (scan_en),
     .mode          (mode),
+    .config_clear  (config_clear),
     .accept        (accept),
     .rec_valid     (rec_valid),
     .rec_data      (rec_data),
@@ -352,6 +354,7 @@ module ribble_sce #(
   ribble_upload u_upload (
     .clk          (core_clock),
     .reset        (core_reset),
+    .scan_en      (scan_en),
     .mode         (mode),
     .start        (upload_start),
     .pod          (upload_pod),

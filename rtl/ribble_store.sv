@@ -7,6 +7,7 @@ module ribble_store (
   input  logic              reset,
   input  logic              scan_en,
   input  logic [1:0]        mode,
+  input  logic              config_clear,
   input  logic [3:0][1:0]   accept,
   input  logic [3:0][1:0]   rec_valid,
   input  logic [3:0][127:0] rec_data,
@@ -142,6 +143,17 @@ module ribble_store (
     };
   end
 
+  // The owners follow the mode, which changes only in a CONFIG write. The
+  // new mode is first seen in the cycle in which config_clear is high.
+  logic owner_clk;
+
+  ribble_clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      (reset || config_clear),
+    .test_enable (scan_en),
+    .gated_clk   (owner_clk)
+  );
+
   for (genvar pair = 0; pair < 16; pair++) begin : g_pair
     localparam int COLUMN = pair / 4;
     localparam int HALF   = COLUMN & 2;
@@ -153,7 +165,7 @@ module ribble_store (
     // The owner is registered beside the pair, so that the mode register does
     // not drive the data selects of all sixteen pairs. The mode changes only
     // while every pod is stopped.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge owner_clk) begin
       if (reset) begin
         take_column <= 1'b1;
         take_half   <= 1'b0;
@@ -205,21 +217,38 @@ module ribble_store (
   // Read return
   // ---------------------------------------------------------------------------
 
-  // Idle pairs drive zero, so an OR collects the one that was read.
+  // Idle pairs drive zero, so an OR collects the one that was read. A pair's
+  // data is zero whenever its read_valid is low, so a column's registers
+  // need their clock only while one of its pairs returns a word and in the
+  // cycle after, when they fall back to zero.
   logic [3:0]       column_valid;
   logic [3:0][63:0] column_data;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      column_valid <= '0;
-      column_data  <= '0;
-    end else begin
-      for (int column = 0; column < 4; column++) begin
-        column_valid[column] <= |pair_read_valid[4*column +: 4];
-        column_data[column]  <= pair_read_data[4*column] | pair_read_data[4*column+1]
-                              | pair_read_data[4*column+2] | pair_read_data[4*column+3];
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    logic        column_clk;
+    logic        valid;
+    logic [63:0] data;
+
+    ribble_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (reset || (|pair_read_valid[4*column +: 4]) || valid),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      if (reset) begin
+        valid <= 1'b0;
+        data  <= '0;
+      end else begin
+        valid <= |pair_read_valid[4*column +: 4];
+        data  <= pair_read_data[4*column] | pair_read_data[4*column+1]
+               | pair_read_data[4*column+2] | pair_read_data[4*column+3];
       end
     end
+
+    assign column_valid[column] = valid;
+    assign column_data[column]  = data;
   end
 
   assign return_valid = |column_valid;

@@ -5,6 +5,7 @@
 module ribble_upload (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [1:0]  mode,
   input  logic        start,
   input  logic [1:0]  pod,
@@ -52,7 +53,19 @@ module ribble_upload (
 
   assign issue = busy && (issue_left != 14'd0) && (reserved < 4'(FIFO_DEPTH));
 
-  always_ff @(posedge clk) begin
+  // The last beat leaves the stream register in the cycle in which busy
+  // falls, so every read has returned by then and the FIFO is empty. The
+  // gate therefore needs no term of the FIFO or the stream register.
+  logic upload_clk;
+
+  ribble_clock_gate u_upload_gate (
+    .clk         (clk),
+    .enable      (reset || start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (upload_clk)
+  );
+
+  always_ff @(posedge upload_clk) begin
     if (reset) begin
       busy        <= 1'b0;
       busy_pod    <= '0;
@@ -82,7 +95,7 @@ module ribble_upload (
   // Read requests
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upload_clk) begin
     if (reset) begin
       read_valid   <= 1'b0;
       read_pair    <= '0;
@@ -104,15 +117,15 @@ module ribble_upload (
   // Return FIFO
   // ---------------------------------------------------------------------------
 
-  logic [64:0] fifo [FIFO_DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic        fifo_empty;
+  logic [FIFO_DEPTH-1:0][64:0] fifo;
+  logic [3:0]                  write_pointer;
+  logic [3:0]                  read_pointer;
+  logic                        fifo_empty;
 
   assign fifo_empty = (write_pointer == read_pointer);
   assign pop        = !fifo_empty && (!up_tvalid || up_tready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upload_clk) begin
     if (reset || (start && !busy)) begin
       write_pointer <= '0;
       received      <= '0;
@@ -122,13 +135,28 @@ module ribble_upload (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      fifo[write_pointer[2:0]] <= {received == last_beat, return_data};
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [64:0] entry_data;
+
+    assign entry_write = return_valid && (write_pointer[2:0] == 3'(entry));
+
+    ribble_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {received == last_beat, return_data};
     end
+
+    assign fifo[entry] = entry_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upload_clk) begin
     if (reset || (start && !busy)) begin
       read_pointer <= '0;
       reserved     <= '0;
@@ -144,7 +172,7 @@ module ribble_upload (
   // Stream output
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upload_clk) begin
     if (reset) begin
       up_tvalid <= 1'b0;
       up_tlast  <= 1'b0;

@@ -58,3 +58,5 @@ release 1.0 on the layouts of C1, with its hold cells by the kind of end they
 serve, and runs I1, the power of both levels in the idle window with the
 registers clocked there. Run G1 merged C1's top again with each standard cell
 drawn once, and its DRC is that of the sign-off command's drc check alone.
+``idle_gating_top.rst`` records the clock gates on the top's own registers
+for the idle window, checked on the RTL and the synthesized netlist.

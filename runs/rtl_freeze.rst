@@ -49,3 +49,18 @@ The pod's outline is the one that the 58% start gives from its first
 synthesis at 16 terms (2,268 um2, or 2,596 um2 with every flop counted as its
 scan twin), at the aspect of the plan's outline. Clock trees, the lane delay
 chains and 2,055 hold buffers take it to 66.4% once routed.
+
+3 Changes After the Freeze
+==========================
+
+The RTL changes made after the freeze are given in the table below, each with
+the report that called for it.
+
+=============================================== ================================== ==========================
+Change                                          Reason                             Record
+=============================================== ================================== ==========================
+clock gates on the upload engine, the           the top's own cells drew 5.215 mW  ``idle_gating_top.rst``
+acquisition slices, the register file's access  in the idle window, against a
+registers and the store's read return and pair  target of 3.6 mW
+owners                                          (``power_window.rst``, section 4)
+=============================================== ================================== ==========================
