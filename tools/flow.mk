@@ -96,6 +96,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) \
 	TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
 	HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_hold.tcl \
 	-o $(call layout_results,$(1))/1_1_yosys_canonicalize.rtlil
 
 # A change to config.mk, to a stage's scripts or to its settings here
@@ -117,7 +118,7 @@ $(call layout_work,$(1))/staged: $(call netlist,$(1)) $(SDC_$(1)) FORCE
 	@$(call stage_check,$(1),floorplan,$(FLOORPLAN_SCRIPTS_$(1)),2_1_floorplan.odb)
 	@$(call stage_check,$(1),place,$(PLACE_SCRIPTS_$(1)),3_1_place_gp_skip_io.odb)
 	@$(call stage_check,$(1),cts,$(CTS_SCRIPTS_$(1)),4_1_cts.odb,$(TREE_OPTIONS_$(1)) $(HOLD_REPAIR_OPTIONS))
-	@$(call stage_check,$(1),route,$(ROUTE_SCRIPTS_$(1)),5_1_grt.odb,$(HOLD_REPAIR_OPTIONS))
+	@$(call stage_check,$(1),route,$(ROUTE_SCRIPTS_$(1)) tools/routed_hold.tcl,5_1_grt.odb,$(HOLD_REPAIR_OPTIONS))
 	@$(call stage_check,$(1),finish,$(FINISH_SCRIPTS_$(1)),6_1_fill.odb)
 	@touch $$@
 endef
