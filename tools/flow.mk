@@ -96,7 +96,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(call netlist,$(1))) \
 	TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
 	HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" \
-	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_hold.tcl \
+	PRE_FILLCELL_TCL=$(CURDIR)/tools/routed_hold.tcl \
 	-o $(call layout_results,$(1))/1_1_yosys_canonicalize.rtlil
 
 # A change to config.mk, to a stage's scripts or to its settings here
