@@ -117,6 +117,10 @@ export REPORT_CLOCKS          = core_clk fwd_clk
 # corner, so it is not raised further.
 export HOLD_SLACK_MARGIN      = 5
 
+# Read again by the hold repair after detailed routing
+export ROUTE_MODES_TCL        = $(POD_SCRIPTS)/pod_route_setup.tcl
+export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+
 # Scan chains stitched again along the tree's leaves, which spares most
 # hold cells on scan inputs (flow/scripts/scan_restitch.tcl)
 export SCAN_RESTITCH          = 1

@@ -144,6 +144,10 @@ export POD_CLOCK_REPORT       = $(abspath $(TOP_DIR)../../build/ribble_pod/repor
 
 export HOLD_SLACK_MARGIN      = 5
 
+# Read again by the hold repair after detailed routing
+export ROUTE_MODES_TCL        = $(TOP_SCRIPTS)/top_route_setup.tcl
+export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+
 # Scan chains stitched again along the tree's leaves, which spares most
 # hold cells on scan inputs (flow/scripts/scan_restitch.tcl)
 export SCAN_RESTITCH          = 1
