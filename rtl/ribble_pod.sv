@@ -68,6 +68,7 @@ module ribble_pod #(
   logic                      marker0_enable;
   logic [3:0]                marker1_term;
   logic                      marker1_enable;
+  logic                      config_changed;
 
   ribble_pod_config #(
     .N_TERMS (N_TERMS)
@@ -100,7 +101,8 @@ module ribble_pod #(
     .marker0_term   (marker0_term),
     .marker0_enable (marker0_enable),
     .marker1_term   (marker1_term),
-    .marker1_enable (marker1_enable)
+    .marker1_enable (marker1_enable),
+    .config_changed (config_changed)
   );
 
   // --------------------------------------------------------------------------
@@ -200,6 +202,7 @@ module ribble_pod #(
     .marker0_enable (marker0_enable),
     .marker1_term   (marker1_term),
     .marker1_enable (marker1_enable),
+    .config_changed (config_changed),
     .p3_valid       (p3_valid),
     .p3_data        (p3_data)
   );

@@ -15,6 +15,7 @@ module ribble_pod_config #(
   output logic [31:0]               cfg_rdata,
   input  logic                      cfg_arm,
   input  logic                      cfg_run,
+  output logic                      config_changed,
 
   output logic                      arm,
   output logic                      run,
@@ -81,6 +82,17 @@ module ribble_pod_config #(
 
   assign load = write ? (256'd1 << address) : '0;
 
+  // The register gates below take their clock from this one, so that none
+  // of them sees an edge between writes.
+  logic write_clk;
+
+  ribble_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write | reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Pattern term registers
   // --------------------------------------------------------------------------
@@ -98,14 +110,14 @@ module ribble_pod_config #(
       logic [1:0]  high_word;
 
       ribble_clock_gate u_low_gate (
-        .clk         (clk),
+        .clk         (write_clk),
         .enable      (load[8*j+2*f] | reset),
         .test_enable (scan_en),
         .gated_clk   (low_clk)
       );
 
       ribble_clock_gate u_high_gate (
-        .clk         (clk),
+        .clk         (write_clk),
         .enable      (load[8*j+2*f+1] | reset),
         .test_enable (scan_en),
         .gated_clk   (high_clk)
@@ -144,21 +156,21 @@ module ribble_pod_config #(
     logic        outside;
 
     ribble_clock_gate u_low_gate (
-      .clk         (clk),
+      .clk         (write_clk),
       .enable      (load[BASE] | reset),
       .test_enable (scan_en),
       .gated_clk   (low_clk)
     );
 
     ribble_clock_gate u_high_gate (
-      .clk         (clk),
+      .clk         (write_clk),
       .enable      (load[BASE+1] | reset),
       .test_enable (scan_en),
       .gated_clk   (high_clk)
     );
 
     ribble_clock_gate u_control_gate (
-      .clk         (clk),
+      .clk         (write_clk),
       .enable      (load[BASE+2] | reset),
       .test_enable (scan_en),
       .gated_clk   (control_clk)
@@ -192,35 +204,35 @@ module ribble_pod_config #(
   logic         markers_clk;
 
   ribble_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (load[CAPTURE] | reset),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   ribble_clock_gate u_store_any_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (load[STORE_ANY] | reset),
     .test_enable (scan_en),
     .gated_clk   (store_any_clk)
   );
 
   ribble_clock_gate u_store_all_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (load[STORE_ALL] | reset),
     .test_enable (scan_en),
     .gated_clk   (store_all_clk)
   );
 
   ribble_clock_gate u_compare_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (load[COUNT_COMPARE] | reset),
     .test_enable (scan_en),
     .gated_clk   (compare_clk)
   );
 
   ribble_clock_gate u_markers_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (load[MARKERS] | reset),
     .test_enable (scan_en),
     .gated_clk   (markers_clk)
@@ -308,7 +320,28 @@ module ribble_pod_config #(
     end
   end
 
+  // The read word can change only after a write or a new address
+  logic changed;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      changed <= 1'b0;
+    end else begin
+      changed <= write | (cfg_addr != address);
+    end
+  end
+
+  assign config_changed = changed;
+
+  ribble_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (changed | reset),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (reset) begin
       cfg_rdata <= '0;
     end else begin

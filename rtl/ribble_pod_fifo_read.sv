@@ -84,8 +84,9 @@ module ribble_pod_fifo_read (
   // the hold and acts on each register directly, as it arrives late.
   logic [1:0] settle;
   logic       read_hold;
+  logic       read_clk;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (core_reset || wr_reset_sync) begin
       settle <= '0;
     end else begin
@@ -95,6 +96,21 @@ module ribble_pod_fifo_read (
 
   assign read_hold    = wr_reset_sync | ~settle[1];
   assign fwd_in_reset = read_hold;
+
+  // --------------------------------------------------------------------------
+  // Read-side clock
+  // --------------------------------------------------------------------------
+
+  // Once the hold has cleared itself under a write-side reset, it has cleared
+  // every register below, and they keep no clock until that reset ends. The
+  // toggles may still move then, but toggle_last catches up while the hold
+  // counts out, before anything reads the toggles again.
+  ribble_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | ~wr_reset_sync | settle[0]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Read pointer
@@ -110,12 +126,24 @@ module ribble_pod_fifo_read (
   assign fifo_pop       = ~fifo_empty & ~read_hold;
   assign rd_binary_next = rd_binary + 5'd1;
 
-  always_ff @(posedge core_clk) begin
+  // The pointer takes a clock only to pop or to clear. The hold clears it
+  // when the write side enters reset, seen as the status set while settle[0]
+  // still is, and it stays clear until the hold has counted out.
+  logic pointer_clk;
+
+  ribble_clock_gate u_pointer_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | fifo_pop | (wr_reset_sync & settle[0])),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (core_reset || read_hold) begin
       rd_binary <= '0;
       rd_gray   <= '0;
       rd_select <= 16'd1;
-    end else if (fifo_pop) begin
+    end else begin
       rd_binary <= rd_binary_next;
       rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
       rd_select <= {rd_select[14:0], rd_select[15]};
@@ -132,7 +160,7 @@ module ribble_pod_fifo_read (
 
   assign toggles_moved = (toggle_sync != toggle_last);
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (core_reset) begin
       toggle_last <= '0;
     end else begin
@@ -140,7 +168,7 @@ module ribble_pod_fifo_read (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (core_reset || read_hold || toggles_moved) begin
       quiet_count <= '0;
     end else if (quiet_count != 5'd31) begin
@@ -191,15 +219,22 @@ module ribble_pod_fifo_read (
   // The capture registers are sampled while the forwarded clock looks still.
   // A late edge shows in the toggles before the wait ends and drops the
   // sample, and the FIFO then delivers the pair instead.
-  always_ff @(posedge core_clk) begin
-    if (fetch_start) begin
-      held_rise <= rise_q;
-      held_fall <= fall_q;
-      held_lost <= lost_pending;
-    end
+  logic fetch_clk;
+
+  ribble_clock_gate u_fetch_gate (
+    .clk         (core_clk),
+    .enable      (fetch_start),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    held_rise <= rise_q;
+    held_fall <= fall_q;
+    held_lost <= lost_pending;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (core_reset || read_hold || toggles_moved || fifo_pop) begin
       fetch_pending <= 1'b0;
       fetch_wait    <= '0;
@@ -212,13 +247,11 @@ module ribble_pod_fifo_read (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (fetch_start) begin
-      pending_mask   <= unfetched_mask;
-      pending_whole  <= waiting_mask[1];
-      pending_parity <= rise_tog_sync;
-      pending_first  <= (fetched_here == 2'b00);
-    end
+  always_ff @(posedge fetch_clk) begin
+    pending_mask   <= unfetched_mask;
+    pending_whole  <= waiting_mask[1];
+    pending_parity <= rise_tog_sync;
+    pending_first  <= (fetched_here == 2'b00);
   end
 
   // --------------------------------------------------------------------------
@@ -256,7 +289,7 @@ module ribble_pod_fifo_read (
   // stop. The LOST flag of the entry that follows is then no loss either.
   assign entry_reported = entry_fetched | (fetched_mask == 2'b11);
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (core_reset || read_hold || fifo_pop) begin
       fetched_mask   <= '0;
       fetched_parity <= 1'b0;
@@ -300,7 +333,7 @@ module ribble_pod_fifo_read (
   // P0 register
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (core_reset || read_hold) begin
       p0_valid <= '0;
       p0_lost  <= 1'b0;

@@ -24,6 +24,7 @@ module ribble_pod_qualifier #(
   input  logic                      marker0_enable,
   input  logic [3:0]                marker1_term,
   input  logic                      marker1_enable,
+  input  logic                      config_changed,
 
   output logic [1:0]                p3_valid,
   output logic [127:0]              p3_data
@@ -69,8 +70,17 @@ module ribble_pod_qualifier #(
   logic [2:0]   compare_at_most;
   logic [23:0]  threshold2;
   logic [23:0]  threshold3;
+  logic         threshold_clk;
 
-  always_ff @(posedge clk) begin
+  // COUNT_COMPARE changes only with a configuration write
+  ribble_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (config_changed | reset),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     if (reset) begin
       compare_on      <= 1'b0;
       compare_at_most <= '1;

@@ -35,6 +35,24 @@ module ribble_pod_terms #(
   localparam int H = N_TERMS + 2;
 
   // --------------------------------------------------------------------------
+  // Control clock
+  // --------------------------------------------------------------------------
+
+  // The control registers of P1 and P2 change only while a state, a loss or
+  // an arm passes. Each stage's busy flag keeps the clock for one more cycle,
+  // so that its valid bits, flags and hits can return to zero.
+  logic p1_busy;
+  logic p2_busy;
+  logic control_clk;
+
+  ribble_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reset | arm | (|p0_valid) | p0_lost | p1_busy | p2_busy),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Previous valid state
   // --------------------------------------------------------------------------
 
@@ -53,7 +71,7 @@ module ribble_pod_terms #(
   assign change[0]             = p0_state0 ^ last_valid;
   assign change[1]             = p0_state1 ^ previous1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       has_previous <= 1'b0;
     end else begin
@@ -138,23 +156,20 @@ module ribble_pod_terms #(
   logic [1:0][N_TERMS-1:0] p1_pattern;
   range_part_t [1:0][1:0]  p1_range;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       p1_valid <= 2'b00;
       p1_run   <= 1'b0;
       p1_first <= 1'b0;
       p1_lost  <= 1'b0;
+      p1_busy  <= 1'b0;
     end else begin
       p1_valid <= p0_valid;
       p1_run   <= run;
       p1_first <= arm;
       p1_lost  <= p0_lost;
+      p1_busy  <= arm | (|p0_valid) | p0_lost;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    p1_pattern <= pattern_hit;
-    p1_range   <= range_part;
   end
 
   // --------------------------------------------------------------------------
@@ -190,15 +205,17 @@ module ribble_pod_terms #(
 
   assign p1_counted = p1_valid & {2{p1_run}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       p2_counted <= 2'b00;
       p2_lost    <= 1'b0;
       p2_hit     <= '0;
+      p2_busy    <= 1'b0;
     end else begin
       p2_counted <= p1_counted;
       p2_lost    <= p1_lost;
       p2_hit     <= slot_hit;
+      p2_busy    <= p1_busy;
     end
   end
 
@@ -206,10 +223,15 @@ module ribble_pod_terms #(
   // State data, loaded only for valid slots and records
   // --------------------------------------------------------------------------
 
+  // P2 reads a slot's term and range results only while the slot is valid,
+  // so they load with its state.
   logic [1:0]   p1_state_clk;
   logic [1:0]   p2_state_clk;
 
   for (genvar s = 0; s < 2; s++) begin : g_state_data
+    logic [N_TERMS-1:0] slot_pattern;
+    range_part_t [1:0]  slot_range;
+
     ribble_clock_gate u_p1_gate (
       .clk         (clk),
       .enable      (p0_valid[s]),
@@ -224,6 +246,13 @@ module ribble_pod_terms #(
       .gated_clk   (p2_state_clk[s])
     );
 
+    always_ff @(posedge p1_state_clk[s]) begin
+      slot_pattern <= pattern_hit[s];
+      slot_range   <= range_part[s];
+    end
+
+    assign p1_pattern[s] = slot_pattern;
+    assign p1_range[s]   = slot_range;
   end
 
   always_ff @(posedge p1_state_clk[0]) begin
