@@ -121,7 +121,7 @@ export RING_CLOCK_MUX         = u_ring_clock_mux.*
 export RING_DELAY_CELL        = BUFx4_ASAP7_75t_L
 export SRAM_MASTER            = fakeram_256x64
 export SRAM_CLOCK_PIN         = clk
-export SRAM_LEAD              = 62
+export SRAM_LEAD              = 58
 export SRAM_TREE_LIB          = $(OBJECTS_DIR)/fakeram_256x64_tree.lib
 
 # Port budgets follow the trees, so the stock repair after the tree is left
