@@ -156,6 +156,16 @@ and through the channel between the rows. The store index and the pair select
 are computed from the pod's write index register, so the path from a pod's P4
 register to a pair's P5 register is a select and a wire.
 
+Each SRAM has a clock gate of its own, enabled by its pair's P5 write flag or
+read enable. Both are registers, and together they cover every cycle in which
+``ce_in`` can be high, so an SRAM takes a clock edge only in a cycle that may
+access it. ``running``, ``allow_slot1`` and the marks, which cross the SRAM
+field from the acquisition slices, still reach only ``ce_in`` and ``we_in``,
+because a gate enable is needed a clock lead earlier than the SRAM's own pins.
+The gate is the kit's ``ICGx1`` in the RTL and is swapped for ``ICGx8DC`` in
+the layout, which drives the SRAM's 25 fF clock pin with an edge of about 30 ps
+at TT.
+
 3.2 Trigger Merge
 -----------------
 
@@ -251,9 +261,18 @@ Top sinks against pods         15 ps     100 - 50 - 35
 ============================== ========= ====================================
 
 The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins lead
-their pair's input registers by at least 20 ps at FF, and about one delay cell
-on each of the 2,368 SRAM inputs covers the rest of the hold at FF, counted in
-the channel area.
+their pair's input registers by at least 20 ps at FF, and a delay cell on some
+of the 2,368 SRAM inputs covers the rest of the hold at FF, counted in the
+channel area. The tree balances each SRAM's gate with the gate's delay and the
+lead behind it, so the lead is taken at the SRAM's clock pin.
+
+Registers behind a clock gate sit one gate deeper in the tree than the free
+registers, and the tree balances both to the same insertion. Hold is
+repaired to a margin of 5 ps on top of the 8 ps hold uncertainty, with the
+kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed for hold repair alone.
+The scan chains are stitched again along the leaves of the built tree, so
+that most scan links join two flops on one leaf, and hold is repaired once more
+on the extracted wires of the routed layout.
 
 5 Resets
 ========
@@ -341,6 +360,24 @@ over about 30,000 um2, about 3.2 W/mm2. The top's grid is fed from an M9 bump
 array of at most 40 um pitch, which covers the SRAM rows and the pods, because
 the pods' current flows through the top's mesh too. The bump positions are
 given to the drop analysis as its sources.
+
+The drop analysis counts each SRAM at 3 mW whatever its activity, the
+assumption above. The SRAMs' own Liberty charges 1.345 pJ for each clock edge,
+whether ``ce_in`` is high or not, and 128.9 uW of leakage (4.1 mW for 32). At
+sustained capture with every state stored, each pod writes 1.6 states per
+forwarded period of 1.25 ns, about 1.5 writes per core cycle, so about six of
+the 32 SRAMs are clocked in an average cycle. The power targets of the clock
+gating are given in the table below, at TT in the windows of the workload run.
+
+=================================== ================ ================
+Item                                Capture window   Idle window
+=================================== ================ ================
+SRAMs, Liberty power                24 mW at most    4.5 mW at most
+Top's own cells                     11.7 mW at most  3.6 mW at most
+Pod                                 5.30 mW at most  1.37 mW at most
+=================================== ================ ================
+
+The pod's limits are its power before clock gating of its idle registers.
 
 9 Size and Libraries
 ====================
