@@ -68,7 +68,7 @@ module ribble_pod #(
   logic                      marker0_enable;
   logic [3:0]                marker1_term;
   logic                      marker1_enable;
-  logic                      config_changed;
+  logic                      config_written;
 
   ribble_pod_config #(
     .N_TERMS (N_TERMS)
@@ -102,7 +102,7 @@ module ribble_pod #(
     .marker0_enable (marker0_enable),
     .marker1_term   (marker1_term),
     .marker1_enable (marker1_enable),
-    .config_changed (config_changed)
+    .config_written (config_written)
   );
 
   // --------------------------------------------------------------------------
@@ -202,7 +202,7 @@ module ribble_pod #(
     .marker0_enable (marker0_enable),
     .marker1_term   (marker1_term),
     .marker1_enable (marker1_enable),
-    .config_changed (config_changed),
+    .config_written (config_written),
     .p3_valid       (p3_valid),
     .p3_data        (p3_data)
   );

@@ -15,7 +15,7 @@ module ribble_pod_config #(
   output logic [31:0]               cfg_rdata,
   input  logic                      cfg_arm,
   input  logic                      cfg_run,
-  output logic                      config_changed,
+  output logic                      config_written,
 
   output logic                      arm,
   output logic                      run,
@@ -320,32 +320,38 @@ module ribble_pod_config #(
     end
   end
 
-  // The read word can change only after a write or a new address
-  logic changed;
-  logic read_clk;
+  // The read word changes only after a write or when the address moves
+  // away from the one whose word cfg_rdata holds. The address is compared
+  // with its registered copy rather than with cfg_addr, whose budget at the
+  // pin leaves no room for the compare.
+  logic        written;
+  logic [7:0]  read_address;
+  logic        read_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      changed <= 1'b0;
+      written <= 1'b0;
     end else begin
-      changed <= write | (cfg_addr != address);
+      written <= write;
     end
   end
 
-  assign config_changed = changed;
+  assign config_written = written;
 
   ribble_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (changed | reset),
+    .enable      (reset | written | (address != read_address)),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
     if (reset) begin
-      cfg_rdata <= '0;
+      read_address <= '0;
+      cfg_rdata    <= '0;
     end else begin
-      cfg_rdata <= read_word;
+      read_address <= address;
+      cfg_rdata    <= read_word;
     end
   end
 

@@ -24,7 +24,7 @@ module ribble_pod_qualifier #(
   input  logic                      marker0_enable,
   input  logic [3:0]                marker1_term,
   input  logic                      marker1_enable,
-  input  logic                      config_changed,
+  input  logic                      config_written,
 
   output logic [1:0]                p3_valid,
   output logic [127:0]              p3_data
@@ -75,7 +75,7 @@ module ribble_pod_qualifier #(
   // COUNT_COMPARE changes only with a configuration write
   ribble_clock_gate u_threshold_gate (
     .clk         (clk),
-    .enable      (config_changed | reset),
+    .enable      (config_written | reset),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );
