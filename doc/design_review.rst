@@ -102,3 +102,49 @@ CR-5   low      The lane-skew report gave skews but not the  Report gives each l
 CR-6   low      The outlines fixed at RTL freeze were not    Die area goals of both levels in     sign-off ``goals`` of both levels
                 judged by the sign-off                       the locked limits
 ====== ======== ============================================ ==================================== ====================================
+
+4 Release 1.1 Reading
+=====================
+
+A reading of release 1.0's run records for power and area, and of the plan
+for release 1.1, found the cases given in the table below.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+RR-1   medium   Every SRAM clock pin took every core edge,   A clock gate for each SRAM, enabled  sign-off ``power`` in the capture
+                and the SRAMs' Liberty charges each edge, so by its pair's P5 write flag or read  window; ``make power-idle``;
+                they drew 95.7 mW at capture and at idle     enable, test enable on ``scan_en``   testbench, all ten runs
+RR-2   medium   The top's upload, acquisition slices and     Clock gates on these registers and   ``make power-idle``; testbench; X
+                ring-side registers and the pod's            on the pod's configuration writes,   check; latency bench
+                configuration and FIFO read side were        read word and FIFO read side
+                clocked at idle (top's cells 5.22 mW)
+RR-3   medium   15,582 hold cells, 15% of the block's cells, Chains restitched along the tree     ``make hold-repair-pod``,
+                mostly on scan links between two leaves of   leaves, delay cells for hold repair  ``hold-repair-top``;
+                the tree and from the repair padding ends    only, repair of failing ends only,   ``runs/hold_repair.rst``;
+                that already met the margin                  hold repaired again after routing    sign-off hold at FF
+RR-4   low      The merged GDS drew each standard cell of    The merge reads a copy of the pod's  ``make check-gds-cells`` in
+                the pods twice, and eight shared vias too    GDS with the kit cells as            ``make signoff`` and
+                                                             references only                      ``make handoff``
+RR-5   medium   The top's mode shift read the pod's func     Mode shift timed at WC, TC and BC,   sign-off ``slack`` of the top in
+                view, which leaves 316 checks at the pods'   which read the pod's shift views     mode shift; ``runs/top_shift_views.rst``
+                scan and lane pins untimed
+RR-6   medium   A gate enable later than the SRAM's own      Enables from the P5 write flag and   sign-off ``slack`` (gating checks);
+                pins would cost the 75 ps setup margin of    the read enable registers only;      worst SRAM gate enable 392.8 ps
+                the running and allow_slot1 paths            ``running`` stays on ``ce_in``       at SS
+RR-7   medium   The RTL's ICGx1 gives the SRAM's 25 fF clock ICGx8DC in the layout, under the     sign-off ``clocks`` (clock slew);
+                pin an edge of about 190 ps, beyond the      list of cells not to use; the tree   ``make flat-clocks``,
+                60 ps clock slew limit, and a late lead      balances the gate's delay            ``clocks-top`` (lead at FF)
+RR-8   high     An idle enable that misses its load, its     Each enable ORs the load, the        testbench, X check, latency bench,
+                stage's valid or busy state or reset would   stage's own state and reset          gate-level runs of the sign-off;
+                lose a write, hold a stale valid or keep a                                        reset terms not caught (see
+                register out of reset                                                             ``idle_gating_top.rst``)
+RR-9   low      The SRAM power targets must follow from the  1.345 pJ per edge at about six       sign-off ``power`` (capture);
+                Liberty, not from the 3 mW assumption        SRAMs a cycle at capture plus 4.1 mW ``make power-idle``
+                                                             of leakage; 3 mW each kept in the
+                                                             drop analysis
+RR-10  medium   New gates put registers on later branches,   The tree balances gated and free     ``make hold-repair-top`` (kind
+                so scan links and paths from free registers  registers to the same insertion;     Other); sign-off hold at FF
+                into them need more hold delay               the hold levers are judged on the
+                                                             gated layout
+====== ======== ============================================ ==================================== ====================================
