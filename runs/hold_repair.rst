@@ -62,22 +62,60 @@ branch and a path from an ungated register into them needs more hold delay.
   routed layout, to the same margin, ahead of the filler cells
   (``tools/routed_hold.tcl``). It added 2 cells at the top.
 
-The counts of the top are given in the table below, each variant in a build
-of its own with the pod's views of the main build (``make THREADS=4
-BUILD=DIR grt-top`` with ``SCAN_RESTITCH=0``, ``HOLD_CELLS=`` and
-``HOLD_REPAIR_OPTIONS=`` for the levers left out, then ``make hold-repair-top
-HOLD_STAGE=...``). Area is the hold cells' area in um2.
+The counts are given in the tables below, each variant in a build of its
+own (``make THREADS=3 BUILD=DIR grt-pod`` or ``make THREADS=4 BUILD=DIR
+grt-top``, with ``SCAN_RESTITCH=0``, ``HOLD_CELLS=`` and
+``HOLD_REPAIR_OPTIONS=`` on the command line for the levers left out, then
+``make hold-repair-pod`` or ``hold-repair-top`` with ``HOLD_STAGE``). The top's
+variants read the pod's views of the main build, laid out with all levers.
+The kinds are counted at global route, and the area is that of the hold cells
+at global route in um2. The routed repair runs after detailed routing and is
+not in these counts.
 
-=============================== ======= ======= ======= ======= ======== ========
-Top, lever added                Scan    SRAM    Port    Other   4_cts    5_1_grt
-=============================== ======= ======= ======= ======= ======== ========
-Release 1.0 (run C1)            5,463   929     127     880     2,967    7,399
-Gated, no lever                 7,297   2,503   43      965     7,111    10,808
-Restitch                        2,765   2,526   41      960     4,223    6,292
-Restitch, hold cells            3,786   249     32      1,911   2,563    5,978
-All levers                      307     152     22      1,219   1,405    1,700
-=============================== ======= ======= ======= ======= ======== ========
+=============================== ======= ======= ======= ======= ======== ======== =========
+Pod, levers                     Scan    SRAM    Port    Other   4_cts    5_1_grt  Area
+=============================== ======= ======= ======= ======= ======== ======== =========
+Release 1.0 (run C1)            1,938   0       7       110     1,837    2,055    164.42
+Gated, no lever                 1,785   0       8       102     1,670    1,895    146.05
+Restitch                        316     0       15      148     282      479      40.58
+Restitch, hold cells            332     0       2       122     206      456      29.19
+All levers                      134     0       1       48      173      183      13.25
+=============================== ======= ======= ======= ======= ======== ======== =========
 
-The kinds are counted at global route. The area at global route went from
-605.8 um2 in release 1.0 and 886.0 um2 gated without levers to 142.2 um2 with
-all levers.
+=============================== ======= ======= ======= ======= ======== ======== =========
+Top, levers                     Scan    SRAM    Port    Other   4_cts    5_1_grt  Area
+=============================== ======= ======= ======= ======= ======== ======== =========
+Release 1.0 (run C1)            5,463   929     127     880     2,967    7,399    605.76
+Gated, no lever                 6,745   2,076   81      1,289   7,192    10,191   840.38
+Restitch                        3,328   2,545   81      1,333   4,288    7,287    638.74
+Restitch, hold cells            4,852   292     48      2,162   2,626    7,354    480.98
+All levers                      278     236     24      986     1,213    1,524    128.29
+=============================== ======= ======= ======= ======= ======== ======== =========
+
+3 Reading the Counts
+====================
+
+The gating alone raised the top's count from 7,399 to 10,191. Its scan links
+now also join a register behind a new gate to a free one, and the SRAM inputs
+went from 929 to 2,076 cells, since the SRAM gates' spread of arrivals left
+some pins with a smaller lead. The pod's gating changed little.
+
+The restitch took most scan cells off the pod at once (1,785 to 316). At the
+top it halved them after the tree but less at global route, where the
+padding of ends that already met the margin took the count back up. The hold
+cells replaced the buffers at the SRAM inputs (2,545 to 292 cells), since one
+``HB4xp67`` gives the delay of about three buffers, and cut the area by a
+quarter, but padding again added cells at global route. Repairing only the
+ends that miss the margin removed the padding, and with it 5,830 of the top's
+cells at global route.
+
+The kind Other holds the ends behind the new gates and the functional paths
+into the pairs' registers. It grew with the gating (880 to 1,289 at the top)
+and is the largest kind left (986).
+
+4 Not Checked
+=============
+
+The variants stop at global route, so their effect on the routed hold slack
+was not measured. Each variant is one placement draw, at a fixed thread
+count, and no variant was repeated.
