@@ -56,11 +56,26 @@ chains and 2,055 hold buffers take it to 66.4% once routed.
 The RTL changes made after the freeze are given in the table below, each with
 the report that called for it.
 
-=============================================== ================================== ==========================
-Change                                          Reason                             Record
-=============================================== ================================== ==========================
-clock gates on the upload engine, the           the top's own cells drew 5.215 mW  ``idle_gating_top.rst``
-acquisition slices, the register file's access  in the idle window, against a
-registers and the store's read return and pair  target of 3.6 mW
-owners                                          (``power_window.rst``, section 4)
-=============================================== ================================== ==========================
+======== =============================================== ================================== ==========================
+Commit   Change                                          Reason                             Record
+======== =============================================== ================================== ==========================
+c88193d  a clock gate on each SRAM, enabled by the P5    the 32 SRAMs drew 95.7 mW at       ``release_1_0_baseline.rst``,
+         write flag or the read enable of its pair       capture and 95.6 mW at idle, with  ``hold_repair.rst``
+                                                         a clock energy for every edge
+                                                         whether the SRAM is selected or not
+efdd413  clock gates on the upload engine, the           the top's own cells drew 5.215 mW  ``idle_gating_top.rst``
+         acquisition slices, the register file's access  in the idle window, against a
+         registers and the store's read return and pair  target of 3.6 mW
+         owners                                          (``power_window.rst``, section 4)
+13f0a42  clock gates on the pod's configuration writes,  405 of the pod's registers took    ``idle_gating_pod.rst``
+         read word, count thresholds, term control and   every edge in the idle window
+         FIFO read side                                  (``release_1_0_baseline.rst``)
+0a9b521  the pod's read-word gate compares the address   the gate's enable from the         ``idle_gating_pod.rst``
+         register with a registered copy of the word's   ``cfg_addr`` pin left the pod
+         address, not with the pin                       36.7 ps of setup at SS
+======== =============================================== ================================== ==========================
+
+The reason for each change is the baseline record of release 1.0
+(``release_1_0_baseline.rst``), which gives the power of each level and the
+registers clocked in the idle window. No change adds or removes a port. The
+runs that judge the RTL after these changes are given in section 4.

@@ -5,35 +5,35 @@ ribble_pod,bench_cycles,86820
 ribble_pod,bench_idle_end_ns,612.7
 ribble_pod,bench_idle_start_ns,236.2
 ribble_pod,bench_pod_states_per_kcycle,1990
-ribble_pod,cell_area_um2,2971.14
+ribble_pod,cell_area_um2,2809.35
 ribble_pod,core_area_um2,4475.24
 ribble_pod,die_area_um2,4771.28
-ribble_pod,excepted_endpoints,608
+ribble_pod,excepted_endpoints,408
 ribble_pod,exceptions,15
-ribble_pod,hold_slack_ns,0.00595
+ribble_pod,hold_slack_ns,0.004771
 ribble_pod,max_delays_ns,0.94
 ribble_pod,period_ns,0.9412
-ribble_pod,power_mw,5.30225
-ribble_pod,setup_slack_ns,0.073196
-ribble_pod,synth_cells,13321
-ribble_pod,timed_endpoints,23363
-ribble_pod,wire_length_um,124005
+ribble_pod,power_mw,4.35192
+ribble_pod,setup_slack_ns,0.064743
+ribble_pod,synth_cells,13145
+ribble_pod,timed_endpoints,23439
+ribble_pod,wire_length_um,125982
 ribble_sce,bench_capture_end_ns,4276.3
 ribble_sce,bench_capture_start_ns,2476.3
 ribble_sce,bench_cycles,86820
 ribble_sce,bench_idle_end_ns,612.7
 ribble_sce,bench_idle_start_ns,236.2
 ribble_sce,bench_pod_states_per_kcycle,1990
-ribble_sce,cell_area_um2,5148.46
+ribble_sce,cell_area_um2,4588.15
 ribble_sce,core_area_um2,64631.5
 ribble_sce,die_area_um2,64800
-ribble_sce,excepted_endpoints,684
+ribble_sce,excepted_endpoints,574
 ribble_sce,exceptions,17
-ribble_sce,hold_slack_ns,0.007639
+ribble_sce,hold_slack_ns,0.003765
 ribble_sce,max_delays_ns,0.94
 ribble_sce,period_ns,0.9412
-ribble_sce,power_mw,224.645
-ribble_sce,setup_slack_ns,0.075125
-ribble_sce,synth_cells,16002
-ribble_sce,timed_endpoints,32200
-ribble_sce,wire_length_um,468701
+ribble_sce,power_mw,144.304
+ribble_sce,setup_slack_ns,0.098663
+ribble_sce,synth_cells,15685
+ribble_sce,timed_endpoints,32513
+ribble_sce,wire_length_um,455024
