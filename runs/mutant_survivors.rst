@@ -146,3 +146,39 @@ cycles, and the run failed on every pod with lines such as:
 The check was first seen to fail this way in a simulation of the mutated
 netlist with the run ``bursts`` alone, and then in the pod's mutant run, which
 gives the mutant as caught by ``test=bursts``.
+
+4 Release 1.1
+=============
+
+The RTL of release 1.1 adds clock gates to both levels
+(``rtl_freeze.rst``, section 3), so the sign-off command draws other
+mutants under other numbers. The clean run C3 (``release_1_1.rst``) caught
+27 of 30 and 18 of 20 at the pod and 30 of 30 and 19 of 20 at the top, with
+the testbench of release 1.0, which is locked. Each survivor of C3 is given
+in the table below with the survivor of section 2 that makes the same
+change, read from the notes of C3's ``mutants`` check. The top's mutant 104
+of release 1.0 was not drawn again.
+
+===== ======= ============================================ ============== ==============================
+Level Number  Change                                       Same as        Reason
+===== ======= ============================================ ============== ==============================
+pod   8       reset value of ``u_toggle_sync`` stage 2     pod 8          section 2.1
+              stuck at 1
+pod   10      ``core_reset`` stuck at 0 in the clear of    pod 11         section 2.1
+              ``settle``
+pod   21      ``plus1_state`` bit 1 (its ``saturated``     pod 22         section 2.3
+              flag) stuck at 0
+pod   96      ``fifo_pop`` stuck at 0 in the clear of      pod 93         section 2.4, left open
+              ``fetch_pending``
+pod   99      ``unfetched_mask != 0`` stuck at 1 in        pod 97         section 2.2
+              ``fetch_start``
+top   101     reset of ``u_toggle_sync`` in ``u_pod3``     top 101        section 2.1
+              never taken
+===== ======= ============================================ ============== ==============================
+
+The read side's gates in ``ribble_pod_fifo_read.sv`` take the core reset
+into their enables, and the synchronizers stay on the free clock, so the
+cycles in which mutants 8, 10 and 101 act are clocked as in release 1.0 and
+the reasoning of section 2.1 applies. The other reasons were not read again
+against the gated RTL, and, as in section 2, no formal proof was run. No new
+test was written, since the testbench is locked for this release.

@@ -59,10 +59,10 @@ the report that called for it.
 ======== =============================================== ================================== ==========================
 Commit   Change                                          Reason                             Record
 ======== =============================================== ================================== ==========================
-c88193d  a clock gate on each SRAM, enabled by the P5    the 32 SRAMs drew 95.7 mW at       ``release_1_0_baseline.rst``,
-         write flag or the read enable of its pair       capture and 95.6 mW at idle, with  ``hold_repair.rst``
-                                                         a clock energy for every edge
-                                                         whether the SRAM is selected or not
+c88193d  a clock gate on each SRAM, enabled by the P5    the 32 SRAMs drew 95.7 mW at       ``release_1_0_baseline.rst``
+         write flag or the read enable of its pair       capture and 95.6 mW at idle, with
+                                                         a clock energy for every edge,
+                                                         selected or not
 efdd413  clock gates on the upload engine, the           the top's own cells drew 5.215 mW  ``idle_gating_top.rst``
          acquisition slices, the register file's access  in the idle window, against a
          registers and the store's read return and pair  target of 3.6 mW
@@ -79,3 +79,32 @@ The reason for each change is the baseline record of release 1.0
 (``release_1_0_baseline.rst``), which gives the power of each level and the
 registers clocked in the idle window. No change adds or removes a port. The
 runs that judge the RTL after these changes are given in section 4.
+
+4 Runs After the Changes
+========================
+
+The clean run C3 at commit 438141b (``release_1_1.rst``) judged the RTL with
+all four changes. Its results for the RTL are given in the table below.
+
+=============================== ===================================== =========================
+Run                             Result                                Where
+=============================== ===================================== =========================
+Equivalence, RTL to netlist     pass at both levels (``equiv``, 5     both sign-off runs
+                                items at the pod, 6 at the top)
+RTL checks                      pass at both levels (``rtl``)         both sign-off runs
+Testbench, ten runs             pass at both levels, 27.7 s and       both sign-off runs
+                                27.5 s (``bench``)
+Routed netlist simulation       pass at both levels (``gatesim``)     both sign-off runs
+Latency, FIFO to SRAM write     6 cycles for every record             ``make latency``
+X check after reset             0 unknown groups of 11                ``make xcheck``
+Scan shift                      4 chains of the placed pod and 20 of  ``make scan-shift-pod``,
+                                the block, 0 failures                 ``make scan-shift-top``
+Coverage                        100% of lines and branches at both    both sign-off runs
+                                levels
+Mutants                         pod 27 of 30 and 18 of 20, top 30 of  both sign-off runs
+                                30 and 19 of 20
+Unit benches                    pass                                  ``make unit``
+=============================== ===================================== =========================
+
+The survivors among the mutants are the same mutations as in release 1.0
+(``mutant_survivors.rst``, section 4).
