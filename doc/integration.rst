@@ -82,17 +82,28 @@ which gives the mean over the registers at the ports.
 =============================== ============== ============== =============
 Clock and sinks                 SS (ps)        FF (ps)        Sinks
 =============================== ============== ============== =============
-``core_clk``, top registers     451.7 - 472.5  269.4 - 288.4  5,155
-``core_clk``, pod registers     421.8 - 461.0  257.0 - 281.2  4 x 3,282
-``core_clk``, SRAM clock pins   390.6 - 406.1  235.0 - 248.5  32
-``fwd_clkk``, pod k registers   255.1 - 267.5  146.0 - 162.3  1,214 per pod
-``ring_clk``, ring node         496.2 (mean)   305.7 (mean)   18 at ports
-``scan_clk``, every register    454.8 (mean)   283.4 (mean)   5,250 at ports
+``core_clk``, top registers     476.0 - 498.3  291.2 - 307.8  5,155
+``core_clk``, pod registers     464.5 - 492.3  285.8 - 306.6  4 x 3,293
+``core_clk``, SRAM clock pins   418.4 - 434.3  259.6 - 271.7  32
+``fwd_clkk``, pod k registers   268.9 - 276.8  156.9 - 167.4  1,214 per pod
+``ring_clk``, ring node         538.5 (mean)   330.1 (mean)   at ports
+``scan_clk``, every register    481.3 (mean)   304.7 (mean)   at ports
 =============================== ============== ============== =============
 
-The SRAM clock pins are reached ahead of the registers on purpose, so that
-their input hold is met with few delay cells. The lead is at least 45.6 ps at
-SS and 20.9 ps at FF.
+The figures are those of run C3 (release 1.1). The scan figures are those of
+mode shift at WC and BC.
+
+Each SRAM's clock pin is driven by a clock gate of its own, an
+``ICGx8DC_ASAP7_75t_L`` placed by the layout flow in place of the wrapper's
+``ICGx1``. The gate opens in the cycle of a write (the pair's P5 write flag)
+or a read (the pair's read enable), and its test enable is ``scan_en``. The
+SRAM's ``ce_in`` and ``we_in`` are unchanged, so an SRAM behaves as before in
+every cycle in which it is accessed. At most eight SRAMs take a clock edge in
+a cycle of full capture, and none at idle. The SRAM clock pins are reached
+ahead of their pair's registers on purpose, so that their input hold is met
+with few delay cells: the lead is at least 51.7 ps at SS and 24.0 ps at FF
+(``make clocks-top`` on C3's layouts), against at least 20 ps at FF in the
+specification. The insertion to the SRAM clock pins includes the gate.
 
 3 Trigger Sequencer
 ===================
@@ -159,10 +170,18 @@ takes it.
 =============================== ================ ================ ================
 Part (mW)                       Capture window   Idle             Whole run
 =============================== ================ ================ ================
-Each pod                        5.30             1.37             1.50
-Top's own cells                 11.73            5.22             5.29
-32 SRAMs                        96.0             96.0             96.0
+Each pod                        4.35             0.39             not measured
+Top's own cells                 9.44             1.72             not measured
+32 SRAMs, Liberty view          21.46            4.13             not measured
+32 SRAMs, at 3 mW each          96.0             96.0             96.0
 =============================== ================ ================ ================
+
+The figures are those of run C3 (release 1.1), at TT. The SRAMs' Liberty
+view counts an energy for each clock edge, and the SRAM clock gates pass an
+edge only in a cycle that accesses the SRAM, so at idle the SRAMs draw their
+leakage alone. The drop analysis still counts each SRAM at 3 mW, the
+specification's power budget, which is above the Liberty figure in every
+window. The whole run's average was not measured for release 1.1.
 
 The block's supplies are fed from an array of 81 VDD and 81 VSS bumps on M9,
 in a checkerboard of 20 um, so the bumps of each rail are 40 um apart, with
@@ -201,13 +220,18 @@ The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains 4k to 4k+3 run through pod k and chains 16 to 19 through the top's own
 logic. The chain lengths of the final layouts are given in the table below.
 
-=============================== ============ =================================
-Chains                          Flops each   Order
-=============================== ============ =================================
-0 to 15 (four in each pod)      1,123        falling-edge flops first
-16 and 18                       1,312        falling-edge flops first
-17 and 19                       1,313        falling-edge flops first
-=============================== ============ =================================
+=============================== ============== =================================
+Chains                          Flops each     Order
+=============================== ============== =================================
+0 to 15 (four in each pod)      1,125 to 1,126 falling-edge flops first
+16 and 18                       1,312          falling-edge flops first
+17 and 19                       1,313          falling-edge flops first
+=============================== ============== =================================
+
+Within that order, each chain is stitched again along the leaves of the clock
+tree once the tree is built, so that most scan links join two flops of one
+leaf. Chain 0 of each pod holds 1,125 flops and chains 1 to 3 hold 1,126
+(run C3).
 
 With ``test_mode`` high, ``scan_clk`` (10 ns) clocks every register of the
 core and ring trees, and each pod clocks its forwarded domain from its

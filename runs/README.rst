@@ -33,6 +33,10 @@ C2    both     clean, compared   +73.2     0       +6.0   --       0     2,971/5
 T8    top      sign-off, timing  +75.1     0       +7.6   --       --    not read    ``top_shift_views.rst``
 I1    both     idle power, C1    --        --      --     --       --    2,971/5,148 ``release_1_0_baseline.rst``
 G1    top      GDS merge of C1   --        --      --     --       0     --          ``gds_merge.rst``
+L1    both     hold levers, grt  --        --      --     --       --    --          ``hold_repair.rst``
+C3    both     clean sign-off    +64.7     0       +3.8   --       0     2,809/4,588 ``release_1_1.rst``
+C4    both     clean, compared   see C4    --      --     --       --    --          ``release_1_1.rst``
+I2    both     idle power, C3    --        --      --     --       --    2,809/4,588 ``release_1_1.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -60,3 +64,13 @@ registers clocked there. Run G1 merged C1's top again with each standard cell
 drawn once, and its DRC is that of the sign-off command's drc check alone.
 ``idle_gating_top.rst`` records the clock gates on the top's own registers
 for the idle window, checked on the RTL and the synthesized netlist.
+
+Release 1.1 is recorded in ``release_1_1.rst``. Runs L1 are the variants of
+the hold levers, each laid out to global routing in a build of its own
+(``hold_repair.rst``). Run C3 is the clean ``make signoff`` of commit 438141b
+with ``--record``, whose figures the README's table gives, and run C4 repeats
+it from another fresh clone with the recorded figures compared. Runs I2 are
+``make power-idle`` on C3's layouts. ``idle_gating_top.rst`` and
+``idle_gating_pod.rst`` record the clock gates on the idle registers of each
+level, and ``rtl_freeze.rst`` the RTL changes of release 1.1 with their
+reasons.
