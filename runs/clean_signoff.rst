@@ -71,8 +71,11 @@ The verdict table of ``make signoff`` listed every step as pass:
 ``flat-lane-skew``, ``flat-clocks``, ``check-top-floorplan``,
 ``check-abutted-ports``, ``check-pin-order``, ``scan-shift-pod``,
 ``scan-shift-top``, ``xcheck``, ``latency`` and ``unit``. The lane-skew report
-of C1 is kept in ``lane_skew.txt``, written again from the same layouts with
-its run named (the figures are the same as those of the run itself).
+of C1 was kept in ``lane_skew.txt``, written again from the same layouts with
+its run named, until release 1.1 replaced it with that of run C4
+(``release_1_1.rst``). The check lines of C1 in ``signoff_ribble_pod.txt``
+and ``signoff_ribble_sce.txt`` were replaced in the same way; the verdicts
+above are C1's.
 
 3 Figures
 =========

@@ -262,4 +262,61 @@ release 1.0's margins would undo the hold repair target.
 6 Run C4
 ========
 
-Run C4 is described here once it has ended.
+Run C3 could not judge ``record``, since ``--record`` wrote the figures it
+would have compared. Run C4 repeated the clean build and sign-off without
+``--record`` in another fresh clone, at commit 627cc70, whose design, flow and
+sign-off settings are those of 438141b with C3's figures in ``signoff.csv``:
+
+.. code-block:: text
+
+   make THREADS=8 signoff
+
+It ended with exit status 0 after 2,953 s, with every step of the verdict
+table passing, and gave these verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``levels``, ``record`` (21 of 21 items at each level) and ``goals`` passed in
+the same run. Both levels' ``6_final.def`` have the same SHA-256 as C3's, and
+every figure of both ``report.json`` files is equal to C3's but the
+testbench's wall time, 34.4 s for the pod and 31.4 s for the top against
+27.7 s and 27.5 s in C3, which follows the machine's load (the pod's release
+run of section 7 ran beside the top's sign-off of C4), under the 40 s limit in
+both runs. The flat timing, lane skew, clock tree and floorplan reports are
+byte-equal to C3's. The check lines of C4 are kept in
+``signoff_ribble_pod.txt`` and ``signoff_ribble_sce.txt``.
+
+7 After C4
+==========
+
+In the clone of run C4, ``make THREADS=4 handoff`` ended with exit status 0
+after 456 s and wrote the views that ``doc/integration.rst``, section 1,
+lists, with the manifest. Its GDS check found the four pods in the merged GDS
+and passed ``check-gds-cells`` on it (171 standard cells, none differing from
+the kit's, none defined twice). Its read-back of the two stand-alone SDCs
+matched the committed constraints' worst slack at every corner but one: at
+func fast the hold read 4.589 ps from the written SDC against 4.803 ps from
+the committed one, 0.214 ps apart, within the step's tolerance of 0.5 ps
+(``HANDOFF_SLACK_TOLERANCE``); the cause of the difference was not looked
+into. The
+lane-skew report of C4 was written again with its run named and is kept in
+``lane_skew.txt`` (the figures are those of C3 and C4).
+
+The release runs of the sign-off command were then made on the layouts of C4,
+one a level, at six jobs each:
+
+.. code-block:: text
+
+   signoff run signoff/ribble_pod.toml --release -j 6 --out build/signoff/ribble_pod_release
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/ribble_sce.toml --release -j 6 --out build/signoff/ribble_sce_release
+   SIGNOFF FAIL ribble_sce (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs compared the figures that C3 had recorded and passed
+``record`` (21 of 21 items each). The top's release run passed ``levels`` and
+``goals`` and fails only on the two checks of its 'tool:' rows, because a
+release allows no open item.
