@@ -162,10 +162,10 @@ discarded.
 
 The block's power at TT is given in the table below during sustained capture
 (all four pods at 800 MHz DDR, every state stored, random lanes), at idle
-(core and ring clocks running, no forwarded clock, ring frame or upload) and
-averaged over the whole workload run, which is mostly configuration and
-upload. Each SRAM is counted at 3 mW, as the specification's power budget
-takes it.
+(core and ring clocks running, no forwarded clock, ring frame or upload) and,
+where measured, averaged over the whole workload run, which is mostly
+configuration and upload. The SRAMs are given by their Liberty view and at
+3 mW each, as the specification's power budget takes them.
 
 =============================== ================ ================ ================
 Part (mW)                       Capture window   Idle             Whole run
