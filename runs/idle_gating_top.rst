@@ -308,3 +308,17 @@ hold times behind the new gates and the scan chains through the gated
 registers are unchecked. The completeness of each enable rests on the
 arguments of section 2 and on simulation (the testbench, the mutants and the
 gate-level runs), not on a proof.
+
+7 Layout Result
+===============
+
+Section 6 describes the state when the gates were added. The clean run C3 of
+release 1.1 then laid the gated top out and judged it (``release_1_1.rst``):
+the top's own cells drew 1.722 mW in the idle window (1.367 mW clock network,
+0.223 mW registers, 0.133 mW leakage) and 9.439 mW at capture, and the 254
+registers still clocked at idle are those of section 3. In the same run the
+sign-off's ``slack`` (with its gating checks) and ``clocks`` checks passed at
+every corner of both modes, hold behind the new gates included, and the scan
+shift of all 20 chains passed. The
+completeness of each enable still rests on the arguments of section 2 and on
+simulation.
