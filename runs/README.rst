@@ -37,6 +37,7 @@ L1    both     hold levers, grt  --        --      --     --       --    --     
 C3    both     clean sign-off    +64.7     0       +3.8   --       0     2,809/4,588 ``release_1_1.rst``
 C4    both     clean, compared   see C4    --      --     --       --    --          ``release_1_1.rst``
 I2    both     idle power, C3    --        --      --     --       --    2,809/4,588 ``release_1_1.rst``
+R1    both     rebuild of C1     +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -73,4 +74,4 @@ it from another fresh clone with the recorded figures compared. Runs I2 are
 ``make power-idle`` on C3's layouts. ``idle_gating_top.rst`` and
 ``idle_gating_pod.rst`` record the clock gates on the idle registers of each
 level, and ``rtl_freeze.rst`` the RTL changes of release 1.1 with their
-reasons.
+reasons. Run R1 rebuilt release 1.0 from its commit during release 1.1.
