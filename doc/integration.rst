@@ -133,7 +133,9 @@ The sequencer must answer the hits of each pair with its marks exactly
 ``MARK_DELAY`` = 2 core cycles later (Interface, section 9.3), one mark bit per
 slot on ``seq_mark[2k+s]``. The trigger address that the block latches is the
 store index of the first record kept at or after the marked state, so the
-sequencer's trigger point sits at a fixed offset from it.
+sequencer's trigger point sits at a fixed offset from it. A forced trigger
+from the ring (release 1.2, section 5) triggers a pod without a mark, and the
+sequencer is not told of it.
 
 4 Probe Front Ends
 ==================
@@ -156,6 +158,18 @@ the done bit set, and for a read with the register's value in bytes 4 to 7.
 The ring master must keep one frame in flight and wait for it to return before
 it sends the next, because bytes that arrive while the node holds a frame are
 discarded.
+
+Release 1.2, and only release 1.2, has a forced trigger: a write of COMMAND
+(0x0002) with OP ([3:2]) 0 and TRIGGER ([4]) set forces a trigger on pod POD
+([1:0]) while that pod is ARMED, as a mark on a skipped state would, so the
+pod's next record becomes the trigger record. The pending trigger is set about
+24 core cycles after the frame's last byte is taken from ``ring_in_data``,
+within the window that the Interface, section 9.4, gives. A forced trigger of
+a pod that is STOPPED, TRIGGERED or inactive has no effect and sets no status
+bit. Release 1.1 lacks the command, and there a write of COMMAND with OP 0 has
+no effect whatever bit 4 holds. Both releases read the same ID, so the chip's
+software must know which release it drives. Release 1.2 is release 1.1's
+routed top with the command laid in by an ECO (Specification, section 3.5).
 
 6 Power
 =======

@@ -281,14 +281,20 @@ Each pod has the states STOPPED, ARMED and TRIGGERED, and starts STOPPED.
 * In ARMED and TRIGGERED each record goes to the write index, which then steps
   modulo the depth. The record count saturates at the depth, and WRAPPED is set
   when the index returns to 0.
-* The trigger record is the first record at or after a marked state. It
-  carries TRIGGER, its store index is latched as the trigger address, and the
-  pod enters TRIGGERED. Marks in TRIGGERED or STOPPED are ignored.
+* The trigger record is the first record at or after a marked state, or the
+  first record after a forced trigger (section 9.4). It carries TRIGGER, its
+  store index is latched as the trigger address, and the pod enters
+  TRIGGERED. Marks in TRIGGERED or STOPPED are ignored.
+* A forced trigger, a write of COMMAND with OP 0 and TRIGGER set, is taken
+  only while the pod is ARMED, where it acts as a mark on a skipped state: it
+  makes the pod's pending trigger. A forced trigger of a pod that is STOPPED,
+  TRIGGERED or inactive has no effect and sets no status bit.
 * After the trigger record, the pod stores the post-trigger count of records
   and enters STOPPED. A later record of the same pair is not written.
 * STOP takes an ARMED or TRIGGERED pod to STOPPED at once. Records still in
-  flight are dropped. ARM and STOP clear a pending trigger, and marks on pairs
-  that entered P1 before the ARM are ignored.
+  flight are dropped. ARM and STOP clear a pending trigger, whether a mark or
+  a forced trigger made it, and marks on pairs that entered P1 before the ARM
+  are ignored.
 
 9.3 Trigger Marks
 -----------------
@@ -297,7 +303,41 @@ The trigger sequencer answers each pair with two marks, ``MARK_DELAY`` = 2
 cycles after the pair's hits appear on ``seq_hit``: if the hits are on
 ``seq_hit`` in cycle c, the marks are on ``seq_mark`` in cycle c + 2. A mark on
 a state that was not kept, or on an empty slot, makes a pending trigger, which
-the next record of the pod takes.
+the next record of the pod takes. A forced trigger makes a pending trigger in
+the same way (section 9.4).
+
+9.4 Forced Trigger
+------------------
+
+A write of COMMAND with OP 0 and TRIGGER ([4]) set forces a trigger on pod
+POD. While the pod is ARMED it makes the pod's pending trigger, as a mark on a
+skipped state does: the next record of the pod carries TRIGGER, its store
+index is latched as the trigger address, the pod enters TRIGGERED and stores
+the post-trigger count. A forced trigger of a pod that is STOPPED, TRIGGERED or
+inactive has no effect and sets no status bit, like STOP of a stopped pod. A
+write with OP 1 to 3 keeps its meaning whatever TRIGGER holds, and a write with
+OP 0 and TRIGGER clear has no effect. The trigger sequencer is not told of a
+forced trigger.
+
+The reach at the ports is counted from E0, the rising ``ring_clk`` edge at
+which ``ring_in_valid`` is high with the last byte (byte 7) of the COMMAND
+write frame addressed to this node. The pending trigger is set at a rising
+``core_clk`` edge later than E0 + 2 ``ring_clk`` periods + 2 ``core_clk``
+periods and no later than E0 + 2 ``ring_clk`` periods + 4 ``core_clk``
+periods. At the nominal clocks (``ring_clk`` 10 ns, ``core_clk`` 941.2 ps)
+that is 23.25 to 25.25 core cycles after E0. The last core period of the window
+allows for the resolution of the request synchronizer in silicon: in
+zero-delay simulation the pending trigger is set at the third rising
+``core_clk`` edge after E0 + 2 ``ring_clk`` periods. The trigger record is the
+first record of the pod that stands in stage P5 in the core cycle after that
+edge or later, that is the first record kept after the window, or the record of
+a marked state if one comes first. The Specification, section 3.5, gives the
+derivation.
+
+Release 1.1's RTL lacks the forced trigger: there bit 4 of COMMAND is
+reserved, and a write with OP 0 has no effect whatever bit 4 holds. Release
+1.2 adds it by an ECO on release 1.1's routed top (Specification, section
+3.5). Both releases read the same ID.
 
 10 Upload
 =========
@@ -348,7 +388,9 @@ Address  Name            Acc  Fields
 ======== =============== ==== ===============================================
 0x0000   ID              ro   0x52534345
 0x0001   CONFIG          rw   [1:0] MODE (3 is refused)
-0x0002   COMMAND         wo   [1:0] POD, [3:2] OP: 1 ARM, 2 STOP, 3 UPLOAD
+0x0002   COMMAND         wo   [1:0] POD, [3:2] OP: 1 ARM, 2 STOP, 3 UPLOAD,
+                              [4] TRIGGER: with OP 0, forced trigger
+                              (release 1.2, section 9.4)
 0x0003   STATUS          rw   [0] UPLOAD_BUSY (ro), [4] UPLOAD_REFUSED,
                               [5] ARM_REFUSED, [6] CONFIG_REFUSED (sticky)
 0x0100+  POD_STATE       ro   [1:0] STATE (0 STOPPED, 1 ARMED, 2 TRIGGERED),
@@ -461,6 +503,17 @@ UPLOAD of an armed, triggered,    refused (UPLOAD_REFUSED), no beat
 inactive or empty pod
 ARM of a running or inactive pod  refused (ARM_REFUSED)
 STOP of a stopped pod             no effect
+Forced trigger of a stopped,      no effect, no status bit
+triggered or inactive pod
+Forced trigger and a mark on one  one trigger record, the first record at or
+pair                              after either
+Forced trigger while a trigger    no change
+is pending
+Forced trigger in the cycle in    no effect; the post-trigger count is
+which the pod's trigger record    unchanged
+is written
+ARM, STOP and forced trigger      never in one core cycle: they come in
+                                  separate ring frames
 Trigger record and post-trigger   the trigger record is stored; with a
 count 0 in one pair               post-trigger count of 0 the later record of
                                   the pair is not

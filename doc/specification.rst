@@ -193,6 +193,49 @@ request toggle. The core side carries out the access and returns an
 acknowledge toggle with the read data held. A read of a pod register holds
 ``cfg_addr`` for three cycles before it samples ``cfg_rdata``.
 
+3.5 Forced Trigger
+------------------
+
+The forced trigger (Interface, section 9.4) is the function of release 1.2.
+Release 1.1's RTL lacks the command. Release 1.2 adds it as the patch
+``eco/rtl.patch``, which ``make eco-src`` applies to a copy of the RTL in
+``build/eco/src``, and an ECO lays the change into release 1.1's routed top;
+``rtl/`` stays as release 1.1. The register file decodes
+``force_trigger[3:0]`` combinationally in the cycle of the access, from a
+write of COMMAND with OP 0 and bit 4 set, for the pod in bits [1:0]. Each
+acquisition slice ORs its bit into the next value of its pending-trigger flag,
+in the branch taken only while ARMED and after the ARM, STOP and trigger
+branches, so a forced trigger in a cycle with a trigger record in P5 is
+dropped. No register and no status bit is added.
+
+The window at the ports follows from the steps given in the table below, in
+zero-delay terms. E0 is the ``ring_clk`` edge that takes byte 7 of the frame
+from the port, Tr the ``ring_clk`` period and Tc the ``core_clk`` period.
+
+============================================= ==================================
+Step                                          Edge
+============================================= ==================================
+byte 7 enters the node's two-byte input delay E0
+byte 7 leaves the input delay, frame complete E0 + Tr
+request toggle changes, byte 7 held           E0 + 2 Tr
+first synchronizer stage takes the toggle     c1, the first core edge after
+                                              E0 + 2 Tr
+second stage; the access and the decoded      c2 = c1 + Tc
+``force_trigger`` are valid
+pending trigger set                           c3 = c1 + 2 Tc
+============================================= ==================================
+
+c1 lies in (E0 + 2 Tr, E0 + 2 Tr + Tc], so c3 lies in
+(E0 + 2 Tr + 2 Tc, E0 + 2 Tr + 3 Tc]. One core period more allows for a first
+stage that resolves a cycle late in silicon, which gives the upper bound
+E0 + 2 Tr + 4 Tc. At the nominal clocks 2 Tr is 20 ns or 21.25 core periods,
+so the window is 23.25 to 25.25 core cycles after E0. The edges are those at
+the ports: the window holds while the toggle, with the ring tree's insertion
+less the core tree's, reaches the first stage less than one core period after
+the ring edge that launches it. The trigger merge in P5 reads the pending
+flag, so the trigger record is the first record in P5 in a cycle after the
+edge that sets it, unless a marked record comes first.
+
 4 Clocks
 ========
 
