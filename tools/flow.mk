@@ -66,6 +66,26 @@ endef
 
 $(foreach design,$(DESIGNS),$(eval $(call synthesis_rules,$(design))))
 
+# The same synthesis of a design from another list of sources into another
+# folder: design, folder, sources. The folder's inputs.sha is its stamp.
+synthesize_into = SYNTH_DESIGN=$(1) \
+	SYNTH_OUT=$(2) \
+	SYNTH_RTL="$(3)" \
+	SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	SYNTH_PARAMS="$(SYNTH_PARAMS_$(1))" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+	SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; exit 1; }
+
+synthesis_stamp = { sha256sum $(2) $(SDC_$(1)) tools/synth.tcl; \
+	  echo "$(SYNTH_PARAMS_$(1)) $(SYNTH_BLACKBOXES_$(1)) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)"; }
+
 # -----------------------------------------------------------------------------
 #  Layout rules
 # -----------------------------------------------------------------------------
@@ -173,6 +193,51 @@ prove-$(1): $(call netlist,$(1))
 endef
 
 $(foreach design,$(PROVE_DESIGNS),$(eval $(call prove_rules,$(design))))
+
+# ---- Routed top ----
+
+# The routed top against its RTL, with the pods and SRAMs compared at their
+# pins. Another netlist, RTL list, stages folder or job name can be given on
+# the command line, such as an ECO's netlist and its patched RTL.
+PROVE_NETLIST     ?= $(call layout_results,ribble_sce)/6_final.v
+PROVE_RTL         ?= $(RTL_ribble_sce)
+PROVE_STAGES      ?= $(wildcard $(call synth_dir,ribble_sce)/stages)
+PROVE_OUT         ?= $(BUILD)/eqcheck
+PROVE_NAME        ?= ribble_sce
+PROVE_THREADS     ?= 4
+
+PROVE_TOP_BOXES   := ribble_pod
+PROVE_TOP_SCAN    := scan_out
+PROVE_TOP_LIBS     = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_ribble_sce)
+
+# Resolved only when the rule runs, since eqcheck refuses links.
+prove_top_dir      = $(shell mkdir -p $(PROVE_OUT) && cd $(PROVE_OUT) && pwd -P)/$(PROVE_NAME)
+
+# Cells of the chains drive the scan outputs of the netlist, so these leave
+# the port list and stay behind as wires that nothing reads.
+prove_top_ports   := $(subst $(eval) ,|,$(strip $(PROVE_TOP_SCAN)))
+prove_top_cut     := s{^(module\s+\w+\s*\()([^;]*)(\);)}{$$1 . join(",", grep { !/^\s*(?:$(prove_top_ports))\s*$$/ } split(/,/, $$2)) . $$3}me; \
+	$(foreach port,$(PROVE_TOP_SCAN),s/^([ \t]*)output\b(?=[^;\n]*\b$(port)[ \t]*;)/$$1wire/m;)
+
+.PHONY: prove-top
+prove-top: $(PROVE_NETLIST)
+	$(if $(strip $(PROVE_NAME)),,$(error PROVE_NAME is empty))
+	@rm -rf $(prove_top_dir) && mkdir -p $(prove_top_dir)/in
+	$(GATESYN) ref --top ribble_sce $(foreach p,$(SYNTH_PARAMS_ribble_sce),-G $(p)) \
+	  $(foreach box,$(PROVE_TOP_BOXES),--blackbox $(box)) \
+	  $(foreach port,$(PROVE_TOP_SCAN),--remove-port $(port)) \
+	  $(foreach lib,$(PROVE_TOP_LIBS),--lib $(lib)) --threads $(PROVE_THREADS) \
+	  --findings $(prove_top_dir)/in/ref.found -o $(prove_top_dir)/in/ref.v $(PROVE_RTL) \
+	  > $(prove_top_dir)/ref.log 2>&1 || { tail -n 20 $(prove_top_dir)/ref.log; exit 1; }
+	perl -0pe '$(prove_top_cut)' $(PROVE_NETLIST) > $(prove_top_dir)/in/net.v
+	$(if $(PROVE_STAGES),cp -r $(PROVE_STAGES) $(prove_top_dir)/in/stages)
+	sed -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(PROVE_TOP_LIBS)))|" \
+	  -e "s|@THREADS@|$(PROVE_THREADS)|" $(if $(PROVE_STAGES),,-e "/^hints:/d") \
+	  tools/eqcheck/ribble_sce.yaml > $(prove_top_dir)/job.yaml
+	cd $(prove_top_dir) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 1 eqcheck.log; exit $$status
+
+# ---- End of routed top ----
 
 # -----------------------------------------------------------------------------
 #  Lint
