@@ -195,3 +195,6 @@ include flow/signoff.mk
 
 # Hand-off views for chip integration
 include flow/handoff.mk
+
+# Release 1.2: the forced-trigger ECO on the routed top of release 1.1
+include flow/eco.mk
