@@ -6,7 +6,7 @@ HANDOFF_DIR               := $(BUILD)/handoff
 HANDOFF_CHECKS            := $(HANDOFF_DIR)/checks
 HANDOFF_MODES             := func shift
 HANDOFF_THREADS           := 4
-HANDOFF_LOGS               = $(TOP_WORK)/logs/$(PLATFORM)/ribble_sce/base
+HANDOFF_LOGS               = $(TOP_WORK)/logs/$(PLATFORM)/ribble_sce/$(TOP_VARIANT)
 
 # Each mode's SDC is written in the slow session and read back at every
 # corner, where its worst slack must lie within this many ps of that of
@@ -30,7 +30,7 @@ HANDOFF_SOURCE_$(1)  := $(2)
 HANDOFF_WRITER_$(1)  := $(3)
 endef
 
-$(eval $(call handoff_copy,ribble_sce.gds,$(TOP_RESULTS)/6_final.gds,make finish-top: GDS merge of the finish stage (KLayout)))
+$(eval $(call handoff_copy,ribble_sce.gds,$(TOP_RESULTS)/6_final.gds,make finish-top or make eco: GDS merge of the finish stage (KLayout)))
 $(eval $(call handoff_copy,ribble_sce.lef,$(TOP_VIEWS)/ribble_sce.lef,make views-top: write_abstract_lef in flow/scripts/top_views.tcl))
 $(eval $(call handoff_copy,ribble_pod.lef,$(POD_VIEWS)/ribble_pod.lef,make views-pod-final: write_abstract_lef in flow/scripts/pod_views.tcl))
 
@@ -38,9 +38,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call handoff_copy,ribble_sce_$(mode)_$(corner).lib,$(TOP_VIEWS)/ribble_sce_$(mode)_$(corner).lib,make views-top: write_timing_model in flow/scripts/top_views.tcl))\
   $(eval $(call handoff_copy,ribble_pod_$(mode)_$(corner).lib,$(call pod_view,$(mode),$(corner)),make views-pod-final: write_timing_model in flow/scripts/pod_views.tcl))))
 
-$(eval $(call handoff_copy,ribble_sce.v,$(TOP_RESULTS)/6_final.v,make finish-top: write_verilog of the final report stage))
+$(eval $(call handoff_copy,ribble_sce.v,$(TOP_RESULTS)/6_final.v,make finish-top or make eco: write_verilog of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.v,$(POD_RESULTS)/6_final.v,make finish-pod: write_verilog of the final report stage))
-$(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top: extract_parasitics and write_spef of the final report stage))
+$(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top or make eco: extract_parasitics and write_spef of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.spef,$(POD_RESULTS)/6_final.spef,make finish-pod: extract_parasitics and write_spef of the final report stage))
 
 HANDOFF_SDCS              := $(foreach mode,$(HANDOFF_MODES),ribble_sce_$(mode).sdc)
@@ -63,7 +63,7 @@ HANDOFF_FILES             := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 # A session of the top at one corner in the sign-off's timer: script, mode,
 # corner, typical view of the pod, settings. The layout runs at two
 # corners, so the typical libraries are named here, as for views-top.
-handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) CORNERS=$(3) SDC_MODE=$(2) \
+handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) FLOW_VARIANT=$(TOP_VARIANT) CORNERS=$(3) SDC_MODE=$(2) \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(4))' $(5) \
 	RUN_LOG_NAME_STEM=handoff_$(1)_$(2)_$(3) > /dev/null \
 	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_$(1)_$(2)_$(3).log; false; }; }
@@ -76,9 +76,12 @@ handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) CORNER
         handoff-check-gds-cells handoff-check-sdc handoff-manifest
 
 # Views of both final layouts, the pod's first since the top's read them
+# Release 1.2 hands off the ECO'd top; HANDOFF_VARIANT=base gives release 1.1's.
+HANDOFF_VARIANT           ?= eco
+
 handoff:
 	$(foreach target,views-pod-final views-top handoff-copy handoff-sdc handoff-check handoff-manifest,\
-	  $(MAKE) --no-print-directory $(target) THREADS=$(HANDOFF_THREADS) &&) true
+	  $(MAKE) --no-print-directory $(target) THREADS=$(HANDOFF_THREADS) TOP_VARIANT=$(HANDOFF_VARIANT) &&) true
 
 handoff-copy:
 	rm -rf $(HANDOFF_DIR)

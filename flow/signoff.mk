@@ -266,10 +266,15 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift NETLIST="$(TOP_NETLIST) $(POD_NETLIST)" TOP=ribble_sce \
 	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
 
-SIGNOFF_STEPS             := build-levels signoff-run-pod signoff-run-top flat-timing flat-lane-skew \
-                             flat-clocks check-top-floorplan check-abutted-ports check-pin-order \
-                             check-gds-cells scan-shift-pod scan-shift-top xcheck \
-                             latency unit
+# Release 1.1 is built again from its sources and signed off at both levels,
+# then release 1.2's ECO is laid into its routed top and signed off, and the
+# project's checks judge the ECO'd top and the patched RTL.
+SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pod signoff-run-top eco signoff-run-eco
+SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks check-top-floorplan \
+                             check-abutted-ports check-pin-order check-gds-cells check-clock-wiring \
+                             prove-eco scan-shift-pod scan-shift-top xcheck-eco latency-eco unit \
+                             power-eco
+SIGNOFF_VARIANT           ?= eco
 
 # Every step runs even when an earlier one fails, and the verdict of each
 # is listed at the end. A failed build leaves the later steps to fail on
@@ -277,9 +282,10 @@ SIGNOFF_STEPS             := build-levels signoff-run-pod signoff-run-top flat-t
 signoff:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/signoff.txt; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
+	  case " $(SIGNOFF_CHECK_STEPS) " in *" $$step "*) variant="TOP_VARIANT=$(SIGNOFF_VARIANT)" ;; *) variant="" ;; esac; \
+	  if $(MAKE) --no-print-directory $$step $$variant; then verdict=pass; else verdict=FAIL; fi; \
 	  printf '%-22s %s\n' $$step $$verdict >> $(FLAT_DIR)/signoff.txt; \
 	done; \
 	echo "== verdicts"; \

@@ -20,8 +20,13 @@ ROUTE_SCRIPTS_ribble_sce     := flow/scripts/top_route_setup.tcl flow/scripts/to
                                 flow/scripts/hold_cells.tcl
 SYNTH_MACRO_LIBS_ribble_sce   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
+# The layout variant that reports, checks, views and the hand-off read: base,
+# the flow's own, or eco, release 1.2's ECO of it (flow/eco.mk). The stages
+# of the flow always build base.
+TOP_VARIANT ?= base
 TOP_WORK    = $(abspath $(BUILD)/ribble_sce)
-TOP_RESULTS = $(TOP_WORK)/results/asap7/ribble_sce/base
+TOP_BASE    = $(TOP_WORK)/results/asap7/ribble_sce/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/ribble_sce/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/ribble_sce/base
 TOP_IMAGES  = $(BUILD)/ribble_sce/images
 
@@ -161,7 +166,7 @@ image-top: images-top
 # set_driving_cell lines. Each session reads the pod's view of its own mode
 # and corner. The layout runs at two corners, so the typical libraries are
 # named here for the views alone.
-TOP_VIEWS      = $(BUILD)/ribble_sce/views
+TOP_VIEWS      = $(BUILD)/ribble_sce/views$(if $(filter-out base,$(TOP_VARIANT)),_$(TOP_VARIANT))
 TOP_VIEW_MODES = func shift
 
 .PHONY: views-top
@@ -170,7 +175,7 @@ views-top:
 	@mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(SDC_ribble_sce) > $(TOP_VIEWS)/ribble_sce_views.sdc
 	$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	  $(call layout_script,ribble_sce,flow/scripts/top_views.tcl) CORNERS=$(corner) \
+	  $(call layout_script,ribble_sce,flow/scripts/top_views.tcl) FLOW_VARIANT=$(TOP_VARIANT) CORNERS=$(corner) \
 	    VIEW_MODE=$(mode) VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
 	    POD_LIB=$(abspath $(call pod_view,$(mode),slow)) POD_FAST_LIB=$(abspath $(call pod_view,$(mode),fast)) \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(call pod_view,$(mode),typical))' \
