@@ -148,3 +148,31 @@ RR-10  medium   New gates put registers on later branches,   The tree balances g
                 into them need more hold delay               the hold levers are judged on the
                                                              gated layout
 ====== ======== ============================================ ==================================== ====================================
+
+5 Release 1.2 Reading
+=====================
+
+A reading of the plan for release 1.2, the forced-trigger command laid into
+release 1.1's routed top by an ECO, found the cases given in the table below.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+ER-1   high     Timing repair after the last route would     Repair of limits, setup and hold     ``make eco`` (``runs/eco_rounds.rst``,
+                leave its new cells unrouted                 inside the round, before the         section 1); sign-off ``routing``
+                                                             incremental global route and the     and ``slack`` of the ECO'd top
+                                                             detailed route
+ER-2   high     The ECO route can move clock wires, while    Clock nets held as special nets      ``make check-clock-wiring``, seen
+                the SRAM clock lead and the FF hold margins  through the route and put back with  failing on moved and changed
+                are a few picoseconds                        their start wiring                   wiring (``runs/clock_wiring_check.rst``)
+ER-3   medium   The reach of a forced trigger must be        Window stated at the ports in the    testbench run ``force``, both ends
+                stated and tested at the ports               Interface Contract, section 9.4      of the window with kept records
+                                                                                                  spaced wider than it
+ER-4   medium   A decode fault that one armed pod and OP 0   Decode of OP, bit 4 and POD          testbench run ``force``: every pod
+                alone cannot show (wrong pod, bit 4 taken                                         with the others armed, OP 0 with
+                with OP 1 to 3, OP 0 without bit 4)                                               bit 4 clear, bit 4 with ARM, STOP
+                                                                                                  and UPLOAD, modes x1, x2 and x4
+ER-5   low      The new configuration's record check has no  A clean run with ``--record`` first, the two clean runs of
+                rows to compare with                         then a second clean run that         ``runs/release_1_2.rst``
+                                                             compares
+====== ======== ============================================ ==================================== ====================================
