@@ -89,7 +89,8 @@ eco-start:
 eco-edits: $(ECO_NETLIST)
 	@mkdir -p $(ECO_ROUND)
 	python3 scripts/eco_cones.py --new $(ECO_NETLIST) --old $(ECO_START)/6_final.v \
-	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --register '$(ECO_REGISTERS)' \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach lib,$(SYNTH_LIBS),--liberty $(lib)) \
+	  --register '$(ECO_REGISTERS)' \
 	  --tcl $(ECO_ROUND)/edits.tcl --summary $(ECO_ROUND)/edits.json
 
 eco-round: eco-edits

@@ -6,18 +6,26 @@
 a routed netlist, and list the gates that are left dead.
 
 Register, port and macro names match between the two netlists, gate and net
-names do not. Each gate of a new cone is matched against a gate of the routed
-netlist of the same function with the same inputs (buffers passed through), so
-only gates that have no such twin are added. The edits are written as a Tcl
-script of database commands, with a summary in JSON.
+names do not. Each net of a new cone is first matched by its function against
+the nets of the routed netlist: both netlists are simulated from the same
+random values on their registers, ports and macro outputs, and a net with the
+same values (or their complement, through one inverter) is taken where an
+exhaustive check over its inputs proves it equal, or, for more than 22
+inputs, ABC's combinational equivalence check. Only the gates of nets that
+have no such twin are added. The edits are written as a Tcl script of
+database commands, with a summary in JSON.
 """
 
 import argparse
 import gzip
 import json
+import os
+import random
 import re
+import subprocess
 import sys
-from collections import defaultdict
+import tempfile
+from collections import Counter, defaultdict
 
 BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram|ribble_pod|TIE)")
 BUFFER = re.compile(r"^(BUF|HB)\d*")
@@ -176,6 +184,82 @@ def parse_lef_directions(paths):
     return directions
 
 
+def parse_liberty_functions(paths):
+    functions = defaultdict(dict)
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions[cell][pin] = match.group(1)
+    return functions
+
+
+def compile_function(text):
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    if not re.fullmatch(r"[\sA-Za-z0-9_()&|^~]*", expression):
+        raise ValueError("function %r does not read" % text)
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+    code = compile(expression.strip(), "<liberty>", "eval")
+
+    def evaluate(values, mask):
+        scope = {name: values[name] for name in names}
+        return eval(code, {"__builtins__": {}}, scope) & mask
+
+    return evaluate, names
+
+
+class Simulator:
+    """Bit-parallel values of every net of a netlist, from given leaf values"""
+
+    def __init__(self, netlist, view, functions, leaf_value, mask):
+        self.values = {}
+        self.netlist, self.view, self.functions, self.mask = netlist, view, functions, mask
+        self.leaf_value = leaf_value
+        self.compiled = {}
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            text = self.functions.get(master, {}).get(pin)
+            self.compiled[key] = compile_function(text) if text is not None else None
+        return self.compiled[key]
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.view.driver.get(current)
+            master = self.netlist.instances[driver[0]][0] if driver else None
+            compiled = self.function(master, driver[1]) if driver and not BOUNDARY.match(master) else None
+            if compiled is None:
+                self.values[current] = self.leaf_value(current, driver)
+                stack.pop()
+                continue
+            inputs = self.view.inputs(driver[0])
+            missing = [inputs[name] for name in compiled[1] if inputs[name] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.values[current] = compiled[0]({name: self.values[inputs[name]] for name in compiled[1]},
+                                                self.mask)
+            stack.pop()
+        return self.values[net]
+
+
 def bus_base(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
@@ -224,8 +308,10 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the patched RTL's synthesis")
     parser.add_argument("--old", required=True, help="netlist of the start database")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True, help="cell library, for the functions")
     parser.add_argument("--register", action="append", required=True,
                         help="name pattern (regular expression) of changed registers")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves wide cones equal")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
@@ -315,43 +401,228 @@ def main():
         inputs = {pin: canonical(net) for pin, net in old_view.inputs(name).items()}
         index.setdefault(signature(master, inputs), (name, next(iter(outputs.values()))))
 
-    # New gates in order from the leaves, each reused where a twin exists
-    order, placed = [], set()
-    pending = sorted(cone)
-    while pending:
-        remaining = []
-        for name in pending:
-            inputs = new_view.inputs(name).values()
-            if all(net in leaves or new_view.driver[net][0] in placed for net in inputs):
-                order.append(name)
-                placed.add(name)
-            else:
-                remaining.append(name)
-        if len(remaining) == len(pending):
-            sys.exit("eco_cones: loop in the cone at %s" % remaining[0])
-        pending = remaining
+    # Both netlists simulated from the same random leaf values
+    functions = parse_liberty_functions(args.liberty)
+    width = 4096
+    mask = (1 << width) - 1
 
-    added, reused, new_nets = [], [], []
-    for name in order:
-        master, _ = new.instances[name]
-        inputs = {pin: mapping[net] for pin, net in new_view.inputs(name).items()}
-        outputs = new_view.outputs(name)
-        if len(outputs) != 1:
-            sys.exit("eco_cones: gate %s has %d outputs" % (name, len(outputs)))
-        (out_pin, out_net), = outputs.items()
-        key = signature(master, {pin: canonical(net) for pin, net in inputs.items()})
-        if key in index:
-            twin, twin_net = index[key]
-            mapping[out_net] = twin_net
-            reused.append({"gate": name, "twin": twin})
+    def leaf_key(net, driver, netlist):
+        if driver is None:
+            return ("port", net) if net in netlist.ports else ("open", id(netlist), net)
+        master = netlist.instances[driver[0]][0]
+        if master.startswith("TIEHI"):
+            return ("one",)
+        if master.startswith("TIELO"):
+            return ("zero",)
+        return ("pin", driver[0], driver[1])
+
+    def random_leaf(seed, bits, netlist):
+        def value(net, driver):
+            key = leaf_key(net, driver, netlist)
+            if key == ("one",):
+                return (1 << bits) - 1
+            if key == ("zero",):
+                return 0
+            return random.Random(repr((seed, key))).getrandbits(bits)
+        return value
+
+    old_sim = Simulator(old, old_view, functions, random_leaf(1, width, old), mask)
+    new_sim = Simulator(new, new_view, functions, random_leaf(1, width, new), mask)
+    by_value = {}
+    for name, (master, pins) in sorted(old.instances.items()):
+        if BOUNDARY.match(master) or master not in functions:
             continue
+        for net in old_view.outputs(name).values():
+            root = canonical(net)
+            by_value.setdefault(old_sim.value(net), root)
+
+    def support(netlist, view, net):
+        leaves_found, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = view.driver.get(current)
+            if driver is None or BOUNDARY.match(netlist.instances[driver[0]][0]):
+                leaves_found.add(leaf_key(current, driver, netlist))
+                continue
+            if netlist.instances[driver[0]][0] not in functions:
+                return None
+            stack.extend(view.inputs(driver[0]).values())
+        return leaves_found
+
+    def variable(index, bits):
+        """Truth-table column of input index over bits rows"""
+        if index == 0:
+            unit = b"\xaa"
+        elif index == 1:
+            unit = b"\xcc"
+        elif index == 2:
+            unit = b"\xf0"
+        else:
+            size = 1 << (index - 3)
+            unit = b"\x00" * size + b"\xff" * size
+        rows = max(bits // 8, 1)
+        word = int.from_bytes(unit * (rows // len(unit) or 1), "little")
+        return word & ((1 << bits) - 1)
+
+    def cone_module(netlist, view, net, names, inverted):
+        """The cone of a net as a Verilog module of assignments, inputs named by leaf"""
+        lines, seen, stack, wires = [], set(), [net], {}
+
+        def wire(current):
+            if current not in wires:
+                driver = view.driver.get(current)
+                if driver is None or BOUNDARY.match(netlist.instances[driver[0]][0]):
+                    key = leaf_key(current, driver, netlist)
+                    wires[current] = {("one",): "1'b1", ("zero",): "1'b0"}.get(key) or names[key]
+                else:
+                    wires[current] = "n%d" % len(wires)
+            return wires[current]
+
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = view.driver.get(current)
+            if driver is None or BOUNDARY.match(netlist.instances[driver[0]][0]):
+                wire(current)
+                continue
+            master = netlist.instances[driver[0]][0]
+            text = functions[master][driver[1]]
+            inputs = view.inputs(driver[0])
+            expression = re.sub(r"[A-Za-z_]\w*", lambda match: wire(inputs[match.group()]), text)
+            expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+            lines.append("assign %s = %s;" % (wire(current), expression))
+            stack.extend(inputs.values())
+        inner = sorted(name for name in wires.values() if name.startswith("n"))
+        ports = sorted(names.values())
+        body = ["module cone(%s, y);" % ", ".join(ports),
+                "input %s;" % ", ".join(ports), "output y;"]
+        body += ["wire %s;" % name for name in inner]
+        body += lines
+        body.append("assign y = %s%s;" % ("~" if inverted else "", wire(net)))
+        body.append("endmodule")
+        return "\n".join(body) + "\n"
+
+    def abc_equal(new_net, old_net, inverted, keys):
+        """Combinational equivalence of two cones by ABC's cec"""
+        names = {key: "l%d" % index for index, key in enumerate(sorted(keys, key=repr))}
+        with tempfile.TemporaryDirectory(dir=os.environ.get("ECO_CONES_KEEP")) as folder:
+            new_file = os.path.join(folder, "new.v")
+            old_file = os.path.join(folder, "old.v")
+            with open(new_file, "w") as handle:
+                handle.write(cone_module(new, new_view, new_net, names, False))
+            with open(old_file, "w") as handle:
+                handle.write(cone_module(old, old_view, old_net, names, inverted))
+            try:
+                result = subprocess.run([args.abc, "-c", "cec %s %s" % (new_file, old_file)],
+                                        capture_output=True, text=True, timeout=120)
+            except subprocess.TimeoutExpired:
+                return False
+        return result.returncode == 0 and "Networks are equivalent" in result.stdout
+
+    def proved_equal(new_net, old_net, inverted):
+        """Exhaustive over the union of both supports, of at most 22 inputs"""
+        keys = support(new, new_view, new_net)
+        old_keys = support(old, old_view, old_net)
+        if keys is None or old_keys is None:
+            return False
+        keys |= old_keys
+        keys -= {("one",), ("zero",)}
+        if len(keys) > 22:
+            proofs["proved by ABC"] += 1
+            return abc_equal(new_net, old_net, inverted, keys)
+        bits = 1 << len(keys)
+        order = {key: index for index, key in enumerate(sorted(keys, key=repr))}
+        columns = {key: variable(index, bits) for key, index in order.items()}
+
+        def pattern(netlist):
+            def value(net, driver):
+                key = leaf_key(net, driver, netlist)
+                if key == ("one",):
+                    return (1 << bits) - 1
+                if key == ("zero",):
+                    return 0
+                return columns[key]
+            return value
+
+        sub_mask = (1 << bits) - 1
+        new_value = Simulator(new, new_view, functions, pattern(new), sub_mask).value(new_net)
+        old_value = Simulator(old, old_view, functions, pattern(old), sub_mask).value(old_net)
+        if inverted:
+            old_value ^= sub_mask
+        proofs["proved"] += 1
+        return new_value == old_value
+
+    proofs = Counter()
+    added, reused, new_nets, matched = [], [], [], []
+    resolved = {}
+    inverters = {}
+
+    def add_gate(master, gate, inputs, out_pin):
         instance = "%s%d" % (args.prefix, len(added))
         net = "%snet%d" % (args.prefix, len(new_nets))
         new_nets.append(net)
-        mapping[out_net] = net
-        added.append({"instance": instance, "master": master, "gate": name,
+        added.append({"instance": instance, "master": master, "gate": gate,
                       "inputs": inputs, "output": [out_pin, net]})
-        index[key] = (instance, net)
+        return instance, net
+
+    def need(net):
+        """Net of the edited netlist that carries the new netlist's net"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in resolved:
+                stack.pop()
+                continue
+            if current in leaves:
+                resolved[current] = mapping[current]
+                stack.pop()
+                continue
+            value = new_sim.value(current)
+            twin = by_value.get(value)
+            if twin is not None and proved_equal(current, twin, False):
+                resolved[current] = twin
+                matched.append({"net": current, "twin": twin, "inverted": False})
+                stack.pop()
+                continue
+            twin = by_value.get(value ^ mask)
+            if twin is not None and proved_equal(current, twin, True):
+                if twin not in inverters:
+                    inverters[twin] = add_gate("INVx1_ASAP7_75t_L", "inverter of " + twin, {"A": twin}, "Y")[1]
+                resolved[current] = inverters[twin]
+                matched.append({"net": current, "twin": twin, "inverted": True})
+                stack.pop()
+                continue
+            name = new_view.driver[current][0]
+            inputs = new_view.inputs(name)
+            missing = [input_net for input_net in inputs.values() if input_net not in resolved]
+            if missing:
+                stack.extend(missing)
+                continue
+            master = new.instances[name][0]
+            outputs = new_view.outputs(name)
+            if len(outputs) != 1:
+                sys.exit("eco_cones: gate %s has %d outputs" % (name, len(outputs)))
+            (out_pin, out_net), = outputs.items()
+            connected = {pin: resolved[input_net] for pin, input_net in inputs.items()}
+            key = signature(master, {pin: canonical(input_net) for pin, input_net in connected.items()})
+            if key in index:
+                twin_gate, twin_net = index[key]
+                resolved[current] = twin_net
+                reused.append({"gate": name, "twin": twin_gate})
+            else:
+                instance, new_net = add_gate(master, name, connected, out_pin)
+                index[key] = (instance, new_net)
+                resolved[current] = new_net
+            stack.pop()
+        return resolved[net]
+
+    for name in registers:
+        mapping[new.instances[name][1]["D"]] = need(new.instances[name][1]["D"])
 
     # The registers' D pins move to the new cones
     loads = {net: list(items) for net, items in old_view.loads.items()}
@@ -436,6 +707,8 @@ def main():
         "cone_gates": len(cone),
         "leaves": len(leaves),
         "reused": reused,
+        "matched": matched,
+        "proofs": dict(proofs),
         "added": added,
         "moved": moved,
         "removed": [{"instance": name, "master": old.instances[name][0]} for name in removed],
@@ -443,10 +716,12 @@ def main():
     }
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1)
-    print("eco_cones: %d registers, cone of %d gates from %d leaves: %d reused, %d added, "
+    print("eco_cones: %d registers, cone of %d gates from %d leaves: %d nets matched by function "
+          "(%d through an inverter; %d candidates given to ABC), %d gates reused, %d added, "
           "%d removed, %d registers moved, %d nets touched"
-          % (len(registers), len(cone), len(leaves), len(reused), len(added), len(removed),
-             len(moved), len(touched)))
+          % (len(registers), len(cone), len(leaves), len(matched),
+             sum(item["inverted"] for item in matched), proofs["proved by ABC"], len(reused), len(added),
+             len(removed), len(moved), len(touched)))
 
 
 if __name__ == "__main__":

@@ -103,7 +103,7 @@ def special_wiring(design, lef, widths, rules, name):
     connections = " ".join("( %s )" % " ".join(conn) for conn in stmt.conns)
     body = "    - %s %s\n" % (name, connections)
     body += "".join("      %s\n" % part for part in parts)
-    body += "      + USE CLOCK ;\n"
+    body += "      + USE %s ;\n" % (stmt.use or "SIGNAL")
     return body, len(parts)
 
 
@@ -134,6 +134,50 @@ def rewrite(text, remove_nets, add_nets, remove_special, add_special, design_net
         text = (text[:head.start()] + "%s %d ;\n" % (section, total) + text[head.end():tail.start()]
                 + insert + text[tail.start():])
     return text
+
+
+ROUTED = re.compile(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s")
+
+
+def add_spacing_rule(text, source, nets):
+    """Copy a non-default rule as ECO_SPACING and give it to the named nets"""
+    head, tail = section_bounds(text, "NONDEFAULTRULES")
+    rules = text[head.end():tail.start()]
+    match = re.search(r"-\s+%s\s(.*?);" % re.escape(source), rules, re.S)
+    if not match:
+        raise DefError("no non-default rule %s" % source)
+    count = int(head.group(1)) + 1
+    copy = "    - ECO_SPACING %s;\n" % match.group(1)
+    text = (text[:head.start()] + "NONDEFAULTRULES %d ;\n" % count + rules + copy
+            + text[tail.start():])
+    wanted = set(nets)
+    head, tail = section_bounds(text, "NETS")
+    body = text[head.end():tail.start()]
+    pieces, position = [], 0
+    for match in re.finditer(r"^\s*-\s+(\S+)\s.*?;", body, re.S | re.M):
+        pieces.append(body[position:match.end() - 1])
+        if match.group(1) in wanted:
+            if "NONDEFAULTRULE" in match.group(0):
+                raise DefError("net %s has a non-default rule already" % match.group(1))
+            pieces.append(" + NONDEFAULTRULE ECO_SPACING ")
+        pieces.append(";")
+        position = match.end()
+    pieces.append(body[position:])
+    return text[:head.end()] + "".join(pieces) + text[tail.start():]
+
+
+def guide_nets(path):
+    names, inside = set(), False
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not inside and stripped and stripped not in ("(", ")"):
+                names.add(stripped)
+            elif stripped == "(":
+                inside = True
+            elif stripped == ")":
+                inside = False
+    return names
 
 
 def filter_guides(path, output, held):
@@ -170,6 +214,10 @@ def main():
     parser.add_argument("--guides-out", help="hold: filtered routing guides")
     parser.add_argument("--held", help="hold: list of held nets to write; splice: list to read")
     parser.add_argument("--clock-pin-names", default=r"(?i)^(?:.*_)?clk\d*$")
+    parser.add_argument("--hold-routed", action="store_true",
+                        help="hold: hold every net that has wiring, not only the clock nets")
+    parser.add_argument("--spacing-rule", metavar="RULE",
+                        help="hold: give the nets to route a copy of this non-default rule, as ECO_SPACING")
     args = parser.parse_args()
 
     try:
@@ -182,6 +230,12 @@ def main():
             if unknown:
                 raise DefError("cells without a LEF: %s" % ", ".join(sorted(unknown)))
             held = sorted(net for net in reasons if net in placed.nets)
+            guided = guide_nets(args.guides)
+            unrouted = sorted(name for name, stmt in placed.nets.items()
+                              if name in guided and not ROUTED.search(placed.text, stmt.start, stmt.end))
+            if args.hold_routed:
+                held = sorted(set(held) | {name for name, stmt in placed.nets.items()
+                                           if ROUTED.search(placed.text, stmt.start, stmt.end)})
             widths = layer_widths(args.lef)
             units = int(placed.header["UNITS DISTANCE MICRONS"])
             rules = rule_widths(placed, units)
@@ -192,13 +246,17 @@ def main():
                 shapes += count
             text = rewrite(placed.text, [placed.nets[name] for name in held], [], [], special,
                            len(placed.nets), len(placed.specialnets))
+            if args.spacing_rule:
+                text = add_spacing_rule(text, args.spacing_rule, unrouted)
             with open(args.output, "w") as handle:
                 handle.write(text)
             with open(args.held, "w") as handle:
                 handle.write("\n".join(held) + "\n")
             kept, dropped = filter_guides(args.guides, args.guides_out, set(held))
-            print("eco_hold_nets: %d clock nets held with %d special shapes; guides of %d nets kept, %d dropped"
-                  % (len(held), shapes, kept, dropped))
+            print("eco_hold_nets: %d nets held (%d clock nets) with %d special shapes, %d nets to route%s; "
+                  "guides of %d nets kept, %d dropped"
+                  % (len(held), len(set(held) & set(reasons)), shapes, len(unrouted),
+                     " with ECO_SPACING" if args.spacing_rule else "", kept, dropped))
         else:
             held = [line.strip() for line in open(args.held) if line.strip()]
             routed = Def(args.routed)

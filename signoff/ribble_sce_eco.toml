@@ -30,12 +30,9 @@ gds   = "$results/6_final.gds"
 start  = "build/eco/start/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_22316_",
-  "_28480_",
   "_28481_",
   "_28482_",
   "_28483_",
-  "_28488_",
   "_28489_",
   "_28490_",
   "_28491_",
