@@ -37,3 +37,22 @@ ribble_sce,setup_slack_ns,0.098663
 ribble_sce,synth_cells,15685
 ribble_sce,timed_endpoints,32513
 ribble_sce,wire_length_um,455024
+ribble_sce_eco,bench_capture_end_ns,4276.3
+ribble_sce_eco,bench_capture_start_ns,2476.3
+ribble_sce_eco,bench_cycles,86820
+ribble_sce_eco,bench_idle_end_ns,612.7
+ribble_sce_eco,bench_idle_start_ns,236.2
+ribble_sce_eco,bench_pod_states_per_kcycle,1990
+ribble_sce_eco,cell_area_um2,4589.93
+ribble_sce_eco,core_area_um2,64631.5
+ribble_sce_eco,die_area_um2,64800
+ribble_sce_eco,excepted_endpoints,582
+ribble_sce_eco,exceptions,17
+ribble_sce_eco,hold_slack_ns,0.003821
+ribble_sce_eco,max_delays_ns,0.94
+ribble_sce_eco,period_ns,0.9412
+ribble_sce_eco,power_mw,144.308
+ribble_sce_eco,setup_slack_ns,0.098663
+ribble_sce_eco,synth_cells,15902
+ribble_sce_eco,timed_endpoints,32513
+ribble_sce_eco,wire_length_um,455936
