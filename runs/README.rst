@@ -38,6 +38,12 @@ C3    both     clean sign-off    +64.7     0       +3.8   --       0     2,809/4
 C4    both     clean, compared   see C4    --      --     --       --    --          ``release_1_1.rst``
 I2    both     idle power, C3    --        --      --     --       --    2,809/4,588 ``release_1_1.rst``
 R1    both     rebuild of C1     +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
+E1-E5 top      ECO round         see rec.  --      --     --       0     --          ``eco_rounds.rst``
+E6    top      ECO, sign-off     +98.7     0       +3.4   --       0     4,592.7     ``eco_rounds.rst``
+E7    top      ECO, final round  +98.7     0       +3.8   --       0     see C5      ``eco_rounds.rst``
+E8    top      ECO, spaced nets  +98.7     0       +3.2   --       0     --          ``eco_rounds.rst``
+C5    all      clean sign-off    see rec.  --      --     --       --    --          ``release_1_2.rst``
+C6    all      clean, compared   see rec.  --      --     --       --    --          ``release_1_2.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -75,3 +81,13 @@ it from another fresh clone with the recorded figures compared. Runs I2 are
 ``idle_gating_pod.rst`` record the clock gates on the idle registers of each
 level, and ``rtl_freeze.rst`` the RTL changes of release 1.1 with their
 reasons. Run R1 rebuilt release 1.0 from its commit during release 1.1.
+
+Release 1.2 is recorded in ``release_1_2.rst``. Runs E1 to E8 laid the
+forced-trigger ECO into a copy of run C4's routed top while its script was
+written (``eco_rounds.rst``); their slacks are those of the sign-off command
+on the ECO'd top. Run C5 is the clean ``make signoff`` of release 1.2 with
+``--record``, and run C6 repeats it from another fresh clone with the
+recorded figures compared. ``slvt_trace.rst`` traces the top's SLVT cells of
+release 1.1 by path group, ``xcheck_gate_enables.rst`` records the X check's
+assertion on the clock gate enables in reset, and ``clock_wiring_check.rst``
+the check of the clock wiring after an ECO.

@@ -116,12 +116,12 @@ gds-top: $(POD_MERGE_GDS)
 
 # Slack in both modes and corners, of the final layout or of TIMING_STAGE
 timing-top:
-	$(call layout_script,ribble_sce,flow/scripts/top_timing.tcl)
+	$(call layout_script,ribble_sce,flow/scripts/top_timing.tcl) FLOW_VARIANT=$(TOP_VARIANT)
 
 # Insertion, skew and SRAM lead of the core tree, of the final layout or
 # of CLOCK_STAGE
 clocks-top:
-	$(call layout_script,ribble_sce,scripts/top_clock_report.tcl)
+	$(call layout_script,ribble_sce,scripts/top_clock_report.tcl) FLOW_VARIANT=$(TOP_VARIANT)
 
 # Hold repair cells by the kind of end they serve, as hold-repair-pod
 hold-repair-top:
