@@ -16,7 +16,11 @@ the architecture and budgets are in the Ribble-SCE Specification.
 
 ``make handoff`` writes the views of the block from the final layouts of both
 levels into ``build/handoff/``, with ``MANIFEST.txt`` listing each file, its
-SHA-256 and the target that wrote it. The files are given in the table below.
+SHA-256 and the target that wrote it. In release 1.2 the block's views are
+those of the ECO'd top (``make eco``), whose GDS, netlist and SPEF come from
+the ECO's layout variant; ``make handoff HANDOFF_VARIANT=base`` writes release
+1.1's. The pod's views are the same in both releases. The files are given in
+the table below.
 
 ================================================== ============================================== ==============================
 File                                               Content                                        Written by
