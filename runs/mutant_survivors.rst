@@ -182,3 +182,15 @@ cycles in which mutants 8, 10 and 101 act are clocked as in release 1.0 and
 the reasoning of section 2.1 applies. The other reasons were not read again
 against the gated RTL, and, as in section 2, no formal proof was run. No new
 test was written, since the testbench is locked for this release.
+
+5 Release 1.2
+=============
+
+The sign-off command drew the mutants of the ECO'd top from the patched RTL
+and ran them against the patched testbench, with its new run ``force``. In
+run C5 it caught 30 of 30 and 19 of 20. The survivor is number 101 again, the
+reset of ``u_toggle_sync`` in ``u_pod3`` never taken, which the patch does not
+touch and which section 2.1 finds to change no output in any cycle. No test
+can show it, so none was added to the patch. The draw of C5 holds no mutant
+of the new decode or of the new term of ``pending``; the run ``force`` was
+the run that caught 13 of the 49 mutants caught.

@@ -108,3 +108,30 @@ Unit benches                    pass                                  ``make uni
 
 The survivors among the mutants are the same mutations as in release 1.0
 (``mutant_survivors.rst``, section 4).
+
+5 Release 1.2
+=============
+
+Release 1.1's RTL stays frozen and locked. Release 1.2's one change, the
+forced trigger (Interface Contract, section 9.4), is the patch
+``eco/rtl.patch``, which ``make eco-src`` applies to a copy of the RTL. It is
+given in the table below.
+
+====================== =============================================== ==================================
+Module                 Change                                          Reason
+====================== =============================================== ==================================
+``ribble_registers``   ``force_trigger[3:0]`` decoded from the access  the command decodes in the cycle
+                       it already decodes: a COMMAND write with OP 0   of the access, as ARM and STOP do
+                       and bit 4 set, one bit for pod POD
+``ribble_acquisition`` ``force_trigger`` ORed into the next state of   the branch runs only while ARMED,
+                       ``pending`` in the branch taken while ARMED     so the other states ignore it
+``ribble_sce``         ``force_trigger`` from the register file to     --
+                       the four acquisition slices
+====================== =============================================== ==================================
+
+No register is added: the decode is combinational from the ring node's held
+frame and the access strobe, and the new paths meet timing in the ECO'd top
+(``release_1_2.rst``). The patched RTL was checked by the sign-off command's
+``equiv`` and ``rtl`` against the ECO'd netlist, by the equivalence checker
+(``make prove-eco``), by the eleven testbench runs, coverage and mutants, and
+by ``make xcheck-eco`` and ``make latency-eco`` (run C5).
