@@ -192,5 +192,5 @@ run C5 it caught 30 of 30 and 19 of 20. The survivor is number 101 again, the
 reset of ``u_toggle_sync`` in ``u_pod3`` never taken, which the patch does not
 touch and which section 2.1 finds to change no output in any cycle. No test
 can show it, so none was added to the patch. The draw of C5 holds no mutant
-of the new decode or of the new term of ``pending``; the run ``force`` was
-the run that caught 13 of the 49 mutants caught.
+of the new decode or of the new term of ``pending``, and ``mutants.csv``
+names the run ``force`` as the catching run of 13 of the 49 caught.
