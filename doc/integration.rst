@@ -36,7 +36,8 @@ File                                               Content                      
                                                                                                   ``finish-pod``
 ``ribble_sce.spef``, ``ribble_pod.spef``           final extraction (one RC set in ASAP7)         ``make finish-top``,
                                                                                                   ``finish-pod``
-``ribble_sce_func.sdc``, ``ribble_sce_shift.sdc``  stand-alone constraints of each mode           ``make handoff-sdc``
+``ribble_sce_MODE_CORNER.sdc``                     stand-alone constraints, modes func and        ``make handoff-sdc``
+                                                   shift, corners slow, typical and fast
 ``checks/``                                        slack of the written SDCs read back, pods in   ``make handoff-check``
                                                    the merged GDS, its standard cells against
                                                    the kit's GDS
@@ -51,13 +52,18 @@ against ``scan_clk``. The top's shift views of release 1.0 were written from
 the pod's func views and lack those checks (``runs/top_shift_views.rst``). The
 flat timing check covers shift across the hierarchy.
 
-The stand-alone SDC of each mode is written with ``write_sdc`` from a timing
-session of the final layout that reads ``constraints/ribble_sce.sdc`` as the
-sign-off does, so it holds no sourced file, environment variable or Tcl
-control. Its banner names the command. ``make handoff`` reads each back in a
-fresh session on the hand-off netlist and extraction at every corner and fails
-when its worst slack differs by more than 0.5 ps from that of the committed
-constraints. The committed constraints in ``constraints/`` stay the source.
+The stand-alone SDC of each mode and corner is written with ``write_sdc``
+from a timing session of the final layout at that corner, which reads
+``constraints/ribble_sce.sdc`` as the sign-off does, so it holds no sourced
+file, environment variable or Tcl control. There is one for each corner
+because the committed constraints count the port budgets of the sequencer,
+upload and ring ports from the mean arrival of the clock at the registers,
+which differs between corners; the budgets of each file are those of its
+corner. Its banner names the command. ``make handoff`` reads each back in a
+fresh session on the hand-off netlist and extraction at its own corner and
+fails when its worst slack differs by more than 0.5 ps from that of the
+committed constraints. Releases 1.0 and 1.1 handed off one SDC for each mode,
+written at the slow corner. The committed constraints in ``constraints/`` stay the source.
 The SRAM cells in the GDS are the kit's empty placeholders (``fakeram``), so
 the chip must merge the real SRAM layout.
 

@@ -8,11 +8,11 @@ HANDOFF_MODES             := func shift
 HANDOFF_THREADS           := 4
 HANDOFF_LOGS               = $(TOP_WORK)/logs/$(PLATFORM)/ribble_sce/$(TOP_VARIANT)
 
-# Each mode's SDC is written in the slow session and read back at every
-# corner, where its worst slack must lie within this many ps of that of
-# the committed SDC. The helper of the committed SDC may pick another
-# reference pin at another corner, which would show here.
-HANDOFF_SDC_CORNER        := slow
+# An SDC is written for each mode and corner, because the committed SDC
+# counts the port budgets from the clock's mean arrival at the corner that is
+# loaded: one SDC written at the slow corner timed a port's hold at the fast
+# corner 1.1 ps apart. Each is read back at its own corner, where its worst
+# slack must lie within this many ps of that of the committed SDC.
 HANDOFF_SLACK_TOLERANCE   := 0.5
 
 HANDOFF_POD_CELL          := ribble_pod
@@ -43,7 +43,7 @@ $(eval $(call handoff_copy,ribble_pod.v,$(POD_RESULTS)/6_final.v,make finish-pod
 $(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top or make eco: extract_parasitics and write_spef of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.spef,$(POD_RESULTS)/6_final.spef,make finish-pod: extract_parasitics and write_spef of the final report stage))
 
-HANDOFF_SDCS              := $(foreach mode,$(HANDOFF_MODES),ribble_sce_$(mode).sdc)
+HANDOFF_SDCS              := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),ribble_sce_$(mode)_$(corner).sdc))
 $(foreach sdc,$(HANDOFF_SDCS),\
   $(eval HANDOFF_WRITER_$(sdc) := make handoff-sdc: write_sdc in flow/scripts/write_sdc.tcl))
 
@@ -97,7 +97,7 @@ handoff-sdc:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_session,write_sdc,$(mode),$(corner),$(POD_VIEWS)/ribble_pod_typical.lib,\
 	    CONSTRAINTS_SDC=$(abspath $(SDC_ribble_sce)) SLACK_FILE=$(abspath $(HANDOFF_CHECKS))/sdc_reference.txt \
-	    $(if $(filter $(HANDOFF_SDC_CORNER),$(corner)),SDC_OUT=$(abspath $(HANDOFF_DIR))/ribble_sce_$(mode).sdc)) &&)) true
+	    SDC_OUT=$(abspath $(HANDOFF_DIR))/ribble_sce_$(mode)_$(corner).sdc) &&)) true
 	@cat $(HANDOFF_CHECKS)/sdc_reference.txt
 
 # Each check runs even when another fails
@@ -173,7 +173,7 @@ handoff-check-sdc:
 	@status=0; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_session,read_back_sdc,$(mode),$(corner),$(HANDOFF_DIR)/ribble_pod_func_typical.lib,\
-	    CHECK_SDC=$(abspath $(HANDOFF_DIR))/ribble_sce_$(mode).sdc \
+	    CHECK_SDC=$(abspath $(HANDOFF_DIR))/ribble_sce_$(mode)_$(corner).sdc \
 	    CHECK_NETLIST=$(abspath $(HANDOFF_DIR))/ribble_sce.v CHECK_SPEF=$(abspath $(HANDOFF_DIR))/ribble_sce.spef \
 	    POD_LEF=$(abspath $(HANDOFF_DIR))/ribble_pod.lef POD_LIB=$(abspath $(HANDOFF_DIR))/ribble_pod_func_slow.lib \
 	    POD_FAST_LIB=$(abspath $(HANDOFF_DIR))/ribble_pod_func_fast.lib \
