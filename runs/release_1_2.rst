@@ -168,9 +168,44 @@ of commit ce46086, whose ``runs/signoff.csv`` holds C5's rows.
 7 Hand-off and Release Runs
 ===========================
 
-``make handoff`` ran in C5's clone after C5 and wrote the views of the ECO'd
-top. The release runs of the sign-off command (``signoff run --release``)
-were made in the same clone on C5's layouts.
+``make handoff`` ran in C5's clone after C5. Its first run, at commit
+8966602, wrote the views of the ECO'd top but failed its own read-back of the
+hand-off SDC: the SDC of mode func, written at the slow corner, timed hold at
+the fast corner 1.103 ps apart from the committed SDC (4.027 against 5.130
+ps), beyond the 0.5 ps allowed. The committed SDC counts the budgets of the
+sequencer, upload and ring ports from the clock's mean arrival at the corner
+that is loaded, so one written SDC holds the slow corner's budgets alone.
+Release 1.1's read-back had shown 0.214 ps at the same place. The hand-off now
+carries an SDC for each mode and corner (commit 3b2c4a3), and the second run
+of ``make handoff`` in the same clone, updated to that commit, passed with
+every SDC's worst slack equal to the committed SDC's at its corner, as given
+below (``checks/sdc_read_back.txt``).
+
+.. code-block:: text
+
+   mode   corner        setup    written       hold    written    apart  verdict
+   func   slow         98.872     98.872     12.185     12.185    0.000  pass
+   func   fast        154.305    154.305      5.130      5.130    0.000  pass
+   func   typical     134.686    134.686      8.655      8.655    0.000  pass
+   shift  slow        709.648    709.648     12.184     12.184    0.000  pass
+   shift  fast        819.262    819.262      5.323      5.323    0.000  pass
+   shift  typical     778.373    778.373      8.655      8.655    0.000  pass
+
+The merged GDS holds the four pods with their own shapes and every standard
+cell once (``checks/gds_cells.txt``, ``checks/gds_kit_cells.txt``). The release
+runs of the sign-off command (``signoff run --release``), made in the same
+clone on C5's layouts, gave the verdicts below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ribble_sce_eco (not signed off): 29 passed; failed: parasitics, electrical; not applicable: antenna, rebuilt, faults
+
+The pod is released. The ECO'd top fails only on the two checks of the
+'tool:' rows, since a release allows no open item, and passes ``frozen``,
+``levels``, ``goals`` and ``record`` (21 of 21) in the same run. The
+lane-skew report of the ECO'd top was written again in C5's clone
+(``make flat-lane-skew TOP_VARIANT=eco``) and is kept in ``lane_skew.txt``.
 
 8 Not Checked
 =============
