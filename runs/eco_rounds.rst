@@ -97,7 +97,7 @@ E8    E7 with the 69 nets to route given twice the    not kept: the clock nets t
 
 A further try that held every routed net, not only the clock nets, stopped
 at the start of the detailed route, because held wires closed every access
-point of some new cells' pins (``DRT-0073`` on ``eco_26/B``).
+point of some new cells' pins (the router stopped on the pins of ``eco_26``).
 
 3 Run E7
 ========
