@@ -163,7 +163,22 @@ all 20 chains (2,898 cycles).
 ========
 
 Run C6 repeated the clean ``make THREADS=8 signoff`` in another fresh clone
-of commit ce46086, whose ``runs/signoff.csv`` holds C5's rows.
+of commit ce46086, whose ``runs/signoff.csv`` holds C5's rows. It ran for
+4,473 s and ended as C5 did, with every step passing but the listed power
+comparison, whose figures equal C5's to the microwatt. Its verdicts are
+given below (excerpts in ``signoff_ribble_pod.txt``, ``signoff_ribble_sce.txt``
+and ``signoff_ribble_sce_eco.txt``).
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN ribble_sce_eco (not signed off): 29 passed; open: parasitics, electrical; not applicable: antenna, rebuilt, faults
+
+``record`` passed with 21 of 21 figures at each of the three, and the ECO'd
+top's run passed ``frozen``, ``levels`` and ``goals`` in the same run. The
+routed DEFs of the pod and of the ECO'd top have the same SHA-256 in C5 and
+C6.
 
 7 Hand-off and Release Runs
 ===========================
