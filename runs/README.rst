@@ -40,10 +40,10 @@ I2    both     idle power, C3    --        --      --     --       --    2,809/4
 R1    both     rebuild of C1     +73.2     0       +6.0   --       0     2,971/5,148 ``clean_signoff.rst``
 E1-E5 top      ECO round         see rec.  --      --     --       0     --          ``eco_rounds.rst``
 E6    top      ECO, sign-off     +98.7     0       +3.4   --       0     4,592.7     ``eco_rounds.rst``
-E7    top      ECO, final round  +98.7     0       +3.8   --       0     see C5      ``eco_rounds.rst``
+E7    top      ECO, final round  +98.7     0       +3.8   --       0     4,589.9     ``eco_rounds.rst``
 E8    top      ECO, spaced nets  +98.7     0       +3.2   --       0     --          ``eco_rounds.rst``
-C5    all      clean sign-off    see rec.  --      --     --       --    --          ``release_1_2.rst``
-C6    all      clean, compared   see rec.  --      --     --       --    --          ``release_1_2.rst``
+C5    all      clean sign-off    +64.7     0       +3.8   --       0     2,809/4,590 ``release_1_2.rst``
+C6    all      clean, compared   +64.7     0       +3.8   --       0     2,809/4,590 ``release_1_2.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
