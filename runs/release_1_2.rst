@@ -222,6 +222,11 @@ The pod is released. The ECO'd top fails only on the two checks of the
 lane-skew report of the ECO'd top was written again in C5's clone
 (``make flat-lane-skew TOP_VARIANT=eco``) and is kept in ``lane_skew.txt``.
 
+The project's test command ``.ci/run``, run in a fresh clone of commit
+1a0d8ca with an empty ``HOME``, passed 15 steps of 15 in 920 s, with the
+function runs of the pod, release 1.1's top and the ECO'd top side by side
+(442, 672 and 700 s).
+
 8 Not Checked
 =============
 
