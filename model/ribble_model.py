@@ -54,6 +54,9 @@ ARM    = 1
 STOP   = 2
 UPLOAD = 3
 
+# COMMAND bit 4 (release 1.2): with OP 0, a forced trigger of pod POD
+TRIGGER = 1 << 4
+
 STOPPED   = 0
 ARMED     = 1
 TRIGGERED = 2
@@ -446,6 +449,13 @@ class Acquisition:
         self.state = STOPPED
         self.pending = False
 
+    def force_trigger(self):
+        """Forced trigger (release 1.2): a mark on a skipped state, taken only while ARMED."""
+        if self.state != ARMED:
+            return False
+        self.pending = True
+        return True
+
     @property
     def pod_state(self):
         return self.state | int(self.wrapped) << 2 | int(self.triggered) << 3
@@ -586,7 +596,7 @@ class RibbleSce:
         if address == CONFIG:
             self._write_config(data & 3)
         elif address == COMMAND:
-            self.command(data >> 2 & 3, data & 3)
+            self.command(data >> 2 & 3, data & 3, trigger=bool(data & TRIGGER))
         elif address == STATUS:
             self.status &= ~(data & STICKY)
         elif 0x0100 <= address < 0x0140 and address & 0xF == POST_TRIGGER & 0xF:
@@ -623,7 +633,7 @@ class RibbleSce:
             acquisition.clear()
 
     # commands
-    def command(self, op, pod):
+    def command(self, op, pod, trigger=False):
         acquisition = self.acquisitions[pod]
         if op == ARM:
             uploading = self.upload.busy and self.upload.pod == pod
@@ -649,6 +659,11 @@ class RibbleSce:
                      for offset in range(acquisition.record_count)]
             self.upload.start(pod, words)
             return True
+
+        # OP 0: a forced trigger with bit 4 set, else no effect. A pod that is
+        # STOPPED, TRIGGERED or inactive ignores it and no status bit is set.
+        if trigger and self.active(pod):
+            return acquisition.force_trigger()
         return False
 
     def arm(self, pod):
@@ -659,6 +674,9 @@ class RibbleSce:
 
     def start_upload(self, pod):
         return self.command(UPLOAD, pod)
+
+    def force_trigger(self, pod):
+        return self.command(0, pod, trigger=True)
 
     def take_beats(self, count=None):
         return self.upload.take(count)

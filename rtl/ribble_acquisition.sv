@@ -9,6 +9,7 @@ module ribble_acquisition (
   input  logic [1:0]  mode,
   input  logic        arm,
   input  logic        stop,
+  input  logic        force_trigger,
   input  logic        config_clear,
   input  logic [12:0] post_trigger,
   input  logic [1:0]  rec_valid,
@@ -228,7 +229,8 @@ module ribble_acquisition (
           state <= TRIGGERED;
         end
       end else if (armed) begin
-        pending <= pending || acquisition_mark[0] || acquisition_mark[1];
+        // A forced trigger acts as a mark on a skipped state (release 1.2).
+        pending <= pending || acquisition_mark[0] || acquisition_mark[1] || force_trigger;
       end
     end
   end

@@ -20,6 +20,7 @@ module ribble_registers (
   output logic [3:0][12:0] post_trigger,
   output logic [3:0]       arm,
   output logic [3:0]       stop,
+  output logic [3:0]       force_trigger,
   output logic             config_clear,
   input  logic [3:0][1:0]  pod_state,
   input  logic [3:0]       wrapped,
@@ -34,6 +35,7 @@ module ribble_registers (
 
   localparam logic [31:0] ID_VALUE = 32'h5253_4345;
 
+  localparam logic [1:0] OP_NONE   = 2'd0;
   localparam logic [1:0] OP_ARM    = 2'd1;
   localparam logic [1:0] OP_STOP   = 2'd2;
   localparam logic [1:0] OP_UPLOAD = 2'd3;
@@ -110,6 +112,15 @@ module ribble_registers (
                         && (record_count[command_pod] != 14'd0);
 
   assign config_accepted = pods_stopped && !upload_busy && (access_wdata[1:0] != 2'd3);
+
+  // Forced trigger (release 1.2): a COMMAND write with OP 0 and TRIGGER
+  // ([4]) set, decoded in the cycle of the access itself. The pod's
+  // acquisition takes it only while ARMED, so no status bit is needed, and a
+  // write with OP 1 to 3 ignores bit 4.
+  logic force_write;
+
+  assign force_write   = command_write && (command_op == OP_NONE) && access_wdata[4];
+  assign force_trigger = {4{force_write}} & (4'b0001 << command_pod);
 
   // Commands, status bits, the pod write strobes, the read wait and the read
   // data change only in an access and in the cycle that completes it. Every

@@ -217,6 +217,7 @@ module ribble_sce #(
   logic [1:0]       mode;
   logic [3:0][12:0] post_trigger;
   logic [3:0]       arm;
+  logic [3:0]       force_trigger;
   logic [3:0]       stop;
   logic             config_clear;
   logic             upload_start;
@@ -266,6 +267,7 @@ module ribble_sce #(
     .post_trigger    (post_trigger),
     .arm             (arm),
     .stop            (stop),
+    .force_trigger   (force_trigger),
     .config_clear    (config_clear),
     .pod_state       (pod_state),
     .wrapped         (wrapped),
@@ -297,6 +299,7 @@ module ribble_sce #(
       .mode               (mode),
       .arm                (arm[pod]),
       .stop               (stop[pod]),
+      .force_trigger      (force_trigger[pod]),
       .config_clear       (config_clear),
       .post_trigger       (post_trigger[pod]),
       .rec_valid          (rec_valid[pod]),

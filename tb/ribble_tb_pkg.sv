@@ -42,6 +42,8 @@ package ribble_tb_pkg;
   localparam int OP_STOP   = 2;
   localparam int OP_UPLOAD = 3;
 
+  localparam bit [31:0] COMMAND_TRIGGER = 32'h0000_0010;
+
   localparam int STOPPED   = 0;
   localparam int ARMED     = 1;
   localparam int TRIGGERED = 2;
@@ -388,6 +390,11 @@ package ribble_tb_pkg;
       if (state == ARMED) begin
         pending = 1'b1;
       end
+    endfunction
+
+    // A forced trigger acts as a mark on a skipped state.
+    function void force_trigger();
+      mark();
     endfunction
 
     function void take(bit [63:0] record);
