@@ -84,7 +84,7 @@ synthesize_into = SYNTH_DESIGN=$(1) \
 	  || { tail -n 30 $(2)/synth.log; exit 1; }
 
 synthesis_stamp = { sha256sum $(2) $(SDC_$(1)) tools/synth.tcl; \
-	  echo "$(SYNTH_PARAMS_$(1)) $(SYNTH_BLACKBOXES_$(1)) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)"; }
+	  echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(SYNTH_PARAMS_$(1)) $(SYNTH_BLACKBOXES_$(1)) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)"; }
 
 # -----------------------------------------------------------------------------
 #  Layout rules
