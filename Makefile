@@ -7,6 +7,11 @@ BUILD                         := build
 THREADS                       ?= 8
 N_TERMS                       ?= 16
 
+# Both levels are laid out at the 1,250 MHz grade's core period. The sign-off
+# configurations and the checks of each grade set their own.
+CORE_PERIOD_PS                ?= 800.0
+export CORE_PERIOD_PS
+
 FLOW_HOME                     ?= /opt/orfs/flow
 PLATFORM                      := asap7
 KIT_DIR                       := $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -108,7 +113,7 @@ ci-pod:
 	exit $$status
 
 early-pod: report-pod
-	signoff run signoff/ribble_pod.toml --early $(POD_RESULTS)/3_place.def
+	signoff run signoff/ribble_pod_1250.toml --early $(POD_RESULTS)/3_place.def
 
 image-pod: doc/images/ribble_pod_placed.png
 
@@ -196,5 +201,3 @@ include flow/signoff.mk
 # Hand-off views for chip integration
 include flow/handoff.mk
 
-# Release 1.2: the forced-trigger ECO on the routed top of release 1.1
-include flow/eco.mk

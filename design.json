@@ -113,7 +113,8 @@
       "+test=triggers",
       "+test=bursts",
       "+test=resets",
-      "+test=model"
+      "+test=model",
+      "+test=force"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,13 +19,29 @@ if {$sdc_mode ni {func shift}} {
 #  Clocks
 # =============================================================================
 
-set core_period 941.2
+# The core period of the speed grade being timed, in ps: the Tcl variable
+# core_period_ps, else CORE_PERIOD_PS in the environment. The grades are
+# 941.2 (1,062.5 MHz, the specification's) and 800.0 (1,250 MHz); both
+# levels are laid out at 800.0. The setup uncertainty and every port budget
+# below are shares of it and follow it.
+if {[info exists ::core_period_ps]} {
+    set core_period $::core_period_ps
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    error "ribble_pod.sdc: set core_period_ps or CORE_PERIOD_PS to the grade's core period in ps"
+}
+if {$core_period ni {941.2 800.0 800}} {
+    error "ribble_pod.sdc: core period $core_period ps is neither grade's (941.2 or 800.0)"
+}
 set fwd_period  1250.0
 set scan_period 10000.0
 set hold_margin 8.0
 
-# One core period, rounded down, bounds every crossing and asynchronous input
-set async_delay 940.0
+# Every crossing and asynchronous input is bounded to 800 ps in both grades:
+# the layout is built to it, and it lies inside the crossing bound of each
+# grade's limits (0.94 ns and 0.8 ns).
+set async_delay 800.0
 
 if {$sdc_mode eq "func"} {
 
@@ -196,7 +212,7 @@ if {$sdc_mode eq "func"} {
 # =============================================================================
 
 # Both resets are asserted asynchronously and released by reset synchronizers,
-# so their paths are bounded to one core period without a removal check.
+# so their paths are bounded to the crossing bound without a removal check.
 set_max_delay $async_delay -ignore_clock_latency -from [get_ports {core_rst_n fwd_rst_n}]
 # Release is retimed by the reset synchronizers
 set_false_path -hold -from [get_ports {core_rst_n fwd_rst_n}]
@@ -206,8 +222,8 @@ set_false_path -hold -from [get_ports {core_rst_n fwd_rst_n}]
 # =============================================================================
 
 # Gray pointers, toggles, the write-side reset status and data held behind
-# them cross between fwd_clk and core_clk. Each crossing is bounded to one
-# core period, and its hold check is dropped because the clocks are
+# them cross between fwd_clk and core_clk. Each crossing is bounded to the
+# crossing bound, and its hold check is dropped because the clocks are
 # asynchronous.
 if {$sdc_mode eq "func"} {
     # Write pointer, toggles, reset status, FIFO entries and capture row

@@ -19,14 +19,30 @@ if {$sdc_mode ni {func shift}} {
 #  Clocks
 # =============================================================================
 
-set core_period 941.2
+# The core period of the speed grade being timed, in ps: the Tcl variable
+# core_period_ps, else CORE_PERIOD_PS in the environment. The grades are
+# 941.2 (1,062.5 MHz, the specification's) and 800.0 (1,250 MHz); both
+# levels are laid out at 800.0. The setup uncertainty and every port budget
+# below are shares of it and follow it.
+if {[info exists ::core_period_ps]} {
+    set core_period $::core_period_ps
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    error "ribble_sce.sdc: set core_period_ps or CORE_PERIOD_PS to the grade's core period in ps"
+}
+if {$core_period ni {941.2 800.0 800}} {
+    error "ribble_sce.sdc: core period $core_period ps is neither grade's (941.2 or 800.0)"
+}
 set fwd_period  1250.0
 set ring_period 10000.0
 set scan_period 10000.0
 set hold_margin 8.0
 
-# One core period, rounded down, bounds every crossing and asynchronous input
-set async_delay 940.0
+# Every crossing and asynchronous input is bounded to 800 ps in both grades:
+# the layout is built to it, and it lies inside the crossing bound of each
+# grade's limits (0.94 ns and 0.8 ns).
+set async_delay 800.0
 
 set fwd_clocks {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3}
 
@@ -223,7 +239,7 @@ set_false_path -hold -to $pod_reset_pins
 
 # The ring node hands a request toggle with held address, data and write bit
 # to the core, and the core returns an acknowledge toggle with held read data.
-# Each crossing is bounded to one core period, and its hold check is dropped
+# Each crossing is bounded to the crossing bound, and its hold check is dropped
 # because the clocks are asynchronous.
 if {$sdc_mode eq "func"} {
     # Request toggle and held request

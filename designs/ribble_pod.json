@@ -68,7 +68,8 @@
       "+test=triggers",
       "+test=bursts",
       "+test=resets",
-      "+test=model"
+      "+test=model",
+      "+test=force"
     ],
     "instance": "dut.u_pod0"
   },

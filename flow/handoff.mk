@@ -30,7 +30,7 @@ HANDOFF_SOURCE_$(1)  := $(2)
 HANDOFF_WRITER_$(1)  := $(3)
 endef
 
-$(eval $(call handoff_copy,ribble_sce.gds,$(TOP_RESULTS)/6_final.gds,make finish-top or make eco: GDS merge of the finish stage (KLayout)))
+$(eval $(call handoff_copy,ribble_sce.gds,$(TOP_RESULTS)/6_final.gds,make finish-top: GDS merge of the finish stage (KLayout)))
 $(eval $(call handoff_copy,ribble_sce.lef,$(TOP_VIEWS)/ribble_sce.lef,make views-top: write_abstract_lef in flow/scripts/top_views.tcl))
 $(eval $(call handoff_copy,ribble_pod.lef,$(POD_VIEWS)/ribble_pod.lef,make views-pod-final: write_abstract_lef in flow/scripts/pod_views.tcl))
 
@@ -38,9 +38,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call handoff_copy,ribble_sce_$(mode)_$(corner).lib,$(TOP_VIEWS)/ribble_sce_$(mode)_$(corner).lib,make views-top: write_timing_model in flow/scripts/top_views.tcl))\
   $(eval $(call handoff_copy,ribble_pod_$(mode)_$(corner).lib,$(call pod_view,$(mode),$(corner)),make views-pod-final: write_timing_model in flow/scripts/pod_views.tcl))))
 
-$(eval $(call handoff_copy,ribble_sce.v,$(TOP_RESULTS)/6_final.v,make finish-top or make eco: write_verilog of the final report stage))
+$(eval $(call handoff_copy,ribble_sce.v,$(TOP_RESULTS)/6_final.v,make finish-top: write_verilog of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.v,$(POD_RESULTS)/6_final.v,make finish-pod: write_verilog of the final report stage))
-$(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top or make eco: extract_parasitics and write_spef of the final report stage))
+$(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top: extract_parasitics and write_spef of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.spef,$(POD_RESULTS)/6_final.spef,make finish-pod: extract_parasitics and write_spef of the final report stage))
 
 HANDOFF_SDCS              := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),ribble_sce_$(mode)_$(corner).sdc))
@@ -76,8 +76,8 @@ handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) FLOW_V
         handoff-check-gds-cells handoff-check-sdc handoff-manifest
 
 # Views of both final layouts, the pod's first since the top's read them
-# Release 1.2 hands off the ECO'd top; HANDOFF_VARIANT=base gives release 1.1's.
-HANDOFF_VARIANT           ?= eco
+# The layout variant of the top that is handed off
+HANDOFF_VARIANT           ?= base
 
 handoff:
 	$(foreach target,views-pod-final views-top handoff-copy handoff-sdc handoff-check handoff-manifest,\

@@ -6,6 +6,12 @@ FLAT_DIR                  := $(BUILD)/flat
 FLAT_THREADS              := 4
 FLAT_CORNERS              := slow fast
 FLAT_MODES                := func shift
+
+# The two speed grades and their core periods in ps. The layout is built at
+# the 1,250 MHz grade's; the flat timing is read at both.
+GRADES                    := 1062 1250
+GRADE_PERIOD_1062         := 941.2
+GRADE_PERIOD_1250         := 800.0
 POD_INSTANCES             := u_pod0 u_pod1 u_pod2 u_pod3
 SIGNOFF_JOBS              ?= $(THREADS)
 
@@ -71,20 +77,24 @@ flat_run = rm -f $(4); \
 
 .PHONY: flat-timing flat-lane-skew flat-clocks check-top-floorplan flat-checks
 
-# Setup and hold of both levels together, one session for each corner and
-# mode. Fails on a negative slack.
+# Setup and hold of both levels together at each grade, one session for
+# each grade, corner and mode. Fails on a negative slack.
 flat-timing: $(TOP_NETLIST) $(TOP_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	{ echo "Flat timing of $(notdir $(TOP_NETLIST)) in ps"; echo; } > $(FLAT_DIR)/timing.txt; \
-	for mode in $(FLAT_MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    report=$(FLAT_DIR)/timing_$${mode}_$$corner.txt; \
-	    $(call flat_run,scripts/flat_timing.tcl,FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	      FLAT_SDC=$(abspath $(SDC_ribble_sce)),flat_timing_$${mode}_$$corner,$$report) || status=1; \
-	    [ -f $$report ] || continue; \
-	    grep -q '^mode' $(FLAT_DIR)/timing.txt || sed -n 3p $$report >> $(FLAT_DIR)/timing.txt; \
-	    sed -n 4p $$report >> $(FLAT_DIR)/timing.txt; \
+	for grade in $(GRADES); do \
+	  case $$grade in 1062) period=$(GRADE_PERIOD_1062) ;; 1250) period=$(GRADE_PERIOD_1250) ;; esac; \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	      report=$(FLAT_DIR)/timing_$${grade}_$${mode}_$$corner.txt; \
+	      $(call flat_run,scripts/flat_timing.tcl,CORE_PERIOD_PS=$$period FLAT_GRADE=$$grade FLAT_MODE=$$mode \
+	        FLAT_CORNER=$$corner FLAT_SDC=$(abspath $(SDC_ribble_sce)),flat_timing_$${grade}_$${mode}_$$corner,$$report) \
+	        || status=1; \
+	      [ -f $$report ] || { echo "$$report: missing"; status=1; continue; }; \
+	      grep -q '^grade' $(FLAT_DIR)/timing.txt || sed -n 3p $$report >> $(FLAT_DIR)/timing.txt; \
+	      sed -n 4p $$report >> $(FLAT_DIR)/timing.txt; \
+	    done; \
 	  done; \
 	done; \
 	cat $(FLAT_DIR)/timing.txt; \
@@ -221,16 +231,24 @@ build-levels:
 	$(MAKE) --no-print-directory views-pod
 	$(MAKE) --no-print-directory $(TOP_FINISH_TARGET)
 
-# The top's run reads the pod's run for its check of the levels, so the
-# pod's output folder is the one that the top expects. SIGNOFF_RECORD=--record
-# writes the figures of both runs into runs/signoff.csv.
+# The top's run reads the pod's run of the same grade for its check of the
+# levels, so each pod run's output folder is the one that its top expects.
+# SIGNOFF_RECORD=--record writes the figures of the runs into runs/signoff.csv.
 SIGNOFF_RECORD            ?=
+
+.PHONY: signoff-run-pod-1250 signoff-run-top-1250
 
 signoff-run-pod:
 	signoff run signoff/ribble_pod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_pod
 
 signoff-run-top:
 	signoff run signoff/ribble_sce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_sce
+
+signoff-run-pod-1250:
+	signoff run signoff/ribble_pod_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_pod_1250
+
+signoff-run-top-1250:
+	signoff run signoff/ribble_sce_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_sce_1250
 
 # -----------------------------------------------------------------------------
 #  Idle power
@@ -266,15 +284,13 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift NETLIST="$(TOP_NETLIST) $(POD_NETLIST)" TOP=ribble_sce \
 	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
 
-# Release 1.1 is built again from its sources and signed off at both levels,
-# then release 1.2's ECO is laid into its routed top and signed off, and the
-# project's checks judge the ECO'd top and the patched RTL.
-SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pod signoff-run-top eco signoff-run-eco
+# Both levels are built from the RTL at the 1,250 MHz grade and signed off at
+# both grades, then the project's checks judge the same layouts.
+SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pod signoff-run-top signoff-run-pod-1250 \
+                             signoff-run-top-1250
 SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks check-top-floorplan \
-                             check-abutted-ports check-pin-order check-gds-cells check-clock-wiring \
-                             prove-eco scan-shift-pod scan-shift-top xcheck-eco latency-eco unit \
-                             power-eco
-SIGNOFF_VARIANT           ?= eco
+                             check-abutted-ports check-pin-order check-gds-cells prove-top \
+                             scan-shift-pod scan-shift-top xcheck latency unit
 
 # Every step runs even when an earlier one fails, and the verdict of each
 # is listed at the end. A failed build leaves the later steps to fail on
@@ -284,8 +300,7 @@ signoff:
 	@rm -f $(FLAT_DIR)/signoff.txt; \
 	for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS); do \
 	  echo "== $$step"; \
-	  case " $(SIGNOFF_CHECK_STEPS) " in *" $$step "*) variant="TOP_VARIANT=$(SIGNOFF_VARIANT)" ;; *) variant="" ;; esac; \
-	  if $(MAKE) --no-print-directory $$step $$variant; then verdict=pass; else verdict=FAIL; fi; \
+	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
 	  printf '%-22s %s\n' $$step $$verdict >> $(FLAT_DIR)/signoff.txt; \
 	done; \
 	echo "== verdicts"; \

@@ -5,7 +5,9 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 set mode   $::env(FLAT_MODE)
-set output $::env(FLAT_DIR)/timing_${mode}_$flat_corner.txt
+# The grade names the core period that the constraints read from CORE_PERIOD_PS
+set grade  $::env(FLAT_GRADE)
+set output $::env(FLAT_DIR)/timing_${grade}_${mode}_$flat_corner.txt
 
 set ::mode $mode
 set ::clock_tree_built 1
@@ -77,9 +79,9 @@ set hold_total  [last_number {report_tns -min -digits 1}]
 set setup_failing [failing_ends max]
 set hold_failing  [failing_ends min]
 
-set header [format "%-6s %-6s %10s %12s %8s %10s %12s %8s" mode corner \
+set header [format "%-6s %-7s %-6s %-6s %10s %12s %8s %10s %12s %8s" grade period mode corner \
                 setup_wns setup_tns failing hold_wns hold_tns failing]
-set line [format "%-6s %-6s %10.1f %12.1f %8d %10.1f %12.1f %8d" $mode $flat_corner \
+set line [format "%-6s %-7s %-6s %-6s %10.1f %12.1f %8d %10.1f %12.1f %8d" $grade $::env(CORE_PERIOD_PS) $mode $flat_corner \
               $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
 
 set file [open $output w]

@@ -1,23 +1,34 @@
 # =============================================================================
-#  ribble_sce_common.toml : modes, views and budgets of every top layout
+#  ribble_sce_common.toml : modes, views and budgets of both grades' tops
 # =============================================================================
 
-# Read by release 1.1's top and by the ECO'd top of release 1.2. Each reads its
-# own sources and layout, and names pod_views and window in its [vars].
-include = ["signoff/ribble_sce.limits.toml", "flow/ribble_sce/bumps.toml"]
+# Read by ribble_sce.toml (1,062.5 MHz) and ribble_sce_1250.toml (1,250 MHz),
+# which include their grade's limits and read the same layout. Each names
+# results, stage, pod_views, pod_report, window and core_period_ps in its
+# [vars].
+include = ["flow/ribble_sce/bumps.toml"]
+
+[files]
+synth = "$results/1_2_yosys.v"
+def   = "$results/$stage.def"
+gds   = "$results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 #  Modes
 # -----------------------------------------------------------------------------
 
+# The constraints take the core period of the grade being signed off.
+
 [[mode]]
 name    = "func"
 sdc     = ["constraints/ribble_sce.sdc"]
+vars    = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name    = "shift"
 sdc     = ["constraints/ribble_sce.sdc"]
+vars    = { CORE_PERIOD_PS = "$core_period_ps" }
 corners = ["WC", "TC", "BC"]
 
 # -----------------------------------------------------------------------------
@@ -58,11 +69,13 @@ role = "fast"
 [[macro]]
 name = "fakeram_256x64"
 
-# The pod partition, hardened once and placed four times
+# The pod partition, hardened once and placed four times. Its sign-off run of
+# the same grade is the report that the check of the levels reads.
 [[macro]]
-name = "ribble_pod"
-lef  = "$pod_views/ribble_pod.lef"
-gds  = "$pod_views/6_final.gds"
+name   = "ribble_pod"
+lef    = "$pod_views/ribble_pod.lef"
+gds    = "$pod_views/6_final.gds"
+report = "$pod_report"
 
 # The func views at SS, TT and FF, the shift views at WC, TC and BC
 [macro.lib]

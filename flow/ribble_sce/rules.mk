@@ -20,9 +20,8 @@ ROUTE_SCRIPTS_ribble_sce     := flow/scripts/top_route_setup.tcl flow/scripts/to
                                 flow/scripts/hold_cells.tcl
 SYNTH_MACRO_LIBS_ribble_sce   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# The layout variant that reports, checks, views and the hand-off read: base,
-# the flow's own, or eco, release 1.2's ECO of it (flow/eco.mk). The stages
-# of the flow always build base.
+# The layout variant that reports, checks, views and the hand-off read. The
+# stages of the flow build base.
 TOP_VARIANT ?= base
 TOP_WORK    = $(abspath $(BUILD)/ribble_sce)
 TOP_BASE    = $(TOP_WORK)/results/asap7/ribble_sce/base
@@ -62,11 +61,11 @@ channels-top: place-top
 .PHONY: early-top-synth
 
 early-top-synth: synth-top
-	signoff run signoff/ribble_sce.toml --early $(call netlist,ribble_sce)
+	signoff run signoff/ribble_sce_1250.toml --early $(call netlist,ribble_sce)
 
 early-top: floorplan-top place-top
-	signoff run signoff/ribble_sce.toml --early $(TOP_RESULTS)/2_floorplan.odb.def
-	signoff run signoff/ribble_sce.toml --early $(TOP_RESULTS)/3_place.odb.def
+	signoff run signoff/ribble_sce_1250.toml --early $(TOP_RESULTS)/2_floorplan.odb.def
+	signoff run signoff/ribble_sce_1250.toml --early $(TOP_RESULTS)/3_place.odb.def
 
 # -----------------------------------------------------------------------------
 #  Clock trees, routing and GDS

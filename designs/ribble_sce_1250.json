@@ -1,33 +1,33 @@
 {
   "top": "ribble_sce",
   "files": [
-    "build/eco/src/rtl/ribble_sync.sv",
-    "build/eco/src/rtl/ribble_reset_sync.sv",
-    "build/eco/src/rtl/ribble_clock_gate.sv",
-    "build/eco/src/rtl/ribble_clock_mux.sv",
-    "build/eco/src/rtl/ribble_pod_capture.sv",
-    "build/eco/src/rtl/ribble_pod_fifo_read.sv",
-    "build/eco/src/rtl/ribble_pod_front.sv",
-    "build/eco/src/rtl/ribble_pod_config.sv",
-    "build/eco/src/rtl/ribble_pod_terms.sv",
-    "build/eco/src/rtl/ribble_pod_qualifier.sv",
-    "build/eco/src/rtl/ribble_pod_writebus.sv",
-    "build/eco/src/rtl/ribble_pod.sv",
-    "build/eco/src/rtl/ribble_sram_256x64.sv",
-    "build/eco/src/rtl/ribble_ring_node.sv",
-    "build/eco/src/rtl/ribble_registers.sv",
-    "build/eco/src/rtl/ribble_acquisition.sv",
-    "build/eco/src/rtl/ribble_bank_pair.sv",
-    "build/eco/src/rtl/ribble_store.sv",
-    "build/eco/src/rtl/ribble_upload.sv",
-    "build/eco/src/rtl/ribble_sce.sv"
+    "rtl/ribble_sync.sv",
+    "rtl/ribble_reset_sync.sv",
+    "rtl/ribble_clock_gate.sv",
+    "rtl/ribble_clock_mux.sv",
+    "rtl/ribble_pod_capture.sv",
+    "rtl/ribble_pod_fifo_read.sv",
+    "rtl/ribble_pod_front.sv",
+    "rtl/ribble_pod_config.sv",
+    "rtl/ribble_pod_terms.sv",
+    "rtl/ribble_pod_qualifier.sv",
+    "rtl/ribble_pod_writebus.sv",
+    "rtl/ribble_pod.sv",
+    "rtl/ribble_sram_256x64.sv",
+    "rtl/ribble_ring_node.sv",
+    "rtl/ribble_registers.sv",
+    "rtl/ribble_acquisition.sv",
+    "rtl/ribble_bank_pair.sv",
+    "rtl/ribble_store.sv",
+    "rtl/ribble_upload.sv",
+    "rtl/ribble_sce.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.9412,
-      "target_ns": 0.9412
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "fwd_clk0",
@@ -95,12 +95,12 @@
   "bench": {
     "top": "ribble_sce_tb",
     "files": [
-      "build/eco/src/tb/ribble_tb_pkg.sv",
-      "build/eco/src/tb/ribble_sce_tb.sv"
+      "tb/ribble_tb_pkg.sv",
+      "tb/ribble_sce_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -118,11 +118,11 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/ribble_model.py",
+  "model": "model/ribble_model.py",
   "macros": [
     {
       "name": "fakeram_256x64",
-      "model": "build/eco/src/tb/models/fakeram_256x64.sv"
+      "model": "tb/models/fakeram_256x64.sv"
     },
     {
       "name": "ribble_pod"
