@@ -5,10 +5,11 @@
 HANDOFF_DIR               := $(BUILD)/handoff
 HANDOFF_CHECKS            := $(HANDOFF_DIR)/checks
 HANDOFF_MODES             := func shift
+HANDOFF_GRADES            := $(GRADES)
 HANDOFF_THREADS           := 4
 HANDOFF_LOGS               = $(TOP_WORK)/logs/$(PLATFORM)/ribble_sce/$(TOP_VARIANT)
 
-# An SDC is written for each mode and corner, because the committed SDC
+# An SDC is written for each grade, mode and corner, because the committed SDC
 # counts the port budgets from the clock's mean arrival at the corner that is
 # loaded: one SDC written at the slow corner timed a port's hold at the fast
 # corner 1.1 ps apart. Each is read back at its own corner, where its worst
@@ -43,7 +44,8 @@ $(eval $(call handoff_copy,ribble_pod.v,$(POD_RESULTS)/6_final.v,make finish-pod
 $(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top: extract_parasitics and write_spef of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.spef,$(POD_RESULTS)/6_final.spef,make finish-pod: extract_parasitics and write_spef of the final report stage))
 
-HANDOFF_SDCS              := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),ribble_sce_$(mode)_$(corner).sdc))
+HANDOFF_SDCS              := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                               $(foreach corner,$(VIEW_CORNERS),ribble_sce_$(grade)_$(mode)_$(corner).sdc)))
 $(foreach sdc,$(HANDOFF_SDCS),\
   $(eval HANDOFF_WRITER_$(sdc) := make handoff-sdc: write_sdc in flow/scripts/write_sdc.tcl))
 
@@ -61,12 +63,12 @@ HANDOFF_FILES             := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 # -----------------------------------------------------------------------------
 
 # A session of the top at one corner in the sign-off's timer: script, mode,
-# corner, typical view of the pod, settings. The layout runs at two
+# corner, typical view of the pod, settings, grade. The layout runs at two
 # corners, so the typical libraries are named here, as for views-top.
 handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) FLOW_VARIANT=$(TOP_VARIANT) CORNERS=$(3) SDC_MODE=$(2) \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(4))' $(5) \
-	RUN_LOG_NAME_STEM=handoff_$(1)_$(2)_$(3) > /dev/null \
-	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_$(1)_$(2)_$(3).log; false; }; }
+	RUN_LOG_NAME_STEM=handoff_$(1)_$(6)_$(2)_$(3) > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_$(1)_$(6)_$(2)_$(3).log; false; }; }
 
 # -----------------------------------------------------------------------------
 #  Targets
@@ -93,11 +95,12 @@ handoff-copy:
 # mode's SDC.
 handoff-sdc:
 	@mkdir -p $(HANDOFF_CHECKS)
-	@printf '%-6s %-8s %10s %10s\n' mode corner setup hold > $(HANDOFF_CHECKS)/sdc_reference.txt
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	@printf '%-6s %-6s %-8s %10s %10s\n' grade mode corner setup hold > $(HANDOFF_CHECKS)/sdc_reference.txt
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_session,write_sdc,$(mode),$(corner),$(POD_VIEWS)/ribble_pod_typical.lib,\
+	    SDC_GRADE=$(grade) CORE_PERIOD_PS=$(GRADE_PERIOD_$(grade)) \
 	    CONSTRAINTS_SDC=$(abspath $(SDC_ribble_sce)) SLACK_FILE=$(abspath $(HANDOFF_CHECKS))/sdc_reference.txt \
-	    SDC_OUT=$(abspath $(HANDOFF_DIR))/ribble_sce_$(mode)_$(corner).sdc) &&)) true
+	    SDC_OUT=$(abspath $(HANDOFF_DIR))/ribble_sce_$(grade)_$(mode)_$(corner).sdc,$(grade)) &&))) true
 	@cat $(HANDOFF_CHECKS)/sdc_reference.txt
 
 # Each check runs even when another fails
@@ -168,18 +171,18 @@ handoff-check-gds-cells:
 # Each written SDC in a fresh session on the hand-off netlist, extraction
 # and pod views, at every corner, and free of Tcl that a timer would not read
 handoff-check-sdc:
-	@printf '%-6s %-8s %10s %10s %10s %10s %8s  %s\n' mode corner setup written hold written apart verdict \
+	@printf '%-6s %-6s %-8s %10s %10s %10s %10s %8s  %s\n' grade mode corner setup written hold written apart verdict \
 	  > $(HANDOFF_CHECKS)/sdc_read_back.txt
 	@status=0; \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_session,read_back_sdc,$(mode),$(corner),$(HANDOFF_DIR)/ribble_pod_func_typical.lib,\
-	    CHECK_SDC=$(abspath $(HANDOFF_DIR))/ribble_sce_$(mode)_$(corner).sdc \
+	    SDC_GRADE=$(grade) CHECK_SDC=$(abspath $(HANDOFF_DIR))/ribble_sce_$(grade)_$(mode)_$(corner).sdc \
 	    CHECK_NETLIST=$(abspath $(HANDOFF_DIR))/ribble_sce.v CHECK_SPEF=$(abspath $(HANDOFF_DIR))/ribble_sce.spef \
 	    POD_LEF=$(abspath $(HANDOFF_DIR))/ribble_pod.lef POD_LIB=$(abspath $(HANDOFF_DIR))/ribble_pod_func_slow.lib \
 	    POD_FAST_LIB=$(abspath $(HANDOFF_DIR))/ribble_pod_func_fast.lib \
 	    REFERENCE_FILE=$(abspath $(HANDOFF_CHECKS))/sdc_reference.txt \
 	    CHECK_FILE=$(abspath $(HANDOFF_CHECKS))/sdc_read_back.txt \
-	    SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE)) || status=1;)) \
+	    SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE),$(grade)) || status=1;))) \
 	cat $(HANDOFF_CHECKS)/sdc_read_back.txt; \
 	for sdc in $(HANDOFF_SDCS); do \
 	  [ -s $(HANDOFF_DIR)/$$sdc ] && ! grep -nE 'source|\$$::env|\bif\b|foreach|proc ' $(HANDOFF_DIR)/$$sdc \

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set sdc_mode   $::env(SDC_MODE)
+set sdc_grade  $::env(SDC_GRADE)
 set sdc_corner [lindex $::env(CORNERS) 0]
 
 # A fresh session on the hand-off netlist and extraction, with no helper
@@ -28,20 +29,20 @@ regexp {worst slack min (\S+)} $hold_report -> hold
 # Figures of the same mode and corner with the committed SDC
 set reference_file [open $::env(REFERENCE_FILE)]
 foreach line [split [read $reference_file] \n] {
-    if {[lrange $line 0 1] eq [list $sdc_mode $sdc_corner]} {
-        lassign [lrange $line 2 3] reference_setup reference_hold
+    if {[lrange $line 0 2] eq [list $sdc_grade $sdc_mode $sdc_corner]} {
+        lassign [lrange $line 3 4] reference_setup reference_hold
     }
 }
 close $reference_file
 if {![info exists reference_setup]} {
-    utl::error FLW 953 "No figures of mode $sdc_mode at $sdc_corner with the committed SDC."
+    utl::error FLW 953 "No figures of grade $sdc_grade, mode $sdc_mode at $sdc_corner with the committed SDC."
 }
 
 set tolerance $::env(SLACK_TOLERANCE)
 set apart [expr {max(abs($setup - $reference_setup), abs($hold - $reference_hold))}]
 set verdict [expr {$apart <= $tolerance ? "pass" : "FAIL"}]
 set check_file [open $::env(CHECK_FILE) a]
-puts $check_file [format "%-6s %-8s %10.3f %10.3f %10.3f %10.3f %8.3f  %s" $sdc_mode $sdc_corner \
+puts $check_file [format "%-6s %-6s %-8s %10.3f %10.3f %10.3f %10.3f %8.3f  %s" $sdc_grade $sdc_mode $sdc_corner \
     $reference_setup $setup $reference_hold $hold $apart $verdict]
 close $check_file
 

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set sdc_mode   $::env(SDC_MODE)
+set sdc_grade  $::env(SDC_GRADE)
 set sdc_corner [lindex $::env(CORNERS) 0]
 if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 952 "Constraints are written with one corner loaded, not $::env(CORNERS)."
@@ -39,7 +40,7 @@ with_output_to_variable hold_report {report_worst_slack -min -digits 3}
 regexp {worst slack max (\S+)} $setup_report -> setup
 regexp {worst slack min (\S+)} $hold_report -> hold
 set slack_file [open $::env(SLACK_FILE) a]
-puts $slack_file [format "%-6s %-8s %10.3f %10.3f" $sdc_mode $sdc_corner $setup $hold]
+puts $slack_file [format "%-6s %-6s %-8s %10.3f %10.3f" $sdc_grade $sdc_mode $sdc_corner $setup $hold]
 close $slack_file
 
 # The SDC itself, in the session that make names
@@ -57,11 +58,12 @@ if {[info exists ::env(SDC_OUT)]} {
     set rule [string repeat = 77]
     set sdc_file [open $sdc_out w]
     puts $sdc_file "# $rule"
-    puts $sdc_file "#  [file tail $sdc_out] : ribble_sce constraints of mode $sdc_mode, as signed off"
+    puts $sdc_file "#  [file tail $sdc_out] : ribble_sce constraints of grade $sdc_grade, mode $sdc_mode"
     puts $sdc_file "# $rule"
     puts $sdc_file "# Written by write_sdc in flow/scripts/write_sdc.tcl (make handoff-sdc),"
     puts $sdc_file "# timer release [ord::openroad_version], from 6_final.def and 6_final.spef"
-    puts $sdc_file "# with [file tail $::env(CONSTRAINTS_SDC)] in mode $sdc_mode at corner $sdc_corner."
+    puts $sdc_file "# with [file tail $::env(CONSTRAINTS_SDC)] at a core period of $::env(CORE_PERIOD_PS) ps\
+                          in mode $sdc_mode at corner $sdc_corner."
     puts -nonewline $sdc_file $constraints
     close $sdc_file
 }
