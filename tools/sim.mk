@@ -6,7 +6,7 @@ SIM_DIR       ?= build/tb
 SIM_FILES     := tb/files.f
 SIM_TOP       := ribble_sce_tb
 SIM_PERIOD_NS := 0.9412
-SIM_RUNS      := workload saturation modes registers upload edges triggers bursts resets model
+SIM_RUNS      := workload saturation modes registers upload edges triggers bursts resets model force
 SIM_SEED      ?= 1
 
 # The resets run starts from a random register state in both simulators.
@@ -70,12 +70,20 @@ sim-verilator: $(SIM_DIR)/verilator/$(SIM_TOP)
 # FIFO output to SRAM write, in core cycles
 # ----------------------------------------------------------------------------
 
+# The latency bench at the core period of each speed grade
+LATENCY_PERIODS_NS := 0.9412 0.8
+
 latency:
 	@mkdir -p $(SIM_DIR)/latency
-	$(POPPY) -f $(SIM_FILES) $(LATENCY_FILES) --top $(LATENCY_TOP) \
-	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/latency/latency.log 2>&1; \
-	grep -E '^(FIGURE|ERROR)' $(SIM_DIR)/latency/latency.log; \
-	[ "$$(tail -n 1 $(SIM_DIR)/latency/latency.log)" = "BENCH PASS" ]
+	@status=0; \
+	for period in $(LATENCY_PERIODS_NS); do \
+	  log=$(SIM_DIR)/latency/latency_$$period.log; \
+	  $(POPPY) -f $(SIM_FILES) $(LATENCY_FILES) --top $(LATENCY_TOP) +period_ns=$$period > $$log 2>&1; \
+	  echo "period $$period ns:"; \
+	  grep -E '^(FIGURE|ERROR)' $$log; \
+	  [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || { echo "latency bench at $$period ns: no BENCH PASS"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Unit benches of the pod front, pod core and top
