@@ -154,6 +154,8 @@ RR-10  medium   New gates put registers on later branches,   The tree balances g
 
 A reading of the plan for release 1.2, the forced-trigger command laid into
 release 1.1's routed top by an ECO, found the cases given in the table below.
+The ECO, its targets and the clock-wiring check left the flow in release 2.0,
+so ER-1 and ER-2 are covered at commit 8966602, where they remain.
 
 ====== ======== ============================================ ==================================== ====================================
 ID     Severity Failing case                                 Fix                                  Covered by
@@ -166,7 +168,7 @@ ER-2   high     The ECO route can move clock wires, while    Clock nets held as 
                 the SRAM clock lead and the FF hold margins  through the route and put back with  failing on moved and changed
                 are a few picoseconds                        their start wiring                   wiring (``runs/clock_wiring_check.rst``)
 ER-3   medium   The reach of a forced trigger must be        Window stated at the ports in the    testbench run ``force``, both ends
-                stated and tested at the ports               Interface Contract, section 9.4      of the window with kept records
+                stated and tested at the ports               Interface, section 9.4               of the window with kept records
                                                                                                   spaced wider than it
 ER-4   medium   A decode fault that one armed pod and OP 0   Decode of OP, bit 4 and POD          testbench run ``force``: every pod
                 alone cannot show (wrong pod, bit 4 taken                                         with the others armed, OP 0 with
@@ -176,3 +178,48 @@ ER-5   low      The new configuration's record check has no  A clean run with ``
                 rows to compare with                         then a second clean run that         ``runs/release_1_2.rst``
                                                              compares
 ====== ======== ============================================ ==================================== ====================================
+
+6 Release 2.0 Reading
+=====================
+
+A reading of the plan for release 2.0, the 1,250 MHz grade built from the RTL,
+with the draft limits of the grade, found the cases given in the table below.
+A1 is the timing of release 1.2's layouts at 800 ps
+(``runs/timing_800_release_1_2.rst``), C7 the clean ``make signoff`` of
+release 2.0 with ``--record``, and C8 the clean run that compares. The bench
+runs are those of the sign-off's bench check, at ``+period_ns=0.8`` under
+``ribble_pod_1250`` and ``ribble_sce_1250`` and at ``+period_ns=0.9412`` under
+``ribble_pod`` and ``ribble_sce``.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+GR-1   high     A register on the write bus between P4 and   No register from the FIFO to P2 or   testbench, all runs, at both periods
+                P5 makes the mark, merged in P5 three cycles between P2 and the merge of the mark in C7 and C8; ``make latency`` in C7
+                after the hits, meet the previous pair, so   in P5. A cycle may go only after the
+                the trigger flag and address land two states merge, which raises the FIFO-to-SRAM
+                early                                        latency to 7
+GR-2   high     With two stages on both the reset status and Stages as built, three on the write  bench run ``resets`` in mid-traffic
+                the write pointer, a status bit caught late  pointer and two on the reset status; at ``+period_ns=0.8`` under
+                while pointer bit 1 resolves early reads     settling time at 800 ps in the       ``ribble_pod_1250`` and
+                five stale pairs as valid after a forwarded  Specification, section 10.5          ``ribble_sce_1250``, C7 and C8
+                reset alone
+GR-3   medium   A skid buffer leaves the 64 upload registers ``up_tready`` timed at 800 ps first. bench run ``upload`` at both periods
+                loading on ``up_tready``, and registering    If it fails, two beat registers with in C7 and C8; the top's setup at 800
+                ``up_tready`` alone accepts a beat twice     a select register, the select held   ps in A1, then sign-off ``slack`` of
+                                                             to its 55% budget                    ``ribble_sce_1250`` in C7
+GR-4   medium   A crossing bound of one period is 941.2 ps   Bound of 0.8 ns on every crossing    sign-off ``sdc`` and the max-delay
+                at 1,062.5 MHz, above that grade's 0.94 ns   and asynchronous input in both       slack of all four configurations in
+                limit, and every crossing loses 140 ps at    grades, crossings read in the first  C7 and C8; crossings in A1
+                800 ps                                       timing at 800 ps
+GR-5   low      The plan's budgets mixed the old period with Budgets of 913.0 and 776.0 ps, and   setup at 800 ps of both levels
+                the new uncertainty (917 and 141 ps where    the pod's and the top's shares of    (sign-off ``slack`` of
+                913.0 and 137.0 are right) and gave the      ``seq_hit``, in the Specification,   ``ribble_pod_1250`` and
+                pod's hit share (about +34 ps) without the   sections 10.1 to 10.3                ``ribble_sce_1250``) and flat
+                top's, which has about 1 ps spare at 800 ps                                       (``make flat-timing``), in A1 and C7
+====== ======== ============================================ ==================================== ====================================
+
+The reading found the following sound: the pod's drop scales to about 0.47%
+of its 0.5% share, two states per core cycle give 2.5 Gstate/s against the
+1.6 Gstate/s needed, the FIFO depth still covers the pointer round trip, and
+the testbench's run time scales to about 27 s of its 40 s.

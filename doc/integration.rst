@@ -11,16 +11,22 @@ partitions placed inside it. This document gives what the chip must provide at
 the block's boundary. Ports and registers are in the Ribble-SCE Interface, and
 the architecture and budgets are in the Ribble-SCE Specification.
 
+The block comes in two speed grades, with ``core_clk`` at 1,062.5 MHz
+(941.2 ps) and at 1,250 MHz (800.0 ps). Both grades use the same layout and
+views, and at the boundary they differ only in their constraints. The
+measured figures in these notes come from the layouts of earlier releases,
+with the run named at each table. The layouts of release 2.0 have not been
+measured yet.
+
 1 Hand-off Views
 ================
 
 ``make handoff`` writes the views of the block from the final layouts of both
 levels into ``build/handoff/``, with ``MANIFEST.txt`` listing each file, its
-SHA-256 and the target that wrote it. In release 1.2 the block's views are
-those of the ECO'd top (``make eco``), whose GDS, netlist and SPEF come from
-the ECO's layout variant; ``make handoff HANDOFF_VARIANT=base`` writes release
-1.1's. The pod's views are the same in both releases. The files are given in
-the table below.
+SHA-256 and the target that wrote it. Both levels are built from the RTL with
+the constraints at 800 ps, and one set of layout views serves both grades.
+Only the stand-alone constraints are written for each grade. The files are
+given in the table below.
 
 ================================================== ============================================== ==============================
 File                                               Content                                        Written by
@@ -36,40 +42,62 @@ File                                               Content                      
                                                                                                   ``finish-pod``
 ``ribble_sce.spef``, ``ribble_pod.spef``           final extraction (one RC set in ASAP7)         ``make finish-top``,
                                                                                                   ``finish-pod``
-``ribble_sce_MODE_CORNER.sdc``                     stand-alone constraints, modes func and        ``make handoff-sdc``
-                                                   shift, corners slow, typical and fast
+``ribble_sce_GRADE_MODE_CORNER.sdc``               stand-alone constraints, grades 1062 and       ``make handoff-sdc``
+                                                   1250, modes func and shift, corners slow,
+                                                   typical and fast
 ``checks/``                                        slack of the written SDCs read back, pods in   ``make handoff-check``
                                                    the merged GDS, its standard cells against
                                                    the kit's GDS
 ================================================== ============================================== ==============================
 
 Each Liberty view is written in a session with one corner loaded, from a copy
-of the SDC without its driving cells, so that no view carries another
-corner's clock-to-output or the input driver's delay. The top's views of mode
-shift, like its shift sign-off, read the pod's shift views, so they hold the
-checks of the pods' ``scan_in``, ``scan_en``, lane and ``fwd_rst_n`` pins
-against ``scan_clk``. The top's shift views of release 1.0 were written from
-the pod's func views and lack those checks (``runs/top_shift_views.rst``). The
-flat timing check covers shift across the hierarchy.
+of the SDC without its driving cells, so that no view carries another corner's
+clock-to-output or the input driver's delay. The views give delays and checks
+at the pins, which do not depend on the core period, so they serve both grades.
+The top's views of mode shift, like its shift sign-off, read the pod's shift
+views, so they hold the checks of the pods' ``scan_in``, ``scan_en``, lane and
+``fwd_rst_n`` pins against ``scan_clk``. The top's shift views of release 1.0
+were written from the pod's func views and lack those checks
+(``runs/top_shift_views.rst``). The flat timing check covers shift across the
+hierarchy.
 
-The stand-alone SDC of each mode and corner is written with ``write_sdc``
-from a timing session of the final layout at that corner, which reads
-``constraints/ribble_sce.sdc`` as the sign-off does, so it holds no sourced
-file, environment variable or Tcl control. There is one for each corner
-because the committed constraints count the port budgets of the sequencer,
-upload and ring ports from the mean arrival of the clock at the registers,
-which differs between corners; the budgets of each file are those of its
-corner. Its banner names the command. ``make handoff`` reads each back in a
-fresh session on the hand-off netlist and extraction at its own corner and
-fails when its worst slack differs by more than 0.5 ps from that of the
-committed constraints. Releases 1.0 and 1.1 handed off one SDC for each mode,
-written at the slow corner. The committed constraints in ``constraints/`` stay the source.
+The stand-alone SDC of each grade, mode and corner is written with
+``write_sdc`` from a timing session of the final layout at that corner, which
+reads ``constraints/ribble_sce.sdc`` at the grade's core period as the sign-off
+does, so it holds no sourced file, environment variable or Tcl control. There
+is one for each corner because the committed constraints count the port budgets
+of the sequencer, upload and ring ports from the mean arrival of the clock at
+the registers, which differs between corners; the budgets of each file are
+those of its corner. Its banner names the command. ``make handoff`` reads each
+back in a fresh session on the hand-off netlist and extraction at its own
+corner and fails when its worst slack differs by more than 0.5 ps from that of
+the committed constraints at the same grade. Releases 1.0 and 1.1 handed off
+one SDC for each mode, written at the slow corner, and release 1.2 one for each
+mode and corner at its single grade. The committed constraints in
+``constraints/`` stay the source.
+
+The hand-off SDC for each grade and mode is given in the table below.
+``CORNER`` is ``slow``, ``typical`` or ``fast``, and each file is read at that
+corner with the block's Liberty views of the same mode and corner.
+
+============ ========= ===================================== ======================================
+Grade        Period    Mode func                             Mode shift
+============ ========= ===================================== ======================================
+1,062.5 MHz  941.2 ps  ``ribble_sce_1062_func_CORNER.sdc``   ``ribble_sce_1062_shift_CORNER.sdc``
+1,250 MHz    800.0 ps  ``ribble_sce_1250_func_CORNER.sdc``   ``ribble_sce_1250_shift_CORNER.sdc``
+============ ========= ===================================== ======================================
+
+Mode shift times ``scan_clk`` alone, so its constraints hold the same clocks
+and budgets in both grades.
+
 The SRAM cells in the GDS are the kit's empty placeholders (``fakeram``), so
 the chip must merge the real SRAM layout.
 
 2 Clocks and Timing at the Boundary
 ===================================
 
+* ``core_clk`` runs at 941.2 ps in the 1,062.5 MHz grade and at 800.0 ps in
+  the 1,250 MHz grade, and every other clock is the same in both grades.
 * ``core_clk`` enters at the north edge centre. The block's insertion is at most
   590 ps to every sink at SS, SRAM clock pins included, so the chip tree can
   balance the block with the trigger sequencer and the memory controller.
@@ -81,7 +109,8 @@ the chip must merge the real SRAM layout.
 * ``ring_clk`` and ``scan_clk`` enter on the west edge.
 * The output budgets assume a load of 10 fF, and the input budgets a driver of
   ``BUFx4_ASAP7_75t_L``. ``seq_*`` use 50% (inputs) and 55% (outputs) of the
-  core period, ``up_*`` 40% and 45%, and ``ring_*`` 40% of the ring period.
+  core period, ``up_*`` 40% and 45%, and ``ring_*`` 40% of the ring period, in
+  both grades. The Specification, section 10.2, gives them in ps.
 
 The clock insertion of the final layouts, from each clock pin to the clock
 pins of its sinks, is given in the table below for the chip's tree balancing.
@@ -143,8 +172,10 @@ The sequencer must answer the hits of each pair with its marks exactly
 ``MARK_DELAY`` = 2 core cycles later (Interface, section 9.3), one mark bit per
 slot on ``seq_mark[2k+s]``. The trigger address that the block latches is the
 store index of the first record kept at or after the marked state, so the
-sequencer's trigger point sits at a fixed offset from it. A forced trigger
-from the ring (release 1.2, section 5) triggers a pod without a mark, and the
+sequencer's trigger point sits at a fixed offset from it. The latency from
+FIFO output to SRAM write is 6 core cycles for every record in both grades, as
+in earlier releases, against the 7 that the specification allows. A forced
+trigger from the ring (section 5) triggers a pod without a mark, and the
 sequencer is not told of it.
 
 4 Probe Front Ends
@@ -169,17 +200,18 @@ The ring master must keep one frame in flight and wait for it to return before
 it sends the next, because bytes that arrive while the node holds a frame are
 discarded.
 
-Release 1.2, and only release 1.2, has a forced trigger: a write of COMMAND
-(0x0002) with OP ([3:2]) 0 and TRIGGER ([4]) set forces a trigger on pod POD
-([1:0]) while that pod is ARMED, as a mark on a skipped state would, so the
-pod's next record becomes the trigger record. The pending trigger is set about
-24 core cycles after the frame's last byte is taken from ``ring_in_data``,
-within the window that the Interface, section 9.4, gives. A forced trigger of
-a pod that is STOPPED, TRIGGERED or inactive has no effect and sets no status
-bit. Release 1.1 lacks the command, and there a write of COMMAND with OP 0 has
-no effect whatever bit 4 holds. Both releases read the same ID, so the chip's
-software must know which release it drives. Release 1.2 is release 1.1's
-routed top with the command laid in by an ECO (Specification, section 3.5).
+Releases 1.2 and 2.0 have a forced trigger. A write of COMMAND (0x0002) with
+OP ([3:2]) 0 and TRIGGER ([4]) set forces a trigger on pod POD ([1:0]) while
+that pod is ARMED, as a mark on a skipped state would, so the pod's next
+record becomes the trigger record. The pending trigger is set about 24 core
+cycles at 1,062.5 MHz, or about 28 at 1,250 MHz, after the frame's last byte
+is taken from ``ring_in_data``, within the window that the Interface, section
+9.4, gives. A forced trigger of a pod that is STOPPED, TRIGGERED or inactive
+has no effect and sets no status bit. Release 1.1 lacks the command, and there
+a write of COMMAND with OP 0 has no effect whatever bit 4 holds. All releases
+read the same ID, so the chip's software must know which release it drives.
+Release 1.2 laid the command into release 1.1's routed top by an ECO, and
+release 2.0 builds it from the RTL (Specification, section 3.5).
 
 6 Power
 =======
@@ -200,12 +232,14 @@ Top's own cells                 9.44             1.72             not measured
 32 SRAMs, at 3 mW each          96.0             96.0             96.0
 =============================== ================ ================ ================
 
-The figures are those of run C3 (release 1.1), at TT. The SRAMs' Liberty
-view counts an energy for each clock edge, and the SRAM clock gates pass an
-edge only in a cycle that accesses the SRAM, so at idle the SRAMs draw their
-leakage alone. The drop analysis still counts each SRAM at 3 mW, the
-specification's power budget, which is above the Liberty figure in every
-window. The whole run's average was not measured for release 1.1.
+The figures are those of run C3 (release 1.1), at TT and 1,062.5 MHz. The
+dynamic power of the core domain rises with the clock, by about 18% at 1,250
+MHz (Specification, section 10.6). The SRAMs' Liberty view counts an energy for
+each clock edge, and the SRAM clock gates pass an edge only in a cycle that
+accesses the SRAM, so at idle the SRAMs draw their leakage alone. The drop
+analysis still counts each SRAM at 3 mW, the specification's power budget,
+which is above the Liberty figure in every window. The whole run's average was
+not measured for release 1.1.
 
 The block's supplies are fed from an array of 81 VDD and 81 VSS bumps on M9,
 in a checkerboard of 20 um, so the bumps of each rail are 40 um apart, with

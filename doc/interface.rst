@@ -17,8 +17,9 @@ floorplan are in the Ribble-SCE Specification.
 All registers are 32 bits wide and addressed in 32-bit words. Reserved bits
 read as 0 and are ignored on write. A bit named "sticky" stays set until 1 is
 written to it. Cycle counts are in ``core_clk`` cycles unless another clock is
-named. The parameter ``N_TERMS`` is the number of pattern terms in each pod
-(16 in this build, 8 to 16 accepted). ``H = N_TERMS + 2`` is the number of
+named, and the period of ``core_clk`` depends on the speed grade (section 15).
+The parameter ``N_TERMS`` is the number of pattern terms in each pod (16 in
+this build, 8 to 16 accepted). ``H = N_TERMS + 2`` is the number of
 terms of one state, pattern terms first, then range term 0 and range term 1.
 
 2 Top Ports
@@ -32,7 +33,7 @@ Port                   Dir    Clock    Function
 ``podk_lane[33:0]``    in     fwd_clkk Probe lanes of pod k, both edges
 ``fwd_clkk``           in     --       Forwarded clock of pod k
 ``fwd_rst_nk``         in     async    Reset of pod k's forwarded domain, low
-``core_clk``           in     --       Core clock, 1.0625 GHz
+``core_clk``           in     --       Core clock, 1,062.5 or 1,250 MHz (section 15)
 ``core_rst_n``         in     async    Core reset, low
 ``seq_hit[143:0]``     out    core     Term hits to the trigger sequencer
 ``seq_mark[7:0]``      in     core     Trigger marks, bit 2k+s for slot s of pod k
@@ -324,20 +325,21 @@ which ``ring_in_valid`` is high with the last byte (byte 7) of the COMMAND
 write frame addressed to this node. The pending trigger is set at a rising
 ``core_clk`` edge later than E0 + 2 ``ring_clk`` periods + 2 ``core_clk``
 periods and no later than E0 + 2 ``ring_clk`` periods + 4 ``core_clk``
-periods. At the nominal clocks (``ring_clk`` 10 ns, ``core_clk`` 941.2 ps)
-that is 23.25 to 25.25 core cycles after E0. The last core period of the window
-allows for the resolution of the request synchronizer in silicon: in
-zero-delay simulation the pending trigger is set at the third rising
-``core_clk`` edge after E0 + 2 ``ring_clk`` periods. The trigger record is the
-first record of the pod that stands in stage P5 in the core cycle after that
-edge or later, that is the first record kept after the window, or the record of
-a marked state if one comes first. The Specification, section 3.5, gives the
+periods. With ``ring_clk`` at 10 ns that is 23.25 to 25.25 core cycles after
+E0 with ``core_clk`` at 941.2 ps, and 27 to 29 core cycles with ``core_clk``
+at 800 ps. The last core period of the window allows for the resolution of
+the request synchronizer in silicon: in zero-delay simulation the pending
+trigger is set at the third rising ``core_clk`` edge after E0 + 2
+``ring_clk`` periods. The trigger record is the first record of the pod that
+stands in stage P5 in the core cycle after that edge or later, that is the
+first record kept after the window, or the record of a marked state if one
+comes first. The Specification, section 3.5, gives the
 derivation.
 
-Release 1.1's RTL lacks the forced trigger: there bit 4 of COMMAND is
-reserved, and a write with OP 0 has no effect whatever bit 4 holds. Release
-1.2 adds it by an ECO on release 1.1's routed top (Specification, section
-3.5). Both releases read the same ID.
+Release 1.1 lacks the forced trigger. There bit 4 of COMMAND is reserved, and
+a write with OP 0 has no effect whatever bit 4 holds. Release 1.2 added the
+command by an ECO on release 1.1's routed top, and release 2.0 carries it in
+its RTL (Specification, section 3.5). All three releases read the same ID.
 
 10 Upload
 =========
@@ -390,7 +392,7 @@ Address  Name            Acc  Fields
 0x0001   CONFIG          rw   [1:0] MODE (3 is refused)
 0x0002   COMMAND         wo   [1:0] POD, [3:2] OP: 1 ARM, 2 STOP, 3 UPLOAD,
                               [4] TRIGGER: with OP 0, forced trigger
-                              (release 1.2, section 9.4)
+                              (from release 1.2, section 9.4)
 0x0003   STATUS          rw   [0] UPLOAD_BUSY (ro), [4] UPLOAD_REFUSED,
                               [5] ARM_REFUSED, [6] CONFIG_REFUSED (sticky)
 0x0100+  POD_STATE       ro   [1:0] STATE (0 STOPPED, 1 ARMED, 2 TRIGGERED),
@@ -530,3 +532,25 @@ With ``test_mode`` high, ``scan_clk`` clocks every register of the core and
 ring domains, and each pod clocks its forwarded domain from its ``core_clk``
 port. With ``scan_en`` high every register but the reset synchronizers shifts
 along its chain. ``test_mode`` and ``scan_en`` are 0 in mode func.
+
+15 Speed Grades
+===============
+
+The block comes in two speed grades, which differ only in the period of
+``core_clk``. Every other clock and the cycle timing at the ports are the same
+in both grades. A figure that mixes clocks, such as the reach of a forced
+trigger in core cycles (section 9.4), is given for each grade. The
+constraints that the chip's timing reads for each grade are the hand-off SDC
+files given in the table below, one for each mode and corner.
+
+============ ============ ================================================
+Grade        ``core_clk`` Hand-off constraints
+============ ============ ================================================
+1,062.5 MHz  941.2 ps     ``ribble_sce_1062_MODE_CORNER.sdc``
+1,250 MHz    800.0 ps     ``ribble_sce_1250_MODE_CORNER.sdc``
+============ ============ ================================================
+
+``MODE`` is ``func`` or ``shift``, and ``CORNER`` is ``slow``, ``typical`` or
+``fast``. Each file is read with the timing views of its own corner. The port
+budgets are shares of the period in both grades, and the Specification,
+section 10, gives them in ps.

@@ -15,10 +15,11 @@ states skipped before each, and writes them as 64-bit records into a store of
 32 SRAMs. The host reads the records over a 64-bit AXI4-Stream port, and a
 daisy-chained register ring carries the configuration.
 
-The block is built in ASAP7 for a core clock of 1.0625 GHz as two levels: the
-pod partition ``ribble_pod``, hardened once and placed four times as
-``u_pod0`` to ``u_pod3`` from west to east, and the top ``ribble_sce``. Ports,
-registers and the behaviour seen at them are given in the Ribble-SCE
+The block is built in ASAP7 as two levels: the pod partition ``ribble_pod``,
+hardened once and placed four times as ``u_pod0`` to ``u_pod3`` from west to
+east, and the top ``ribble_sce``. One layout of each level serves two speed
+grades, with the core clock at 1,062.5 MHz and at 1,250 MHz (section 10).
+Ports, registers and the behaviour seen at them are given in the Ribble-SCE
 Interface. This document gives the architecture, the clocks and resets, the
 floorplan and the budgets behind them.
 
@@ -54,21 +55,23 @@ fixed offset. The latency is constant: no stage stalls.
 --------------
 
 A pod at 800 MHz DDR delivers 1.6 Gstate/s. The core side pops one pair per
-core cycle whenever the FIFO holds one, which is 2.125 Gstate/s at 1.0625 GHz,
-so the FIFO drains with a third to spare and never fills while the forwarded
-clock is slower than the core clock. The acceptance figure is measured with the
-forwarded clocks at 99.5% of the core frequency and every state qualified: each
-pod must accept at least 1,980 states per 1,000 core cycles with no state lost.
+core cycle whenever the FIFO holds one, which is 2.125 Gstate/s at 1,062.5 MHz
+and 2.5 Gstate/s at 1,250 MHz, so the FIFO drains with at least a third to
+spare and never fills while the forwarded clock is slower than the core clock.
+The acceptance figure is measured with the forwarded clocks at 99.5% of the
+core frequency and every state qualified: each pod must accept at least 1,980
+states per 1,000 core cycles with no state lost.
 
 1.2 FIFO Depth
 --------------
 
 The 16-entry FIFO is sized by the round trip of its pointers. A pair written at
 a forwarded edge is visible to the read side after three core cycles of
-synchronizer (2.8 ns), and the read pointer returns to the write side after two
-forwarded cycles (2.5 ns at 800 MHz). At the fastest forwarded rate about
-five entries are in flight, so 16 entries leave room for the phase drift of
-two free-running clocks and for the held-pair fetch of section 2.3.
+synchronizer (2.8 ns at 1,062.5 MHz, 2.4 ns at 1,250 MHz), and the read pointer
+returns to the write side after two forwarded cycles (2.5 ns at 800 MHz). At
+the fastest forwarded rate about five entries are in flight, so 16 entries
+leave room for the phase drift of two free-running clocks and for the held-pair
+fetch of section 2.3.
 
 2 Pod Partition
 ===============
@@ -196,17 +199,17 @@ acknowledge toggle with the read data held. A read of a pod register holds
 3.5 Forced Trigger
 ------------------
 
-The forced trigger (Interface, section 9.4) is the function of release 1.2.
-Release 1.1's RTL lacks the command. Release 1.2 adds it as the patch
-``eco/rtl.patch``, which ``make eco-src`` applies to a copy of the RTL in
-``build/eco/src``, and an ECO lays the change into release 1.1's routed top;
-``rtl/`` stays as release 1.1. The register file decodes
-``force_trigger[3:0]`` combinationally in the cycle of the access, from a
-write of COMMAND with OP 0 and bit 4 set, for the pod in bits [1:0]. Each
-acquisition slice ORs its bit into the next value of its pending-trigger flag,
-in the branch taken only while ARMED and after the ARM, STOP and trigger
-branches, so a forced trigger in a cycle with a trigger record in P5 is
-dropped. No register and no status bit is added.
+The forced trigger (Interface, section 9.4) is part of the RTL. The register
+file decodes ``force_trigger[3:0]`` combinationally in the cycle of the
+access, from a write of COMMAND with OP 0 and bit 4 set, for the pod in bits
+[1:0]. Each acquisition slice ORs its bit into the next value of its
+pending-trigger flag, in the branch taken only while ARMED and after the ARM,
+STOP and trigger branches, so a forced trigger in a cycle with a trigger record
+in P5 is dropped. The command adds no register and no status bit.
+
+Release 1.1 lacks the command. Release 1.2 added it by an ECO on release 1.1's
+routed top, from a patch to a copy of the RTL. Release 2.0 carries it in the
+RTL and builds it from synthesis with the rest of the block.
 
 The window at the ports follows from the steps given in the table below, in
 zero-delay terms. E0 is the ``ring_clk`` edge that takes byte 7 of the frame
@@ -228,38 +231,44 @@ pending trigger set                           c3 = c1 + 2 Tc
 c1 lies in (E0 + 2 Tr, E0 + 2 Tr + Tc], so c3 lies in
 (E0 + 2 Tr + 2 Tc, E0 + 2 Tr + 3 Tc]. One core period more allows for a first
 stage that resolves a cycle late in silicon, which gives the upper bound
-E0 + 2 Tr + 4 Tc. At the nominal clocks 2 Tr is 20 ns or 21.25 core periods,
-so the window is 23.25 to 25.25 core cycles after E0. The edges are those at
-the ports: the window holds while the toggle, with the ring tree's insertion
-less the core tree's, reaches the first stage less than one core period after
-the ring edge that launches it. The trigger merge in P5 reads the pending
-flag, so the trigger record is the first record in P5 in a cycle after the
-edge that sets it, unless a marked record comes first.
+E0 + 2 Tr + 4 Tc. With ``ring_clk`` at 10 ns, 2 Tr is 21.25 core periods at
+1,062.5 MHz and 25 core periods at 1,250 MHz, so the window is 23.25 to 25.25
+core cycles after E0 in the first grade and 27 to 29 in the second. The edges are those at the ports:
+the window holds while the toggle, with the ring tree's insertion less the core
+tree's, reaches the first stage less than one core period after the ring edge
+that launches it. The trigger merge in P5 reads the pending flag, so the
+trigger record is the first record in P5 in a cycle after the edge that sets
+it, unless a marked record comes first.
 
 4 Clocks
 ========
 
-The clocks are given in the table below with their SDC names. The setup
-uncertainty is 3% of each period and the hold uncertainty 8 ps.
+The clocks are given in the table below with their SDC names. The period of
+``core_clk`` depends on the speed grade (section 10), and every other clock is
+the same in both grades. The setup uncertainty is 3% of each period and the
+hold uncertainty 8 ps.
 
-================== ========= ============================ ======================
-Clock              Period    Source                       Sinks
-================== ========= ============================ ======================
-``core_clk``       941.2 ps  top pin, north edge centre   pods' core side, top,
-                                                          32 SRAMs
-``fwd_clk0`` to 3  1,250 ps  pod pin, south edge          capture, FIFO write
-                                                          side of one pod
-``ring_clk``       10 ns     top pin, west edge           ring node
-``scan_clk``       10 ns     top pin, west edge           every register in
-                                                          mode shift
-================== ========= ============================ ======================
+================== ============ ============================ ======================
+Clock              Period       Source                       Sinks
+================== ============ ============================ ======================
+``core_clk``       941.2 ps at  top pin, north edge centre   pods' core side, top,
+                   1,062.5 MHz,                              32 SRAMs
+                   800.0 ps at
+                   1,250 MHz
+``fwd_clk0`` to 3  1,250 ps     pod pin, south edge          capture, FIFO write
+                                                             side of one pod
+``ring_clk``       10 ns        top pin, west edge           ring node
+``scan_clk``       10 ns        top pin, west edge           every register in
+                                                             mode shift
+================== ============ ============================ ======================
 
 In the pod the forwarded clock is ``fwd_clk`` and the core clock
 ``core_clk``. The four kinds of clock are asynchronous to each other. Every
 crossing is a synchronizer, a Gray pointer, or held data qualified by a
 synchronized handshake, and its delay is bounded by ``set_max_delay
--ignore_clock_latency`` of 0.94 ns with ``set_false_path -hold``. No clock
-groups are used.
+-ignore_clock_latency`` of 800 ps (0.8 ns) in both grades, with
+``set_false_path -hold``. Section 10.4 gives the reason for the bound. No
+clock groups are used.
 
 4.1 Modes
 ---------
@@ -433,3 +442,179 @@ estimate, and the hit bus to the trigger sequencer is 4 x 2 x 18 = 144 bits
 wide. No logic is added to reach the estimate. LVT cells are the
 base and SLVT cells are at most 25% of the cells at each level. Timing is
 signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+10 Speed Grades
+===============
+
+Ribble-SCE comes in two speed grades, which differ only in the period of
+``core_clk``. The grades are given in the table below with the sign-off
+configurations that judge each.
+
+============ ========= =========== =========== ======================================
+Grade        Period    Setup       Hold        Sign-off configurations
+                       uncertainty uncertainty
+============ ========= =========== =========== ======================================
+1,062.5 MHz  941.2 ps  28.2 ps     8 ps        ``ribble_pod``, ``ribble_sce``
+1,250 MHz    800.0 ps  24.0 ps     8 ps        ``ribble_pod_1250``, ``ribble_sce_1250``
+============ ========= =========== =========== ======================================
+
+Every other clock, port budget as a share of the period, outline, cell
+ceiling, drop limit and target is the same in both grades. One layout of each
+level is built with the constraints at 800 ps and is signed off at both
+grades, each time with that grade's limits and with the constraints at that
+grade's period. The constraints read the period from the Tcl variable
+``core_period_ps``, or else from the environment variable ``CORE_PERIOD_PS``,
+and accept 941.2 and 800.0 only. The setup uncertainty and every port budget
+are shares of the period and follow it.
+
+The cycle timing at the ports is the same in both grades, and the testbench
+checks it at either period. A mark or a forced trigger meets its pair in P5,
+three cycles after the pair's hits, so no register may be added from the FIFO
+to P2 or between P2 and the merge of the mark in P5. A register there would
+make the mark meet the previous pair, and the trigger would land two states
+early. A cycle may be added only after the merge, between P5 and the SRAM
+write, which would raise the latency from FIFO output to SRAM write from 6
+cycles to 7, the limit. The storage qualifier and tagger keep their one-cycle
+loop.
+
+10.1 Core Path Budget
+---------------------
+
+The budget of a path between two registers of the core domain is the period
+less the setup uncertainty, as the table below gives in ps.
+
+============================== =========== =========
+Item                           1,062.5 MHz 1,250 MHz
+============================== =========== =========
+Period                         941.2       800.0
+Setup uncertainty, 3%          28.2        24.0
+Path budget                    913.0       776.0
+============================== =========== =========
+
+The faster grade takes 137.0 ps from every core path. Release 1.2's layouts
+had 64.7 ps of setup slack in the pod, 98.7 ps at the top and 85.4 ps in the
+flat timing at 1,062.5 MHz (run C5), each less than 137.0 ps, so the layout
+is built from the RTL at 800 ps. Every budget is a share of the period and the
+crossing bound is the same in both grades, so a path that meets its budget at
+800 ps also meets it at 941.2 ps.
+
+10.2 Port Budgets
+-----------------
+
+An input delay of x% of the period leaves the level (97 - x)% of the period
+from the port to its first register, and an output delay of y% leaves it
+(97 - y)% from its last register to the port, once the 3% setup uncertainty is
+taken. Every delay counts from the mean arrival of ``core_clk`` at the level's
+registers. The budgets of both levels are given in the table below, in ps.
+
+===== ============================== ==== ===== ===== =========== =========
+Level Ports                          Dir  Delay Kept  1,062.5 MHz 1,250 MHz
+===== ============================== ==== ===== ===== =========== =========
+pod   ``cfg_wr``, ``cfg_addr``,      in   70%   27%   254.1       216.0
+      ``cfg_wdata``, ``cfg_arm``,
+      ``cfg_run``
+pod   ``cfg_rdata``                  out  70%   27%   254.1       216.0
+pod   ``hit``                        out  75%   22%   207.1       176.0
+pod   ``rec_valid``, ``rec_data``    out  75%   22%   207.1       176.0
+top   ``seq_mark``                   in   50%   47%   442.4       376.0
+top   ``seq_hit``                    out  55%   42%   395.3       336.0
+top   ``up_tready``                  in   40%   57%   536.5       456.0
+top   ``up_tdata``, ``up_tvalid``,   out  45%   52%   489.4       416.0
+      ``up_tlast``
+===== ============================== ==== ===== ===== =========== =========
+
+The configuration bus is registered in the top and again at the pod's north
+edge, so the top keeps 70% of the period (658.8 and 560.0 ps) from its
+registers to the pod's pins. The write bus leaves the top 75% (705.9 and
+600.0 ps) from the pod's ``rec_*`` pins to the P5 registers. The ring ports
+take 40% of the 10 ns ring period in each direction and keep 5,700 ps, and
+the probe lanes are stated in ps (section 4.2), so neither depends on the
+grade. In mode shift every port is timed against ``scan_clk``, which is the
+same in both grades.
+
+10.3 Term-Hit Path
+------------------
+
+The hits leave the pod's P2 registers without a further register and cross
+the top to ``seq_hit``, where the trigger sequencer takes 55% of the period.
+The period is shared along the path as the table below gives, in ps.
+
+================================== ===== =========== =========
+Part                               Share 1,062.5 MHz 1,250 MHz
+================================== ===== =========== =========
+Setup uncertainty                  3%    28.2        24.0
+Pod, P2 registers to ``hit`` pins  22%   207.1       176.0
+Top, ``hit`` pins to ``seq_hit``   20%   188.2       160.0
+Trigger sequencer                  55%   517.7       440.0
+Whole period                       100%  941.2       800.0
+================================== ===== =========== =========
+
+The pod's own sign-off holds its part to 22%. The top's sign-off times the
+whole path from the P2 registers through the pod's timing view against 42% of
+the period, so whatever the pod leaves of its share goes to the top.
+
+10.4 Crossing Bound
+-------------------
+
+Every crossing and asynchronous input is bounded by ``set_max_delay
+-ignore_clock_latency`` of 800 ps in both grades. The layout is built to this
+bound, and it lies inside the crossing limit of each grade, 0.94 ns at
+1,062.5 MHz and 0.8 ns at 1,250 MHz. A bound of one period would be 941.2 ps
+at 1,062.5 MHz, above that grade's limit of 0.94 ns, and the sign-off's check
+of the constraints would fail there. Release 1.2 bounded the crossings to
+940 ps, so every crossing now has 140 ps less.
+
+10.5 Synchronizer Settling Time
+-------------------------------
+
+The settling time of a synchronizer is the time that a metastable stage has to
+resolve before the next stage takes its value. With two stages it is one period
+less the flop's clock-to-Q and setup, and with three stages two periods less
+twice the clock-to-Q and setup. The stages are the kit's scan flop
+``SDFHx1_ASAP7_75t_L``. Its Liberty at the slow corner (SS, 0.63 V, 100 C),
+with a slew of 40 ps on the clock and on the data and a load of 2.88 fF, gives
+a clock-to-Q of 77.5 ps (the larger of rise and fall) and a setup of 25.0 ps
+(the largest of its data setup arcs), 102.5 ps together. The plain
+``DFFHQNx1_ASAP7_75t_L`` gives 75.9 and 11.4 ps at the same point, so the scan
+flop's values are the tighter. The settling times are given in the table
+below, in ps.
+
+=========================================== ====== ============ =========== =========
+Synchronizer                                Stages Clock        1,062.5 MHz 1,250 MHz
+=========================================== ====== ============ =========== =========
+FIFO write pointer (Gray), pod              3      ``core_clk`` 1,677.4     1,395.0
+write-side reset status, toggles and        2      ``core_clk`` 838.7       697.5
+started flag, pod
+request toggle of the ring node, top        2      ``core_clk`` 838.7       697.5
+FIFO read pointer (Gray), pod               2      ``fwd_clk``  1,147.5     1,147.5
+acknowledge toggle of the ring node, top    2      ``ring_clk`` 9,897.5     9,897.5
+=========================================== ====== ============ =========== =========
+
+The write pointer keeps one stage more than the write side's reset status in
+both grades, so that a pointer from a new forwarded reset never reaches the
+read side ahead of the status that hides it (section 2.4).
+
+10.6 Static Drop
+----------------
+
+The static drop shares are the same in both grades, 0.5% in the pod and 2.5%
+at the top. In release 1.2 the pod's drop at capture was 0.398% at
+1,062.5 MHz (run C5). The dynamic power of the core domain rises with the
+clock, by about 18% from 1,062.5 to 1,250 MHz, while the forwarded clocks and
+the leakage stay as they are, so about 0.47% is expected in the pod at
+1,250 MHz, inside its share. The top's 0.678% of run C5 scales to at most
+about 0.80%, because the drop analysis counts each SRAM at 3 mW at any clock.
+The drop of both levels is checked on the layout by the sign-off at the
+1,250 MHz grade.
+
+10.7 Limits Independent of the Grade
+------------------------------------
+
+The clock tree budgets of section 4.3 are given in ps and are the same in both
+grades, so the skew takes a larger share of the shorter period. The SRAM clock
+lead of at least 20 ps at FF is kept for the hold of the SRAM inputs. Hold,
+lane skew, the forwarded and ring trees and scan shift do not depend on the
+core period, and the layout must meet them as before. At 1,250 MHz the core
+side reads 2.5 Gstate/s against the 1.6 Gstate/s that a pod delivers, and the
+round trip of the FIFO's pointers is shorter than at 1,062.5 MHz, so the
+16-entry FIFO of section 1.2 still covers it.
