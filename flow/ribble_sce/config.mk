@@ -144,6 +144,10 @@ export POD_CLOCK_REPORT       = $(abspath $(TOP_DIR)../../build/ribble_pod/repor
 
 export HOLD_SLACK_MARGIN      = 5
 
+# Setup margin in ps that the Vt recovery after the global route repairs
+# keeps, on global route parasitics (flow/scripts/vt_recover.tcl)
+export VT_RECOVER_MARGIN      = 20
+
 # Read again by the hold repair after detailed routing
 export ROUTE_MODES_TCL        = $(TOP_SCRIPTS)/top_route_setup.tcl
 export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)

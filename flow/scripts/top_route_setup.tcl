@@ -15,3 +15,11 @@ top_read_modes
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.05
+
+# The flow's power recovery after the global route repairs reports power of
+# one scene, which fails with both modes loaded. SLVT cells that the repairs
+# did not need go back to LVT in its place.
+source [file join [file dirname [info script]] vt_recover.tcl]
+proc ::recover_power_helper {} {
+    vt_recover $::env(VT_RECOVER_MARGIN)
+}
