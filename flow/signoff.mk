@@ -100,6 +100,45 @@ flat-timing: $(TOP_NETLIST) $(TOP_SPEF)
 	cat $(FLAT_DIR)/timing.txt; \
 	exit $$status
 
+# Limits of a near end in ps, and the time allowed to each session in s
+PATH_GROUP_SETUP_NEAR     := 40
+PATH_GROUP_HOLD_NEAR      := 5
+PATH_GROUP_TIMEOUT        := 1800
+
+.PHONY: path-groups path-group-session
+
+# Worst slack, failing and near ends of each path group of the flat block,
+# one session for each grade, mode and corner. Fails on a pattern that
+# matches nothing, a group without a timed path, a near end outside every
+# group, and a session that stops, runs out of time or leaves its report
+# without the closing line.
+path-groups: $(TOP_NETLIST) $(TOP_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	      report=$(FLAT_DIR)/path_groups_$${grade}_$${mode}_$$corner.txt; \
+	      timeout $(PATH_GROUP_TIMEOUT) $(MAKE) --no-print-directory path-group-session \
+	        PATH_GROUP_GRADE=$$grade PATH_GROUP_MODE=$$mode PATH_GROUP_CORNER=$$corner \
+	        || { echo "path groups $$grade $$mode $$corner: exit status $$?"; status=1; }; \
+	      tail -n 1 $$report 2>/dev/null | grep -q '^End of path groups' \
+	        || { echo "$$report: missing or cut short"; status=1; continue; }; \
+	      sed -n '1p;/^group/,/^$$/p' $$report; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# One session of path-groups, for the grade, mode and corner it names
+PATH_GROUP_STEM           = path_groups_$(PATH_GROUP_GRADE)_$(PATH_GROUP_MODE)_$(PATH_GROUP_CORNER)
+
+path-group-session:
+	@$(call flat_run,scripts/path_groups.tcl,CORE_PERIOD_PS=$(GRADE_PERIOD_$(PATH_GROUP_GRADE)) \
+	  FLAT_GRADE=$(PATH_GROUP_GRADE) FLAT_MODE=$(PATH_GROUP_MODE) FLAT_CORNER=$(PATH_GROUP_CORNER) \
+	  FLAT_SDC=$(abspath $(SDC_ribble_sce)) PATH_GROUP_SETUP_NEAR=$(PATH_GROUP_SETUP_NEAR) \
+	  PATH_GROUP_HOLD_NEAR=$(PATH_GROUP_HOLD_NEAR),$(PATH_GROUP_STEM),$(FLAT_DIR)/$(PATH_GROUP_STEM).txt)
+
 # Each corner's report is read back: every lane of every pod on both edges,
 # each row with six figures and a verdict, and one summary line.
 lane_report_check = awk ' \
@@ -262,15 +301,16 @@ IDLE_POWER_DIR            := $(BUILD)/signoff
 
 .PHONY: power-idle
 
+# Both grades, each level with the runs of its own grade's configuration
 power-idle:
-	signoff run signoff/ribble_pod.toml --only power -j $(SIGNOFF_JOBS) -D window=idle \
-	  -D results=$(POD_RESULTS) --out $(IDLE_POWER_DIR)/ribble_pod_idle
-	python3 scripts/power_groups.py --run $(IDLE_POWER_DIR)/ribble_pod_idle \
-	  --report $(IDLE_POWER_DIR)/ribble_pod_idle_groups.txt
-	signoff run signoff/ribble_sce.toml --only power -j $(SIGNOFF_JOBS) -D window=idle \
-	  -D results=$(TOP_RESULTS) -D pod_views=$(POD_VIEWS) --out $(IDLE_POWER_DIR)/ribble_sce_idle
-	python3 scripts/power_groups.py --run $(IDLE_POWER_DIR)/ribble_sce_idle \
-	  --report $(IDLE_POWER_DIR)/ribble_sce_idle_groups.txt
+	@for config in ribble_pod ribble_pod_1250 ribble_sce ribble_sce_1250; do \
+	  case $$config in ribble_pod*) layout="-D results=$(POD_RESULTS)" ;; \
+	    *) layout="-D results=$(TOP_RESULTS) -D pod_views=$(POD_VIEWS)" ;; esac; \
+	  signoff run signoff/$$config.toml --only power -j $(SIGNOFF_JOBS) -D window=idle $$layout \
+	    --out $(IDLE_POWER_DIR)/$${config}_idle || exit 1; \
+	  python3 scripts/power_groups.py --run $(IDLE_POWER_DIR)/$${config}_idle \
+	    --report $(IDLE_POWER_DIR)/$${config}_idle_groups.txt || exit 1; \
+	done
 
 # The stitch record counts the top's own chains from 0, while the trace
 # counts chains by their scan port, so a copy of the record is renumbered

@@ -12,9 +12,9 @@ the worst corner (hold), in ps; a dash marks a figure that the stage does not
 give. Area is the cell area without taps and fill, except where the record
 says otherwise.
 
-===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
+===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 Run   Level    Stage reached     WNS       TNS     Hold   Overflow DRC   Area (um2)  Record
-===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
+===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 S1    pod      synthesis, N 8-16 --        --      --     --       --    1,621-2,268 ``synthesis.rst``
 P1    pod      placement, N 12   +11.1     0       +29.7  --       --    1,944 synth ``pod_route.rst``
 P2    pod      route, N 12       +48.4     0       +6.8   0        0     not read    ``pod_route.rst``
@@ -44,7 +44,8 @@ E7    top      ECO, final round  +98.7     0       +3.8   --       0     4,589.9
 E8    top      ECO, spaced nets  +98.7     0       +3.2   --       0     --          ``eco_rounds.rst``
 C5    all      clean sign-off    +64.7     0       +3.8   --       0     2,809/4,590 ``release_1_2.rst``
 C6    all      clean, compared   +64.7     0       +3.8   --       0     2,809/4,590 ``release_1_2.rst``
-===== ======== ================= ========= ======= ====== ======== ===== =========== ============================
+A1    all      timing at 800 ps  -51.5     -883.1  +1.2   --       --    --          ``timing_800_release_1_2.rst``
+===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
 view (``top_place.rst``). Its area counts the SRAMs and the pods' outlines
@@ -91,3 +92,10 @@ recorded figures compared. ``slvt_trace.rst`` traces the top's SLVT cells of
 release 1.1 by path group, ``xcheck_gate_enables.rst`` records the X check's
 assertion on the clock gate enables in reset, and ``clock_wiring_check.rst``
 the check of the clock wiring after an ECO.
+
+Release 2.0 adds the 1,250 MHz grade. Run A1 timed release 1.2's routed
+layouts of run C5 at its 800 ps core period, the levels by their sign-off
+runs at that period and the flat block with ``make flat-timing`` and ``make
+path-groups``, and sorted the failing and near ends by path group and cause
+(``timing_800_release_1_2.rst``). Its slacks are those of the flat block, at
+SS in mode func for setup and at FF for hold.
