@@ -34,15 +34,11 @@ set_propagated_clock [get_clocks fwd_clk*]
 # with the lane budgets stated against the forwarded clock pins.
 set_mode func
 define_scene func_$flat_corner -mode func -liberty $libraries
-set ::mode func
-set ::clock_tree_built 1
-read_sdc -mode func $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 # The mux of each forwarded tree passes core_clk through its consensus term
 # although test_mode deselects it. Its inputs that carry core_clk are
 # disabled, as in the pod's own constraints, or core_clk would capture the
-# lanes too.
+# lanes too, and ahead of the constraints, whose port budgets count from a
+# core_clk register near the mean arrival.
 foreach instance $pod_instances {
     set write_mux [get_cells -quiet $instance/u_front.u_capture.u_clock_mux.*]
     foreach pin [get_pins -quiet -of_objects $write_mux -filter "direction == input"] {
@@ -52,6 +48,11 @@ foreach instance $pod_instances {
         }
     }
 }
+
+set ::mode func
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 flat_read_parasitics
 

@@ -9,6 +9,23 @@ set mode   $::env(FLAT_MODE)
 set grade  $::env(FLAT_GRADE)
 set output $::env(FLAT_DIR)/timing_${grade}_${mode}_$flat_corner.txt
 
+# The mux of each forwarded tree passes core_clk through its consensus term
+# although test_mode deselects it. Its inputs that carry core_clk are
+# disabled, as in the pod's own constraints. This comes before the
+# constraints, whose port budgets count from a core_clk register near the
+# mean arrival, which must not be a forwarded-clock register.
+if {$mode eq "func"} {
+    foreach instance $pod_instances {
+        set write_mux [get_cells -quiet $instance/u_front.u_capture.u_clock_mux.*]
+        foreach pin [get_pins -quiet -of_objects $write_mux -filter "direction == input"] {
+            set sources [get_fanin -to $pin -flat -startpoints_only]
+            if {"core_clk" in [lmap source $sources {get_full_name $source}]} {
+                set_disable_timing $pin
+            }
+        }
+    }
+}
+
 set ::mode $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -22,21 +39,6 @@ set_propagated_clock [all_clocks]
 # pod's own constraints make inside it are repeated here for every instance,
 # with the crossing bound that the top's constraints set.
 set async_delay $::async_delay
-
-# The mux of each forwarded tree passes core_clk through its consensus term
-# although test_mode deselects it. Its inputs that carry core_clk are
-# disabled, as in the pod's own constraints.
-if {$mode eq "func"} {
-    foreach instance $pod_instances {
-        set write_mux [get_cells -quiet $instance/u_front.u_capture.u_clock_mux.*]
-        foreach pin [get_pins -quiet -of_objects $write_mux -filter "direction == input"] {
-            set sources [get_fanin -to $pin -flat -startpoints_only]
-            if {"core_clk" in [lmap source $sources {get_full_name $source}]} {
-                set_disable_timing $pin
-            }
-        }
-    }
-}
 
 # Pointers, toggles and held data cross between each forwarded clock and
 # core_clk inside the pods. They are bounded to one core period with no

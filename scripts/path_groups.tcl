@@ -17,6 +17,20 @@ proc fail {message} {
     exit 1
 }
 
+# The core_clk inputs of the forwarded trees' muxes are disabled ahead of
+# the constraints, as in the flat timing
+if {$mode eq "func"} {
+    foreach instance $pod_instances {
+        set write_mux [get_cells -quiet $instance/u_front.u_capture.u_clock_mux.*]
+        foreach pin [get_pins -quiet -of_objects $write_mux -filter "direction == input"] {
+            set sources [get_fanin -to $pin -flat -startpoints_only]
+            if {"core_clk" in [lmap source $sources {get_full_name $source}]} {
+                set_disable_timing $pin
+            }
+        }
+    }
+}
+
 set ::mode $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -30,15 +44,6 @@ set_propagated_clock [all_clocks]
 set async_delay $::async_delay
 
 if {$mode eq "func"} {
-    foreach instance $pod_instances {
-        set write_mux [get_cells -quiet $instance/u_front.u_capture.u_clock_mux.*]
-        foreach pin [get_pins -quiet -of_objects $write_mux -filter "direction == input"] {
-            set sources [get_fanin -to $pin -flat -startpoints_only]
-            if {"core_clk" in [lmap source $sources {get_full_name $source}]} {
-                set_disable_timing $pin
-            }
-        }
-    }
     foreach clock [get_clocks fwd_clk*] {
         set_max_delay $async_delay -ignore_clock_latency -from $clock -to [get_clocks core_clk]
         set_max_delay $async_delay -ignore_clock_latency -from [get_clocks core_clk] -to $clock
