@@ -113,16 +113,29 @@ export CTS_ARGS               = -root_buf BUFx24_ASAP7_75t_L \
 
 # The core clock mux is moved under its pin before the tree is built. The
 # tree builder reads a copy of the SRAM's view that states SRAM_LEAD ps of
-# insertion. It balances at SS, and the lead at FF comes out at a little
-# over half of it.
+# insertion. It balances at SS, and the lead at FF comes out at 40 to 55%
+# of it. At 58 ps the least lead at FF was 18 to 20 ps on the layouts built
+# at 800 ps; at 66 ps it is 26.9 ps, and the block's skew 89.6 ps.
 export CORE_CLOCK_PORT        = core_clk
 export CORE_CLOCK_MUX         = u_core_clock_mux.*
 export RING_CLOCK_MUX         = u_ring_clock_mux.*
 export RING_DELAY_CELL        = BUFx4_ASAP7_75t_L
 export SRAM_MASTER            = fakeram_256x64
 export SRAM_CLOCK_PIN         = clk
-export SRAM_LEAD              = 58
+export SRAM_LEAD              = 66
 export SRAM_TREE_LIB          = $(OBJECTS_DIR)/fakeram_256x64_tree.lib
+
+# Pod clock pins later than the earliest by more than POD_PIN_SKEW ps get
+# their driver sized among POD_PIN_BUFFERS (flow/scripts/top_tree.tcl)
+export POD_INSTANCES          = u_pod0 u_pod1 u_pod2 u_pod3
+export POD_CLOCK_PIN          = core_clk
+export POD_PIN_SKEW           = 5
+export POD_PIN_BUFFERS        = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# SRAMs with less lead than SRAM_LEAD_FLOOR ps at FF, on placement
+# estimates, get their gate's driver sized among the same buffers
+export SRAM_LEAD_FLOOR        = 26
 
 # Port budgets follow the trees, so the stock repair after the tree is left
 # out and the hook repairs once both modes have been read. The hook first
@@ -144,8 +157,13 @@ export POD_CLOCK_REPORT       = $(abspath $(TOP_DIR)../../build/ribble_pod/repor
 
 export HOLD_SLACK_MARGIN      = 5
 
-# Setup margin in ps that the Vt recovery after the global route repairs
-# keeps, on global route parasitics (flow/scripts/vt_recover.tcl)
+# After the global route repairs, hold cells on paths within the setup
+# distance are removed where hold keeps the margin (flow/scripts/hold_recover.tcl),
+# and the Vt recovery keeps a setup margin (flow/scripts/vt_recover.tcl), in ps
+# on global route parasitics
+export HOLD_RECOVER_SETUP_NEAR = 40
+export HOLD_RECOVER_MARGIN    = 10
+export HOLD_RECOVER_CELLS     = HB*
 export VT_RECOVER_MARGIN      = 20
 
 # Read again by the hold repair after detailed routing

@@ -17,7 +17,8 @@ CTS_SCRIPTS_ribble_sce       := flow/scripts/top_tree_setup.tcl flow/scripts/top
                                 scripts/top_sram_tree_lib.py flow/scripts/hold_cells.tcl \
                                 flow/scripts/scan_restitch.tcl
 ROUTE_SCRIPTS_ribble_sce     := flow/scripts/top_route_setup.tcl flow/scripts/top_modes.tcl \
-                                flow/scripts/hold_cells.tcl flow/scripts/vt_recover.tcl
+                                flow/scripts/hold_cells.tcl flow/scripts/vt_recover.tcl \
+                                flow/scripts/hold_recover.tcl
 SYNTH_MACRO_LIBS_ribble_sce   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # The layout variant that reports, checks, views and the hand-off read. The

@@ -17,9 +17,12 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.05
 
 # The flow's power recovery after the global route repairs reports power of
-# one scene, which fails with both modes loaded. SLVT cells that the repairs
-# did not need go back to LVT in its place.
+# one scene, which fails with both modes loaded. In its place, hold cells
+# that paths near their setup limit no longer need are removed, and SLVT
+# cells that the repairs did not need go back to LVT.
+source [file join [file dirname [info script]] hold_recover.tcl]
 source [file join [file dirname [info script]] vt_recover.tcl]
 proc ::recover_power_helper {} {
+    hold_recover $::env(HOLD_RECOVER_SETUP_NEAR) $::env(HOLD_RECOVER_MARGIN) $::env(HOLD_RECOVER_CELLS)
     vt_recover $::env(VT_RECOVER_MARGIN)
 }

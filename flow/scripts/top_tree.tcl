@@ -166,6 +166,109 @@ set_mode func
 utl::info FLW 970 [format "Ring tree delay: %d buffers, ring tree now %.1f ps" $added $ring_mean]
 
 # -----------------------------------------------------------------------------
+#  Pod clock pins balanced
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave one pod's leaf driver a size smaller than the
+# others', which clocked that pod 20 ps after them and took the block's skew
+# over 100 ps. A pod pin that arrives more than POD_PIN_SKEW ps after the
+# earliest gets its driver sized among the tree's buffers to the size that
+# brings it nearest to the earliest.
+proc pod_pin_arrivals {} {
+    set arrivals {}
+    foreach inst [get_cells $::env(POD_INSTANCES)] {
+        set pin [get_full_name $inst]/$::env(POD_CLOCK_PIN)
+        dict set arrivals $pin [lindex [clock_arrival $pin core_clk slow] 1]
+    }
+    return $arrivals
+}
+
+set arrivals [pod_pin_arrivals]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+dict for {pin arrival} $arrivals {
+    if {$arrival - $earliest <= $::env(POD_PIN_SKEW)} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set best [[$inst getMaster] getName]
+    set best_gap [expr {$arrival - $earliest}]
+    foreach master $::env(POD_PIN_BUFFERS) {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set gap [expr {abs([lindex [clock_arrival $pin core_clk slow] 1] - $earliest)}]
+        if {$gap < $best_gap} {
+            set best $master
+            set best_gap $gap
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 971 [format "Pod clock pin %s: %.1f ps after the earliest, driver %s now %s, %.1f ps apart" \
+                           $pin [expr {$arrival - $earliest}] [$inst getName] $best $best_gap]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+#  SRAM leads at the fast corner
+# -----------------------------------------------------------------------------
+
+# The tree builder can also drive an SRAM's clock gate from a BUFx4 leaf,
+# which clocked that SRAM about 15 ps after the others and left it 20 ps of
+# lead at FF. An SRAM whose lead at the fast corner is under SRAM_LEAD_FLOOR
+# ps gets the driver of its gate sized among the tree's buffers to the size
+# with the largest lead.
+proc sram_lead {inst} {
+    set sram [lindex [clock_arrival [$inst getName]/$::env(SRAM_CLOCK_PIN) core_clk fast] 1]
+    set earliest 1e9
+    foreach register [sram_input_registers $inst $::env(SRAM_CLOCK_PIN)] {
+        set latency [lindex [clock_arrival [$register getName]/CLK core_clk fast] 1]
+        set earliest [expr {min($earliest, $latency)}]
+    }
+    return [expr {$earliest - $sram}]
+}
+
+# The buffer that drives the clock gate in front of an SRAM
+proc sram_gate_driver {inst} {
+    set net [[$inst findITerm $::env(SRAM_CLOCK_PIN)] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[[$driver findITerm CLK] getNet] getFirstOutput]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    utl::error FLW 972 "No clock gate in front of SRAM [$inst getName]."
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+        continue
+    }
+    set lead [sram_lead $inst]
+    if {$lead >= $::env(SRAM_LEAD_FLOOR)} {
+        continue
+    }
+    set driver [[sram_gate_driver $inst] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set best [[$driver getMaster] getName]
+    set best_lead $lead
+    foreach master $::env(POD_PIN_BUFFERS) {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        set trial [sram_lead $inst]
+        if {$trial > $best_lead} {
+            set best $master
+            set best_lead $trial
+        }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 973 [format "SRAM %s: lead %.1f ps at the fast corner, gate driver %s now %s, lead %.1f ps" \
+                           [$inst getName] $lead [$driver getName] $best $best_lead]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
 #  Setup and hold in both modes
 # -----------------------------------------------------------------------------
 
