@@ -275,7 +275,23 @@ build-levels:
 # SIGNOFF_RECORD=--record writes the figures of the runs into runs/signoff.csv.
 SIGNOFF_RECORD            ?=
 
-.PHONY: signoff-run-pod-1250 signoff-run-top-1250
+.PHONY: signoff-run-pod-1250 signoff-run-top-1250 signoff-run-pods
+
+# Both grades' pod runs side by side, each on half the jobs. The tops run
+# one at a time, since each reads the pods' GDS into its own DRC.
+POD_SIGNOFF_JOBS          ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+
+signoff-run-pods:
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-pod SIGNOFF_JOBS=$(POD_SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff/ribble_pod.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-run-pod-1250 SIGNOFF_JOBS=$(POD_SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff/ribble_pod_1250.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff/ribble_pod.log $(BUILD)/signoff/ribble_pod_1250.log; \
+	exit $$status
 
 signoff-run-pod:
 	signoff run signoff/ribble_pod.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ribble_pod
@@ -326,9 +342,8 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 
 # Both levels are built from the RTL at the 1,250 MHz grade and signed off at
 # both grades, then the project's checks judge the same layouts.
-SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pod signoff-run-top signoff-run-pod-1250 \
-                             signoff-run-top-1250
-SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks check-top-floorplan \
+SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pods signoff-run-top signoff-run-top-1250
+SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks clocks-pod clocks-top check-top-floorplan \
                              check-abutted-ports check-pin-order check-gds-cells prove-top \
                              scan-shift-pod scan-shift-top xcheck latency unit
 

@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] .. flow scripts top_clock_nets.tc
 set stage  [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 set output $::env(REPORTS_DIR)/clock_report_$stage.txt
 set insertion_limit 590.0
-set skew_limit      100.0
 set lead_limit      20.0
 
 read_lef $::env(TECH_LEF)
@@ -172,13 +171,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {$worst_insertion > $insertion_limit} {
     lappend faults "insertion [format %.1f $worst_insertion] ps over $insertion_limit"
 }
-if {$worst_skew > $skew_limit} {
-    lappend faults "skew [format %.1f $worst_skew] ps over $skew_limit"
-}
+# The block's skew is judged by make flat-clocks on both levels' netlists and
+# extractions. Here a pod's sinks add the pod's insertion from its own
+# report, timed from its port's driving cell, which read up to 16 ps later
+# than the flat netlist at the top's stronger leaf drivers, so the skew of
+# this report is an estimate and only printed.
 if {$worst_lead < $lead_limit} {
     lappend faults "SRAM lead [format %.1f $worst_lead] ps under $lead_limit"
 }
-set summary [format "Core tree: insertion up to %.1f ps, skew %.1f ps, SRAM lead at least %.1f ps at %s" \
+set summary [format "Core tree: insertion up to %.1f ps, skew %.1f ps (estimate), SRAM lead at least %.1f ps at %s" \
                  $worst_insertion $worst_skew $worst_lead [lindex $::env(CORNERS) end]]
 puts $file ""
 puts $file $summary
