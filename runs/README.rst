@@ -45,6 +45,12 @@ E8    top      ECO, spaced nets  +98.7     0       +3.2   --       0     --     
 C5    all      clean sign-off    +64.7     0       +3.8   --       0     2,809/4,590 ``release_1_2.rst``
 C6    all      clean, compared   +64.7     0       +3.8   --       0     2,809/4,590 ``release_1_2.rst``
 A1    all      timing at 800 ps  -51.5     -883.1  +1.2   --       --    --          ``timing_800_release_1_2.rst``
+D1    both     route at 800 ps   +60.1     0       --     --       --    --          ``release_2_0_layout.rst``
+D2    top      Vt recovery       +33.3     0       +5.2   --       --    --          ``release_2_0_layout.rst``
+D3    both     pod grid          -3.5      -3.5    +5.0   --       --    --          ``release_2_0_layout.rst``
+D4    top      hold cells off    +13.0     0       --     --       --    --          ``release_2_0_layout.rst``
+D5-D7 top      clock trees       see rec.  --      --     --       --    --          ``release_2_0_layout.rst``
+D8    top      SRAM lead 66 ps   +26.3     0       +4.8   --       --    --          ``release_2_0_layout.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -99,3 +105,8 @@ runs at that period and the flat block with ``make flat-timing`` and ``make
 path-groups``, and sorted the failing and near ends by path group and cause
 (``timing_800_release_1_2.rst``). Its slacks are those of the flat block, at
 SS in mode func for setup and at FF for hold.
+
+Runs D1 to D8 laid both levels out at 800 ps, the period of the 1,250 MHz
+grade. Their WNS, TNS and hold are the flat block's at 800 ps where the
+record has them (D1 gives the top's final report), and ``release_2_0_layout.rst``
+records the changes, the pod's grid and the clock trees.
