@@ -194,3 +194,26 @@ touch and which section 2.1 finds to change no output in any cycle. No test
 can show it, so none was added to the patch. The draw of C5 holds no mutant
 of the new decode or of the new term of ``pending``, and ``mutants.csv``
 names the run ``force`` as the catching run of 13 of the 49 caught.
+
+6 Release 2.0
+=============
+
+Release 2.0 runs the locked testbench of release 1.2 on the folded RTL, at
+941.2 ps under ``ribble_pod`` and ``ribble_sce`` and at 800 ps under
+``ribble_pod_1250`` and ``ribble_sce_1250``. In run C7 each draw, read from
+its ``mutants.csv``, has the number, draw, verdict and change of every mutant
+of its level's draw in run C5 (only the catching run differs), at both
+periods. The results are given in the table below.
+
+=============== ================ ===================== ==========================
+Configuration   All              Control               Survivors
+=============== ================ ===================== ==========================
+ribble_pod      27 of 30         18 of 20              8, 10, 21, 96, 99
+ribble_pod_1250 27 of 30         18 of 20              8, 10, 21, 96, 99
+ribble_sce      30 of 30         19 of 20              101
+ribble_sce_1250 30 of 30         19 of 20              101
+=============== ================ ===================== ==========================
+
+The reasons of section 4 stand for each of them, since the folded RTL holds
+the same read side and synchronizers, and the faster period changes no cycle
+of the testbench. The testbench is locked, so no test was added.
