@@ -222,4 +222,9 @@ GR-5   low      The plan's budgets mixed the old period with Budgets of 913.0 an
 The reading found the following sound: the pod's drop scales to about 0.47%
 of its 0.5% share, two states per core cycle give 2.5 Gstate/s against the
 1.6 Gstate/s needed, the FIFO depth still covers the pointer round trip, and
-the testbench's run time scales to about 27 s of its 40 s.
+the testbench's run time scales to about 27 s of its 40 s. Two of these were
+measured otherwise. The pod's drop at the grade's activity was 0.620% on the
+first layout at 800 ps and 0.586% on release 1.2's pod, over the share, and
+the pod's grid was strengthened to 0.195% (runs D3 and C7,
+``runs/release_2_0_layout.rst``). The testbench's eleven runs took 35.3 s at
+the pod and 36.7 s at the top at 800 ps in C7, within the 40 s.
