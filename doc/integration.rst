@@ -14,9 +14,8 @@ the architecture and budgets are in the Ribble-SCE Specification.
 The block comes in two speed grades, with ``core_clk`` at 1,062.5 MHz
 (941.2 ps) and at 1,250 MHz (800.0 ps). Both grades use the same layout and
 views, and at the boundary they differ only in their constraints. The
-measured figures in these notes come from the layouts of earlier releases,
-with the run named at each table. The layouts of release 2.0 have not been
-measured yet.
+measured figures in these notes come from release 2.0's layouts in run C7,
+unless a table names another run.
 
 1 Hand-off Views
 ================
@@ -121,16 +120,17 @@ which gives the mean over the registers at the ports.
 =============================== ============== ============== =============
 Clock and sinks                 SS (ps)        FF (ps)        Sinks
 =============================== ============== ============== =============
-``core_clk``, top registers     476.0 - 498.3  291.2 - 307.8  5,155
-``core_clk``, pod registers     464.5 - 492.3  285.8 - 306.6  4 x 3,293
-``core_clk``, SRAM clock pins   418.4 - 434.3  259.6 - 271.7  32
-``fwd_clkk``, pod k registers   268.9 - 276.8  156.9 - 167.4  1,214 per pod
-``ring_clk``, ring node         538.5 (mean)   330.1 (mean)   at ports
+``core_clk``, top registers     445.3 - 470.6  269.2 - 292.0  5,155
+``core_clk``, pod registers     446.6 - 471.7  272.0 - 286.4  4 x 3,293
+``core_clk``, SRAM clock pins   382.0 - 404.0  237.7 - 251.8  32
+``fwd_clkk``, pod k registers   250.2 - 262.2  145.7 - 155.2  1,214 per pod
+``ring_clk``, ring node         565.8 (mean)   340.1 (mean)   at ports
 ``scan_clk``, every register    481.3 (mean)   304.7 (mean)   at ports
 =============================== ============== ============== =============
 
-The figures are those of run C3 (release 1.1). The scan figures are those of
-mode shift at WC and BC.
+The figures are those of run C7 (``make flat-clocks`` and ``make clocks-top``),
+which do not depend on the grade. The scan figures are those of mode shift at
+WC and BC in run C3 (release 1.1) and were not read again.
 
 Each SRAM's clock pin is driven by a clock gate of its own, an
 ``ICGx8DC_ASAP7_75t_L`` placed by the layout flow in place of the wrapper's
@@ -140,9 +140,9 @@ SRAM's ``ce_in`` and ``we_in`` are unchanged, so an SRAM behaves as before in
 every cycle in which it is accessed. At most eight SRAMs take a clock edge in
 a cycle of full capture, and none at idle. The SRAM clock pins are reached
 ahead of their pair's registers on purpose, so that their input hold is met
-with few delay cells: the lead is at least 51.7 ps at SS and 24.0 ps at FF
-(``make clocks-top`` on C3's layouts), against at least 20 ps at FF in the
-specification. The insertion to the SRAM clock pins includes the gate.
+with few delay cells: the lead is at least 26.9 ps at FF, 52.3 ps at SS for
+the same SRAM (``make clocks-top`` in run C7), against at least 20 ps at FF
+in the specification. The insertion to the SRAM clock pins includes the gate.
 
 3 Trigger Sequencer
 ===================
@@ -216,30 +216,28 @@ release 2.0 builds it from the RTL (Specification, section 3.5).
 6 Power
 =======
 
-The block's power at TT is given in the table below during sustained capture
-(all four pods at 800 MHz DDR, every state stored, random lanes), at idle
-(core and ring clocks running, no forwarded clock, ring frame or upload) and,
-where measured, averaged over the whole workload run, which is mostly
-configuration and upload. The SRAMs are given by their Liberty view and at
-3 mW each, as the specification's power budget takes them.
+The block's power at TT in both grades is given in the table below, during
+sustained capture (all four pods at 800 MHz DDR, every state stored, random
+lanes) and at idle (core and ring clocks running, no forwarded clock, ring
+frame or upload). The SRAMs are given by their Liberty view and at 3 mW each,
+as the specification's power budget takes them.
 
-=============================== ================ ================ ================
-Part (mW)                       Capture window   Idle             Whole run
-=============================== ================ ================ ================
-Each pod                        4.35             0.39             not measured
-Top's own cells                 9.44             1.72             not measured
-32 SRAMs, Liberty view          21.46            4.13             not measured
-32 SRAMs, at 3 mW each          96.0             96.0             96.0
-=============================== ================ ================ ================
+=============================== ============ ============ ============ ============
+Part (mW)                       Capture,     Idle,        Capture,     Idle,
+                                1,062.5 MHz  1,062.5 MHz  1,250 MHz    1,250 MHz
+=============================== ============ ============ ============ ============
+Each pod                        4.59         0.44         4.95         0.51
+Top's own cells                 9.23         1.62         10.93        1.88
+32 SRAMs, Liberty view          21.46        4.13         21.54        4.13
+32 SRAMs, at 3 mW each          96.0         96.0         96.0         96.0
+=============================== ============ ============ ============ ============
 
-The figures are those of run C3 (release 1.1), at TT and 1,062.5 MHz. The
-dynamic power of the core domain rises with the clock, by about 18% at 1,250
-MHz (Specification, section 10.6). The SRAMs' Liberty view counts an energy for
-each clock edge, and the SRAM clock gates pass an edge only in a cycle that
-accesses the SRAM, so at idle the SRAMs draw their leakage alone. The drop
-analysis still counts each SRAM at 3 mW, the specification's power budget,
-which is above the Liberty figure in every window. The whole run's average was
-not measured for release 1.1.
+The figures are those of run C7 and of ``make power-idle`` in C7's clone. The
+SRAMs' Liberty view counts an energy for each clock edge, and the SRAM clock
+gates pass an edge only in a cycle that accesses the SRAM, so at idle the
+SRAMs draw their leakage alone. The drop analysis still counts each SRAM at
+3 mW, the specification's power budget, which is above the Liberty figure in
+every window. The average over the whole workload run was not measured.
 
 The block's supplies are fed from an array of 81 VDD and 81 VSS bumps on M9,
 in a checkerboard of 20 um, so the bumps of each rail are 40 um apart, with

@@ -600,12 +600,14 @@ read side ahead of the status that hides it (section 2.4).
 The static drop shares are the same in both grades, 0.5% in the pod and 2.5%
 at the top. In release 1.2 the pod's drop at capture was 0.398% at
 1,062.5 MHz (run C5). The dynamic power of the core domain rises with the
-clock, by about 18% from 1,062.5 to 1,250 MHz, while the forwarded clocks and
-the leakage stay as they are, so about 0.47% is expected in the pod at
-1,250 MHz, inside its share. The top's 0.678% of run C5 scales to at most
-about 0.80%, because the drop analysis counts each SRAM at 3 mW at any clock.
-The drop of both levels is checked on the layout by the sign-off at the
-1,250 MHz grade.
+clock, by about 18% from 1,062.5 to 1,250 MHz, so about 0.47% was expected in
+the pod at 1,250 MHz. Measured at that grade's activity, release 1.2's pod
+dropped 0.586% and the first pod laid out at 800 ps 0.620%, at a row of
+output buffers under the north edge, 4 um from the nearest M6 strap. Release
+2.0's pod grid has M6 straps at a 5.12 um pitch, with a pair under that row,
+and M5 straps at 2.7 um, and drops 0.193% at 1,062.5 MHz and 0.195% at
+1,250 MHz. The top drops 0.726% and 0.829% (run C7), because the drop
+analysis counts each SRAM at 3 mW at any clock.
 
 10.7 Limits Independent of the Grade
 ------------------------------------
