@@ -149,3 +149,61 @@ and the extraction of the routed layout is faster than the estimate. Swapping
 all 684 back to LVT in memory on the routed top fails 72 ends by up to
 40.3 ps at SS, so the remaining cells are needed as a set. Release 1.2's top
 held 3,387 SLVT cells (11.3%), most on paths with over 100 ps to spare.
+
+4 Power
+=======
+
+The power at TT of both levels is given in the table below, in mW, at capture
+from C7's sign-off runs and at idle from ``make power-idle``, run in C7's
+clone after C7 on the same layouts. ``power-idle`` now runs the power check of
+all four configurations with ``-D window=idle``. The top's own cells are its
+power less its macros, and the SRAMs' Liberty power is the macros' power less
+the four pods and the 96 mW that the power budget takes for the SRAMs.
+
+================================== ============ ============ ============ ============
+Part                               Capture,     Idle,        Capture,     Idle,
+                                   1,062.5 MHz  1,062.5 MHz  1,250 MHz    1,250 MHz
+================================== ============ ============ ============ ============
+Pod                                4.590        0.441        4.949        0.514
+Top's own cells                    9.231        1.617        10.926       1.883
+32 SRAMs, Liberty                  21.458       4.125        21.539       4.125
+Block, with 96 mW for the SRAMs    145.047      103.506      148.261      104.065
+================================== ============ ============ ============ ============
+
+Each part lies inside the specification's targets (Specification, section 8)
+at both grades. At capture the top's own cells draw 18% more at 1,250 MHz and
+the pod 8% more, since its forwarded domain, which does not speed up, draws
+part of the pod's power. Release 1.2's figures at 1,250 MHz, from power-only
+sign-off runs at 800 ps on C5's layouts, are in the README's table of the
+release.
+
+5 Hand-off
+==========
+
+``make THREADS=4 handoff`` ran in C7's clone after C7 and ended with exit
+status 0. It wrote 31 files and the manifest, with one SDC for each grade,
+mode and corner, and read each SDC back at its own corner on the hand-off
+netlist, extraction and pod views. Every one came back 0.000 ps from the
+committed constraints at its grade's period:
+
+.. code-block:: text
+
+   grade  mode   corner        setup    written       hold    written    apart  verdict
+   1062   func   slow         40.595     40.595     15.173     15.173    0.000  pass
+   1062   func   fast        141.219    141.219      5.251      5.251    0.000  pass
+   1062   func   typical     119.752    119.752     10.311     10.311    0.000  pass
+   1062   shift  slow        610.313    610.313     15.173     15.173    0.000  pass
+   1062   shift  fast        695.990    695.990      5.251      5.251    0.000  pass
+   1062   shift  typical     664.695    664.695     10.311     10.311    0.000  pass
+   1250   func   slow         37.524     37.524     15.173     15.173    0.000  pass
+   1250   func   fast        141.219    141.219      5.251      5.251    0.000  pass
+   1250   func   typical     119.752    119.752     10.311     10.311    0.000  pass
+   1250   shift  slow        610.313    610.313     15.173     15.173    0.000  pass
+   1250   shift  fast        695.990    695.990      5.251      5.251    0.000  pass
+   1250   shift  typical     664.695    664.695     10.311     10.311    0.000  pass
+
+These slacks are the top's own, timed with the pods by their views. The four
+pods in the merged GDS matched the pod's own GDS in shapes, child instances
+and bounding box, and every standard cell of the hand-off GDS matched the
+kit's. The lane-skew report ``runs/lane_skew.txt`` was written again from
+C7's layouts with ``make flat-lane-skew LANE_REPORT_RUN=C7``.
