@@ -121,7 +121,12 @@ M6 at 5.12 um, M5 at 5.4 um              0.405%   +24.8      12
 M6 at 5.12 um, M5 at 2.7 um (kept)       0.195%   +22.4      12
 ======================================== ======== ========== =========
 
-The third grid was kept for its margin. The top was then laid out again on
+The third grid was kept for its margin. The pod's supply pins are its M6
+straps, so they moved with the grid, 12 pin shapes on each net in place of 11,
+which the top's grid reaches through M7, and the top's ``grid`` check passed
+in run C7. The signal pins, their
+sides and their order are unchanged (``make check-pin-order`` and
+``check-top-floorplan`` pass in run C7). The top was then laid out again on
 the new pod. Its flat setup at 800 ps fell to -3.5 ps on one ring-to-core
 crossing, the block skew rose to 103.7 ps and the least SRAM lead at FF was
 20.0 ps. The crossing carried four hold cells (section 5), and the skew came
