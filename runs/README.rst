@@ -51,6 +51,8 @@ D3    both     pod grid          -3.5      -3.5    +5.0   --       --    --     
 D4    top      hold cells off    +13.0     0       --     --       --    --          ``release_2_0_layout.rst``
 D5-D7 top      clock trees       see rec.  --      --     --       --    --          ``release_2_0_layout.rst``
 D8    top      SRAM lead 66 ps   +26.3     0       +4.8   --       --    --          ``release_2_0_layout.rst``
+C7    all      clean, 800 ps     +26.3     0       +4.0   --       0     2,833/4,495 ``release_2_0.rst``
+C8    all      clean, compared   +26.3     0       +4.0   --       0     2,833/4,495 ``release_2_0.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -110,3 +112,7 @@ Runs D1 to D8 laid both levels out at 800 ps, the period of the 1,250 MHz
 grade. Their WNS, TNS and hold are the flat block's at 800 ps where the
 record has them (D1 gives the top's final report), and ``release_2_0_layout.rst``
 records the changes, the pod's grid and the clock trees.
+
+Run C7 is the clean ``make signoff`` of release 2.0 with ``--record``, and C8
+repeats it from a fresh clone and compares the recorded figures. Their WNS is
+the flat block's at both grades, and their hold the top's sign-off at FF.

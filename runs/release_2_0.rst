@@ -207,3 +207,24 @@ pods in the merged GDS matched the pod's own GDS in shapes, child instances
 and bounding box, and every standard cell of the hand-off GDS matched the
 kit's. The lane-skew report ``runs/lane_skew.txt`` was written again from
 C7's layouts with ``make flat-lane-skew LANE_REPORT_RUN=C7``.
+
+6 Run C8
+========
+
+Run C8 repeated the clean build and sign-off from another fresh clone, of
+commit 77c4f0b, which holds C7's recorded figures, with ``make THREADS=8
+signoff`` and no ``--record``. It ran for 5,052 s and ended with exit status
+0, every step passing. Both levels' DEFs have the same SHA-256 as C7's, and
+every sign-off run compared all 19 of its recorded figures with C7's and found
+them equal:
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN ribble_sce_1250 (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off excerpts ``runs/signoff_ribble_pod.txt``,
+``signoff_ribble_pod_1250.txt``, ``signoff_ribble_sce.txt`` and
+``signoff_ribble_sce_1250.txt`` are C8's.
