@@ -228,3 +228,39 @@ them equal:
 The sign-off excerpts ``runs/signoff_ribble_pod.txt``,
 ``signoff_ribble_pod_1250.txt``, ``signoff_ribble_sce.txt`` and
 ``signoff_ribble_sce_1250.txt`` are C8's.
+
+7 Release Runs
+==============
+
+``signoff run --release``, which allows nothing open, ran on all four
+configurations in C7's clone after the hand-off, each with its own ``--out``
+(``build/signoff/NAME_release``). The runs of the 1,250 MHz grade were first
+started with 2 and 3 jobs beside the others, stopped after 55 and 40 minutes
+with every check up to ``drc`` passed, and run again with 5 and 9 jobs. The
+verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ribble_sce (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ribble_sce_1250 (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The pods are released at both grades. Each top fails only the two items that
+stay open in ``signoff/pending`` for the pins laid on the pods' pins, with the
+reports of section 1, and passes ``levels``, ``goals`` and ``record`` in the
+same run. Release 2.0 therefore hands off a signed-off pod in a block that is
+not signed off, for the reason the README gives in its section 2.
+
+8 Continuous Integration
+========================
+
+``.ci/run`` keeps the specification grade's lock, design, bench, coverage and
+mutant checks of both levels and adds the 1,250 MHz grade's lock, design and
+bench checks (the testbench at 800 ps), all four side by side. The early
+sign-off of the placed pod and of the top's netlist, and the pod's flow
+through placement, run at 800 ps. In a fresh clone with an empty ``HOME`` it
+passed 12 of 12 steps in 1,000 s at 280d178, with run C7 beside it, and 12 of
+12 in 981 s at c1c139a, with the release runs of section 7 beside it. The
+longest step is the top's function checks at 941.2 ps (716 s), with the
+pod's beside it (468 s) and the 1,250 MHz grade's checks (120 s each).
