@@ -37,7 +37,8 @@ SCAN_OUTPUTS_ribble_pod       := scan_out
 PROVE_STAGE_ribble_pod        := 3_place
 FLOORPLAN_SCRIPTS_ribble_pod  := flow/scripts/pod_pins.tcl flow/scripts/pod_pdn.tcl \
                                  flow/scripts/scan_swap.tcl
-PLACE_SCRIPTS_ribble_pod      := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl
+PLACE_SCRIPTS_ribble_pod      := flow/scripts/post_global_place.tcl flow/scripts/spare_cells.tcl \
+                                 flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl
 CTS_SCRIPTS_ribble_pod        := flow/scripts/pod_tree_setup.tcl flow/scripts/pod_tree.tcl \
                                  flow/scripts/pod_modes.tcl flow/scripts/pod_lane_delay.tcl \
                                  flow/scripts/pod_lane_timing.tcl flow/scripts/hold_cells.tcl \

@@ -76,7 +76,8 @@ set groups {
     {"core_clk to ring_clk"             func  setup {-from {clocks core_clk} -to {clocks ring_clk}} {}}
     {"P3 thresholds"                    func  setup {-to {cells {u_pod*/u_qualifier.threshold* u_pod*/u_qualifier.compare_*}}} {}}
     {"P3 skip count and decision"       func  setup {-to {cells {u_pod*/u_qualifier.skip* u_pod*/u_qualifier.p3_valid*
-                                                                 u_pod*/u_qualifier.lost_pending*}}} {}}
+                                                                 u_pod*/u_qualifier.lost_pending*
+                                                                 u_pod*/u_qualifier.slot*_record*}}} {}}
     {"P1 term compare"                  func  setup {-to {cells u_pod*/u_terms.g_state_data*}} {}}
     {"Acquisition sequence"             func  setup {-from {clocks core_clk} -to {cells g_acquisition*.u_acquisition.*}} {}}
     {"Upload control"                   func  setup {-from {cells {u_registers.* u_upload.*}} -to {cells u_upload.*}} {}}
@@ -86,6 +87,7 @@ set groups {
     {"Resets"                           {func shift} setup {-from {ports {core_rst_n ring_rst_n fwd_rst_n*}}} {}}
     {"up_tready, hold"                  func  hold  {-from {ports up_tready}} {}}
     {"Ring inputs, hold"                func  hold  {-from {ports ring_in_*}} {}}
+    {"Sequencer marks, hold"            func  hold  {-from {ports seq_mark*}} {}}
 }
 
 proc resolve {type patterns} {

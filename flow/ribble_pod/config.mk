@@ -68,7 +68,7 @@ export SCAN_NOT_LAST          = *.stage[0]*
 #  Placement
 # -----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL  = $(POD_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(POD_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(POD_SCRIPTS)/read_source_sdc.tcl
 export PRE_DETAIL_PLACE_TCL   = $(POD_SCRIPTS)/read_source_sdc.tcl
 export PLACE_DENSITY          = 0.66
@@ -77,6 +77,31 @@ export PLACE_DENSITY          = 0.66
 # padding in global placement spread it enough for global routing to end
 # without overflow.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+
+# -----------------------------------------------------------------------------
+#  Spare cells
+# -----------------------------------------------------------------------------
+
+# Spare groups for metal-only changes (flow/scripts/spare_cells.tcl), placed
+# so that every core_clk register lies within SPARE_RADIUS um of a group with
+# core_clk flops, which leaves room for the 20 um on the final layout. Two
+# groups with fwd_clk flops stand on the FIFO's write side, one beside the
+# write pointer and one beside the write side's reset synchronizer, and
+# their flops share those registers' clock net. No group stands in the
+# capture row.
+export SPARE_RADIUS           = 15
+export SPARE_DOMAINS          = core_clk:core_clk fwd_clk:$(FORWARDED_MUX)
+export SPARE_COVER            = core_clk
+export SPARE_BESIDE           = fwd_clk:u_front.u_capture.wr_*:1 \
+                                fwd_clk:u_front.u_capture.u_reset_sync.*:1
+export SPARE_KEEPOUT          = u_front.u_capture.rise_q* u_front.u_capture.fall_q*
+export SPARE_REACH            = 20
+
+# The FIFO's entry registers span the pod's width and the capture row is
+# fixed with gates only, so these fwd_clk registers lie beyond the reach of
+# the two write-side groups. The spare check reports them as exempt.
+export SPARE_REACH_EXEMPT     = fwd_clk:u_front.u_capture.g_entry* \
+                                fwd_clk:u_front.u_capture.rise_q* fwd_clk:u_front.u_capture.fall_q*
 
 # -----------------------------------------------------------------------------
 #  Clock trees

@@ -91,10 +91,23 @@ export PLACE_DENSITY          = 0.60
 # The write bus and the trigger merge cross the SRAM field, and the stock
 # placement stage buffers them for slew alone, so setup is repaired after
 # the resize step and the result legalized by detailed placement.
-export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(TOP_SCRIPTS)/read_source_sdc.tcl
 export POST_RESIZE_TCL        = $(TOP_SCRIPTS)/top_place_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/read_source_sdc.tcl
+
+# -----------------------------------------------------------------------------
+#  Spare cells
+# -----------------------------------------------------------------------------
+
+# Spare groups for metal-only changes (flow/scripts/spare_cells.tcl), placed
+# so that every core_clk and every ring_clk register lies within SPARE_RADIUS
+# um of a group with flops of its domain, which leaves room for the 30 um on
+# the final layout. The ring_clk groups cover the ring node's registers.
+export SPARE_RADIUS           = 25
+export SPARE_DOMAINS          = core_clk:$(CORE_CLOCK_MUX) ring_clk:$(RING_CLOCK_MUX)
+export SPARE_COVER            = core_clk ring_clk
+export SPARE_REACH            = 30
 
 # -----------------------------------------------------------------------------
 #  Clock trees

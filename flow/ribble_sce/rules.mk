@@ -10,7 +10,8 @@ TOP_POD_VIEWS                := $(wildcard $(addprefix $(BUILD)/ribble_pod/views
 FLOORPLAN_SCRIPTS_ribble_sce := flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl \
                                 flow/scripts/scan_swap.tcl flow/scripts/top_sram_gates.tcl \
                                 $(TOP_POD_VIEWS)
-PLACE_SCRIPTS_ribble_sce     := flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl \
+PLACE_SCRIPTS_ribble_sce     := flow/scripts/post_global_place.tcl flow/scripts/spare_cells.tcl \
+                                flow/scripts/scan_stitch.tcl flow/scripts/read_source_sdc.tcl \
                                 flow/scripts/top_place_repair.tcl
 CTS_SCRIPTS_ribble_sce       := flow/scripts/top_tree_setup.tcl flow/scripts/top_tree.tcl \
                                 flow/scripts/top_modes.tcl flow/scripts/top_clock_nets.tcl \
