@@ -54,6 +54,8 @@ SYNTH_BLACKBOXES_ribble_sce   := ribble_pod
 # Design rules first, since the tool rules read their per-design lists.
 include $(sort $(wildcard flow/*/rules.mk))
 include $(sort $(wildcard tools/*.mk))
+include flow/spare_map.mk
+include flow/spares.mk
 
 POD_RESULTS                   := $(call layout_results,ribble_pod)
 POD_REPORTS                   := $(call layout_reports,ribble_pod)
@@ -106,10 +108,11 @@ check-pod: report-pod
 equivalence-pod: report-pod
 	$(MAKE) --no-print-directory prove-ribble_pod
 
-# Both checks run even when the first fails, so one CI run shows all faults.
+# Every check runs even when an earlier one fails, so one CI run shows all faults.
 ci-pod:
 	@status=0; \
 	$(MAKE) --no-print-directory check-pod || status=1; \
+	$(MAKE) --no-print-directory check-spares-pod-placed || status=1; \
 	$(MAKE) --no-print-directory equivalence-pod || status=1; \
 	exit $$status
 

@@ -43,6 +43,8 @@ $(eval $(call handoff_copy,ribble_sce.v,$(TOP_RESULTS)/6_final.v,make finish-top
 $(eval $(call handoff_copy,ribble_pod.v,$(POD_RESULTS)/6_final.v,make finish-pod: write_verilog of the final report stage))
 $(eval $(call handoff_copy,ribble_sce.spef,$(TOP_RESULTS)/6_final.spef,make finish-top: extract_parasitics and write_spef of the final report stage))
 $(eval $(call handoff_copy,ribble_pod.spef,$(POD_RESULTS)/6_final.spef,make finish-pod: extract_parasitics and write_spef of the final report stage))
+$(eval $(call handoff_copy,ribble_pod_spares.csv,$(SPARE_MAP_POD),make spare-map-pod: scripts/spare_map.tcl))
+$(eval $(call handoff_copy,ribble_sce_spares.csv,$(SPARE_MAP_TOP),make spare-map-top: scripts/spare_map.tcl))
 
 HANDOFF_SDCS              := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
                                $(foreach corner,$(VIEW_CORNERS),ribble_sce_$(grade)_$(mode)_$(corner).sdc)))
@@ -82,7 +84,7 @@ handoff_session = { $(call timer_script,ribble_sce,flow/scripts/$(1).tcl) FLOW_V
 HANDOFF_VARIANT           ?= base
 
 handoff:
-	$(foreach target,views-pod-final views-top handoff-copy handoff-sdc handoff-check handoff-manifest,\
+	$(foreach target,views-pod-final views-top spare-map-pod spare-map-top handoff-copy handoff-sdc handoff-check handoff-manifest,\
 	  $(MAKE) --no-print-directory $(target) THREADS=$(HANDOFF_THREADS) TOP_VARIANT=$(HANDOFF_VARIANT) &&) true
 
 handoff-copy:

@@ -344,6 +344,7 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 # both grades, then the project's checks judge the same layouts.
 SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pods signoff-run-top signoff-run-top-1250
 SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks clocks-pod clocks-top check-top-floorplan \
+                             check-spares-pod check-spares-top path-groups \
                              check-abutted-ports check-pin-order check-gds-cells prove-top \
                              scan-shift-pod scan-shift-top xcheck latency unit
 

@@ -56,13 +56,20 @@ if {[file exists $spef]} {
 # -----------------------------------------------------------------------------
 
 # Latency of each register's active edge, late values. Clock gates are
-# no sinks and are left out.
+# no sinks and are left out. Spare flops are sinks like any other register,
+# and are noted by clock.
+set spare_flop {^spare_.+_g\d+_ff\d+$}
+set spare_sinks [dict create]
+
 proc register_latencies {clock scene} {
     set latencies {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[string match ICG* [get_property $cell ref_name]]} {
             continue
+        }
+        if {[regexp $::spare_flop [get_full_name $cell]]} {
+            dict set ::spare_sinks $clock [get_full_name $cell] 1
         }
         set edge [expr {[regexp {^(SDFL|DFFL)} [get_property $cell ref_name]] ? "fall" : "rise"}]
         set data_pin [regsub {/CLK$} [get_full_name $pin] {/D}]
@@ -88,5 +95,30 @@ foreach clock $clocks {
         puts $line
     }
 }
+
+# -----------------------------------------------------------------------------
+#  Spare flops
+# -----------------------------------------------------------------------------
+
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $spare_flop [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        incr spare_flops
+    }
+}
+set counted [dict create]
+set by_clock {}
+foreach clock $clocks {
+    set names [expr {[dict exists $spare_sinks $clock] ? [dict keys [dict get $spare_sinks $clock]] : {}}]
+    foreach name $names {
+        dict set counted $name 1
+    }
+    lappend by_clock "$clock [llength $names]"
+}
+set line "spare flops counted as sinks: [dict size $counted] of $spare_flops in the layout\
+          ([join $by_clock {, }])"
+puts $file ""
+puts $file $line
+puts $line
 close $file
 puts "Report: $output"

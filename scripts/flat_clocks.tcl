@@ -46,14 +46,21 @@ flat_read_parasitics
 
 # Late latency of each register's active edge with its pin, by group. Clock
 # gates are no sinks and are left out, and the SRAMs form a group of their own.
+# Spare flops are sinks like any other register, and are noted with their clock.
 set sram_master fakeram_256x64
+set spare_flop {^(?:(u_pod\d+)/)?spare_(.+)_g\d+_ff\d+$}
+set spare_sinks [dict create]
 
 proc register_latencies {clock} {
     set groups {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
         if {[string match ICG* $master] || $master eq $::sram_master} {
             continue
+        }
+        if {[regexp $::spare_flop [get_full_name $cell]]} {
+            dict lappend ::spare_sinks [get_full_name $cell] $clock
         }
         set edge [expr {[regexp {^(SDFL|DFFL)} $master] ? "fall" : "rise"}]
         set name [get_full_name $pin]
@@ -127,6 +134,75 @@ foreach pod {0 1 2 3} {
     judge fwd_clk$pod u_pod$pod $sinks $forwarded_insertion_limit ""
 }
 
+# -----------------------------------------------------------------------------
+#  Spare flops
+# -----------------------------------------------------------------------------
+
+# Every spare flop of both layouts must be a sink of its own domain's clock,
+# which for a pod's forwarded domain is that pod's fwd_clk. The ring clock has
+# no row in this report, so its spare flops are looked up among its registers
+# once the figures above are taken, on a clock defined for that alone.
+set spare_lines {}
+set spare_faults {}
+set measured 0
+set counted 0
+set elsewhere [dict create]
+set levels [dict create]
+foreach cell [get_cells -hierarchical -quiet spare_*] {
+    set name [get_full_name $cell]
+    if {![regexp $spare_flop $name -> instance domain]
+        || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        continue
+    }
+    dict incr levels [expr {$instance eq "" ? "top" : "pod"}]
+    set clock [expr {$instance ne "" && $domain eq "fwd_clk" ? "fwd_clk[string range $instance 5 end]" : $domain}]
+    if {$clock ne "core_clk" && ![string match fwd_clk? $clock]} {
+        dict lappend elsewhere $clock $name
+        continue
+    }
+    incr measured
+    if {[dict exists $spare_sinks $name] && $clock in [dict get $spare_sinks $name]} {
+        incr counted
+    } else {
+        lappend spare_faults "$name is no sink of $clock"
+    }
+}
+lappend spare_lines "spare flops counted as sinks: $counted of $measured on core_clk and fwd_clk0 to fwd_clk3"
+
+dict for {clock names} $elsewhere {
+    if {[get_ports -quiet $clock] eq ""} {
+        lappend spare_faults "[llength $names] spare flops of $clock, which has no port"
+        continue
+    }
+    create_clock -name $clock -period 1000 [get_ports $clock]
+    set registers [dict create]
+    foreach register [all_registers -clock $clock -cells] {
+        dict set registers [get_full_name $register] 1
+    }
+    set found 0
+    foreach name $names {
+        if {[dict exists $registers $name]} {
+            incr found
+        } else {
+            lappend spare_faults "$name is no register of $clock"
+        }
+    }
+    lappend spare_lines "spare flops of $clock, which has no row here: $found of [llength $names] on its tree"
+}
+
+foreach level {pod top} {
+    if {![dict exists $levels $level]} {
+        lappend spare_faults "no spare flops in the $level's netlist"
+    }
+}
+foreach fault [lrange $spare_faults 0 9] {
+    lappend spare_lines "FAIL $fault"
+}
+if {[llength $spare_faults] > 10} {
+    lappend spare_lines "FAIL and [expr {[llength $spare_faults] - 10}] more spare flops"
+}
+incr failed [llength $spare_faults]
+
 set header [format "%-9s %-7s %6s %9s %9s %9s %9s %9s %9s  %s" clock group sinks \
                 minimum mean maximum skew max_ins max_skew verdict]
 set file [open $output w]
@@ -141,6 +217,9 @@ foreach row $rows {
 }
 puts $file ""
 puts $file [join $extremes "\n"]
+puts $file ""
+puts $file [join $spare_lines "\n"]
+puts [join $spare_lines "\n"]
 close $file
 puts "Report: $output"
 

@@ -69,13 +69,21 @@ close $file
 # -----------------------------------------------------------------------------
 
 # Late latency of every clock pin of a clock in one scene, by kind of sink.
-# Clock gates are no sinks.
+# Clock gates are no sinks. Spare flops are registers like any other, and
+# are noted by clock.
+set spare_flop {^spare_.+_g\d+_ff\d+$}
+set spare_sinks [dict create]
+
 proc sink_latencies {clock scene} {
     set groups [dict create registers {} srams {} pods {}]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $master]} {
             continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[regexp $::spare_flop $cell]} {
+            dict set ::spare_sinks $clock $cell 1
         }
         set latency [lindex [clock_arrival [get_full_name $pin] $clock $scene] 1]
         if {$master eq $::env(SRAM_MASTER)} {
@@ -138,6 +146,31 @@ foreach clock $::env(REPORT_CLOCKS) {
 }
 
 # -----------------------------------------------------------------------------
+#  Spare flops
+# -----------------------------------------------------------------------------
+
+# The pods' spare flops are counted in the pod's own report.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $spare_flop [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        incr spare_flops
+    }
+}
+set counted [dict create]
+set by_clock {}
+foreach clock $::env(REPORT_CLOCKS) {
+    set names [expr {[dict exists $spare_sinks $clock] ? [dict keys [dict get $spare_sinks $clock]] : {}}]
+    foreach name $names {
+        dict set counted $name 1
+    }
+    lappend by_clock "$clock [llength $names]"
+}
+set spare_line "spare flops counted as sinks: [dict size $counted] of $spare_flops in the layout\
+                ([join $by_clock {, }])"
+puts $file ""
+puts $file $spare_line
+
+# -----------------------------------------------------------------------------
 #  SRAM lead
 # -----------------------------------------------------------------------------
 
@@ -187,6 +220,7 @@ foreach fault $faults {
     puts $file "FAIL $fault"
 }
 close $file
+puts $spare_line
 puts $summary
 puts "Report: $output"
 if {[llength $faults]} {
