@@ -103,10 +103,8 @@ export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/read_source_sdc.tcl
 # Spare groups for metal-only changes (flow/scripts/spare_cells.tcl), placed
 # so that every core_clk and every ring_clk register lies within SPARE_RADIUS
 # um of a group with flops of its domain, which leaves room for the 30 um on
-# the final layout. The ring_clk groups cover the ring node's registers. At
-# 25 um the farthest register read 28.9 um from the centre of its group's
-# legalized cells, so the cover is computed for 23.
-export SPARE_RADIUS           = 23
+# the final layout. The ring_clk groups cover the ring node's registers.
+export SPARE_RADIUS           = 25
 export SPARE_DOMAINS          = core_clk:$(CORE_CLOCK_MUX) ring_clk:$(RING_CLOCK_MUX)
 export SPARE_COVER            = core_clk ring_clk
 export SPARE_REACH            = 30
