@@ -17,3 +17,15 @@ spare-map-pod:
 spare-map-top:
 	$(call layout_script,ribble_sce,scripts/spare_map.tcl) FLOW_VARIANT=$(TOP_VARIANT) \
 	  LOG_DIR=$(dir $(SPARE_MAP_TOP))
+
+# Pictures of both final layouts with the spare groups coloured by domain
+SPARE_IMAGE_LEFS = $(KIT_LEF) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(KIT_DIR)/lef/fakeram_256x64.lef $(POD_VIEWS)/ribble_pod.lef
+
+.PHONY: image-spares
+
+image-spares:
+	python3 scripts/draw_spares.py --def $(POD_RESULTS)/6_final.def \
+	  $(foreach lef,$(SPARE_IMAGE_LEFS),--lef $(lef)) --out doc/images/ribble_pod_spares.png
+	python3 scripts/draw_spares.py --def $(TOP_RESULTS)/6_final.def \
+	  $(foreach lef,$(SPARE_IMAGE_LEFS),--lef $(lef)) --out doc/images/ribble_sce_spares.png
