@@ -228,3 +228,47 @@ first layout at 800 ps and 0.586% on release 1.2's pod, over the share, and
 the pod's grid was strengthened to 0.195% (runs D3 and C7,
 ``runs/release_2_0_layout.rst``). The testbench's eleven runs took 35.3 s at
 the pod and 36.7 s at the top at 800 ps in C7, within the 40 s.
+
+A reading of the plan for release 2.1, which adds spare cells for metal-only
+changes at both levels, with the kit's LEF and Liberty, found the cases given
+in the table below. C9 is the clean ``make signoff`` of release 2.1 with
+``--record`` and C10 the clean run that compares. The spare checks are
+``make check-spares-pod-placed`` in CI and ``make check-spares-pod`` and
+``make check-spares-top`` in ``make signoff``, each seen failing on the bad
+inputs of ``runs/spare_checks.rst``.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+SP-1   high     With no fwd_clk spare flop, a fix of the     Two groups in each pod with fwd_clk  spare checks of C9 and C10 (two
+                FIFO's write side that needs one more        flops on the write pointer's leaf,   fwd_clk groups, four flops, on
+                forwarded stage cannot be made in metal, and beside the write pointer and beside  ungated leaves); ``make
+                a core_clk spare would make an               the write side's reset synchronizer, flat-lane-skew`` in C9 and C10 and
+                unsynchronized crossing                      none in the capture row              the lane-skew report of the hand-off
+SP-2   high     A NAND2 through wires to a group 30 um away  Reach 20 um in the pod and 30 um at  reach of the spare checks on the
+                costs about 90 ps at SS, more than the tight the top on the final layout, groups  final layouts of C9 and C10; the
+                paths have at 800 ps                         placed for 15 and 25 um, and a table table of the Specification, section
+                                                             of each path group's slack and fit   11.3, from ``make path-groups`` of
+                                                                                                  C9 and ``scripts/spare_cost.py``
+SP-3   low      The plan gave ``seq_hit[111:0]`` and         Plan text corrected to [143:0] and   ``make check-pin-order`` against the
+                ``hit[27:0]``, the widths at 12 terms        [35:0]                               interface, C9 and C10
+SP-4   high     CI runs the pod only through global          CI holds count, mix, ties, outputs,  ``check-spares-pod-placed`` in CI;
+                placement, so a check there cannot see the   chains and reach on the placed pod,  ``check-spares-pod`` and
+                trees, and reach at placement drifts as      and ``make signoff`` holds reach,    ``check-spares-top`` in C9 and C10;
+                repair moves registers                       trees and chains on both final       faults in ``runs/spare_checks.rst``
+                                                             layouts
+SP-5   high     A top spare flop on a net that ends at a     Top spare flops on leaves balanced   ``pod_pin_net`` fault of the spare
+                pod's ``core_clk`` pin arrives about 250 ps  with the top's registers, never a    check; ``make flat-clocks`` in C9
+                early against the 100 ps block skew          pod-pin net, and the skew and        and C10, which counts every spare
+                                                             insertion scripts count them         flop as a sink
+====== ======== ============================================ ==================================== ====================================
+
+The reading found the following sound: the group count and area (about
+2.4 um2 a group, under 2% of a level's cell area), the room in the pair
+channels, the SLVT share, drop and clock power, tie cells without a load
+limit, and spare flops known one edge after reset and inert with ``scan_en``
+low, so that equivalence holds. Two of these were measured otherwise in
+part. The top's spare cells take 2.0% of its cell area, and the tree builder
+put some spare flops on leaves of their own, balanced with the registers
+(``runs/release_2_1_layout.rst``, section 3). The equivalence of the placed
+pod in CI and of the routed top in ``make prove-top`` passed with the spares.

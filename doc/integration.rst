@@ -44,6 +44,8 @@ File                                               Content                      
 ``ribble_sce_GRADE_MODE_CORNER.sdc``               stand-alone constraints, grades 1062 and       ``make handoff-sdc``
                                                    1250, modes func and shift, corners slow,
                                                    typical and fast
+``ribble_sce_spares.csv``                           spare-cell map of the top (section 10)         ``make spare-map-top``
+``ribble_pod_spares.csv``                           spare-cell map of the pod (section 10)         ``make spare-map-pod``
 ``checks/``                                        slack of the written SDCs read back, pods in   ``make handoff-check``
                                                    the merged GDS, its standard cells against
                                                    the kit's GDS
@@ -279,15 +281,14 @@ logic. The chain lengths of the final layouts are given in the table below.
 =============================== ============== =================================
 Chains                          Flops each     Order
 =============================== ============== =================================
-0 to 15 (four in each pod)      1,125 to 1,126 falling-edge flops first
-16 and 18                       1,312          falling-edge flops first
-17 and 19                       1,313          falling-edge flops first
+0 to 15 (four in each pod)      1,136 to 1,137 falling-edge flops first
+16 to 19                        1,332          falling-edge flops first
 =============================== ============== =================================
 
 Within that order, each chain is stitched again along the leaves of the clock
 tree once the tree is built, so that most scan links join two flops of one
-leaf. Chain 0 of each pod holds 1,125 flops and chains 1 to 3 hold 1,126
-(run C3).
+leaf. Chains 0 to 2 of each pod hold 1,136 flops and chain 3 holds 1,137
+(run C9). The spare flops of section 10 are links of these chains.
 
 With ``test_mode`` high, ``scan_clk`` (10 ns) clocks every register of the
 core and ring trees, and each pod clocks its forwarded domain from its
@@ -321,3 +322,54 @@ Pins, west to east             Slot                    Centre x (um)
 ============================== ======================= ======================
 
 All other pod pins lie on its north edge, with ``core_clk`` in the middle.
+
+10 Spare Cells and Metal-Only Changes
+=====================================
+
+Both levels hold spare groups in their base layers (Ribble-SCE
+Specification, section 11), 21 in the pod and 39 at the top. The hand-off
+lists every spare cell in ``ribble_pod_spares.csv`` and
+``ribble_sce_spares.csv``, written from the final databases, with the
+columns given in the table below.
+
+=================== ===========================================================
+Column              Content
+=================== ===========================================================
+instance, cell      instance name (``spare_<domain>_g<NN>_<kind><k>``) and master
+function, group     inverter, NAND2, NOR2, AOI22, OAI21, XOR2, buffer, scan flop,
+                    tie low or tie high, and the group
+x, y                lower-left corner and centre in um, in the level's own
+                    coordinates, and the orientation
+clock, domain       flops only, the leaf net at CLK and its clock
+chain, position     flops only, the scan chain by its ``scan_in`` index and the
+                    position in it, 1 next to ``scan_in``
+tie net             gates only, the group's tie net on the inputs
+=================== ===========================================================
+
+A metal-only change may alter the layers given in the table below. The cells,
+fill included, stay where they are, and so do the supply grid, the pins and
+the pod's abstract.
+
+======= ===================================== ===========================================
+Level   May change                            Must not change
+======= ===================================== ===========================================
+Pod     signal wires on M1 to M6, V0 to V5    M1 rails, M5 and M6 straps, the pins
+Top     signal wires on M1 to M7, V0 to V6    M1 rails, the M5 and M7 joins to the SRAMs
+                                              and pods, the M8 and M9 mesh, the pins
+======= ===================================== ===========================================
+
+A change takes the nearest group of the right domain from the map. A gate is
+used by cutting its inputs from the tie net and joining them to the
+functional nets, and by joining its output to the load. A flop is used by
+cutting D from the tie-low and joining it to the new logic. Its clock, SE
+and scan links stay, so the chains keep their length and order and the scan
+patterns change only in the captured value of that flop. The flop has QN
+only, so a true output takes an inverter of the group. The routed database
+is then changed by an incremental route of the touched nets, and the level
+is signed off again with its timing views and, for the pod, a new abstract.
+The cost of a spare gate in a path is about 44, 66 and 89 ps at SS for a
+group 10, 20 and 30 um away, and the Specification, section 11.3, tells for
+each path group at which distance a one-gate fix still fits at either grade.
+A fix of the FIFO's entry registers or of the capture row has no spare flop
+within reach and needs new base layers.
+

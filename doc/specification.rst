@@ -620,3 +620,160 @@ core period, and the layout must meet them as before. At 1,250 MHz the core
 side reads 2.5 Gstate/s against the 1.6 Gstate/s that a pod delivers, and the
 round trip of the FIFO's pointers is shorter than at 1,062.5 MHz, so the
 16-entry FIFO of section 1.2 still covers it.
+
+11 Spare Cells
+==============
+
+Both levels hold spare cells in their base layers, so that a logic fix of
+about one register and ten gates in any region can be made in the metal and
+via layers alone. The cells are grouped. Every group has the mix given in the
+table below, of LVT cells at x1, the drive that the logic cells of both levels
+use most. The buffer is BUFx2, since the library has no weaker one.
+
+============ ============ ======= ==================
+Function     Cell         Count   Inputs tied to
+============ ============ ======= ==================
+Inverter     INVx1        4       tie-low
+NAND2        NAND2x1      3       tie-high
+NOR2         NOR2x1       3       tie-low
+AOI22        AOI22x1      2       tie-high
+OAI21        OAI21x1      2       tie-low
+XOR2         XOR2x1       1       tie-low
+Buffer       BUFx2        2       tie-low
+Scan flop    SDFHx1       2       D on tie-low
+Tie low      TIELOx1      1
+Tie high     TIEHIx1      1
+============ ============ ======= ==================
+
+A group holds 21 cells in 2.36 um2. Gate outputs are left unconnected, and
+gates, tie cells and the tie nets are dont_touch, so repair neither removes
+nor resizes them. The spare flops are not dont_touch, because the tree
+builder cannot clock a fixed sink. Each has SE on ``scan_en``, SI and QN in a
+scan chain, and CLK on a leaf of the ungated tree of its domain, so a fix uses
+a flop without touching a tree or a chain. The flop has QN only, so a fix
+that needs true polarity takes an inverter of the same group.
+
+11.1 Domains and Places
+-----------------------
+
+The groups are inserted after global placement and before the scan chains
+are stitched, then legalized and set FIRM. Their places are computed from the
+placed registers of each domain by a greedy cover, in which each new group
+stands where it reaches the most registers not yet within the cover radius.
+The radius is 15 um in the pod and 25 um at the top, below the reach of
+20 and 30 um that the final layout must keep, because repair and
+legalization move registers after the insertion. The domains and counts are
+given in the table below.
+
+========== ========= ======= ============================================
+Level      Domain    Groups  Places
+========== ========= ======= ============================================
+Pod        core_clk  19      over the whole core
+Pod        fwd_clk   2       beside the FIFO's write pointer and beside
+                             the write side's reset synchronizer
+Top        core_clk  36      pair channels, the bands south of, between
+                             and north of the SRAM rows
+Top        ring_clk  3       beside the ring node
+========== ========= ======= ============================================
+
+No spare flop stands in the pod's capture row, which is fixed with gates
+only, and the group beside the reset synchronizer starts one row above it.
+The fwd_clk flops share the clock net of the write pointer before the tree
+is built. At the top no spare flop hangs on a net that ends at a pod's
+``core_clk`` pin, since those nets arrive about 250 ps before the top's
+registers. The tree builder puts most spare flops on a leaf with registers
+of their domain and the others on leaves of spare flops alone. Either leaf
+drives registers only and is balanced with the level's registers, and the
+insertion and skew figures of section 4.3 count every spare flop as a sink.
+
+11.2 Reach and Size
+-------------------
+
+The reach is the Manhattan distance from a register's centre to the centre of
+the nearest group with flops of its domain. It is read on the final layout of
+each level in run C9, as given in the table below.
+
+========== ========= ========= ========= ========== =======================
+Level      Domain    Registers Limit     Farthest   Registers beyond
+========== ========= ========= ========= ========== =======================
+Pod        core_clk  3,293     20 um     16.2 um    none
+Pod        fwd_clk   26        20 um     8.0 um     none
+Top        core_clk  5,155     30 um     28.9 um    none
+Top        ring_clk  101       30 um     23.6 um    none
+========== ========= ========= ========= ========== =======================
+
+The FIFO's 1,120 entry registers and the 68 capture registers of the capture
+row belong to fwd_clk too. The entry registers span the pod's width and the
+capture row is fixed with gates only, so they lie outside the reach of the two
+write-side groups: 693 of the 1,188 are farther than 20 um, the farthest at
+38.6 um. The spare check reports them as exempt. A fix of the FIFO's data
+side that needs a register must use a new base layer.
+
+The spare cells' count and area in run C9 are given in the table below.
+
+========== ====== ===== ========== =========== ============ ===========
+Level      Groups Cells Area (um2) Share of    Spare flops  of which
+                                   cell area   as sinks     domains
+========== ====== ===== ========== =========== ============ ===========
+Pod        21     441   49.6       1.7%        42           38 core, 4 fwd
+Top        39     819   92.1       2.0%        78           72 core, 6 ring
+========== ====== ===== ========== =========== ============ ===========
+
+11.3 Fixes Through a Spare Gate
+-------------------------------
+
+A fix that puts one spare gate into a path adds the gate, the wire to the group
+and back, and the load of that wire on the path's driver. The cost of a NAND2x1
+in a group d um away is given in the table below, derived from the SS Liberty
+with the wire of the placement estimates (32.3 ohm/um, 0.173 fF/um), an INVx1
+driver at 20 ps input slew and a NAND2x1 input as the load
+(``scripts/spare_cost.py``).
+
+====== ========== ========= ========= =========
+d      Driver     NAND2x1   Wires     Total
+====== ========== ========= ========= =========
+10 um  11.3 ps    31.3 ps   1.2 ps    43.7 ps
+20 um  18.0 ps    44.3 ps   3.5 ps    65.8 ps
+30 um  24.6 ps    57.8 ps   6.9 ps    89.3 ps
+====== ========== ========= ========= =========
+
+On M2's resistance (46.2 ohm/um) the totals are 45.6 ps at 10 um and 96.6 ps
+at 30 um. The table below gives, for each path group of ``make path-groups``,
+its worst setup slack at SS in the flat timing of the clean run C9 at both
+grades, and the group distances at which a one-gate fix on that path still
+fits into the slack.
+
+.. Generated by scripts/spare_cost.py --path-groups from the flat path group
+   reports at SS in mode func of both grades of run C9
+
+============================= =========== ============= ========= =============
+Path group                    1,062.5 MHz Fits at       1,250 MHz Fits at
+============================= =========== ============= ========= =============
+up_tready to upload registers +100.6 ps   10, 20, 30 um +20.1 ps  none
+P2 hits to seq_hit            +91.8 ps    10, 20, 30 um +32.5 ps  none
+P4 write bus to P5 registers  +159.0 ps   10, 20, 30 um +22.0 ps  none
+Clock gates, top              +160.5 ps   10, 20, 30 um +43.1 ps  none
+Clock gates, pods             +339.6 ps   10, 20, 30 um +202.7 ps 10, 20, 30 um
+Into SRAM pins                +183.7 ps   10, 20, 30 um +46.8 ps  10 um
+ring_clk to core_clk          +40.0 ps    none          +40.0 ps  none
+core_clk to ring_clk          +496.6 ps   10, 20, 30 um +496.6 ps 10, 20, 30 um
+P3 thresholds                 +221.7 ps   10, 20, 30 um +84.7 ps  10, 20 um
+P3 skip count and decision    +173.5 ps   10, 20, 30 um +36.5 ps  none
+P1 term compare               +216.2 ps   10, 20, 30 um +79.2 ps  10, 20 um
+Acquisition sequence          +165.8 ps   10, 20, 30 um +79.3 ps  10, 20 um
+Upload control                +174.4 ps   10, 20, 30 um +37.5 ps  none
+Reset synchronizer outputs    +192.3 ps   10, 20, 30 um +55.4 ps  10 um
+Pod FIFO crossings            +351.9 ps   10, 20, 30 um +351.9 ps 10, 20, 30 um
+Scan ports, static            +285.3 ps   10, 20, 30 um +285.3 ps 10, 20, 30 um
+Resets                        +320.3 ps   10, 20, 30 um +320.3 ps 10, 20, 30 um
+============================= =========== ============= ========= =============
+
+At 1,062.5 MHz a one-gate fix fits at 30 um in every group but the
+ring-to-core crossing, whose bound of 800 ps is the same in both grades. At
+1,250 MHz it fits at 20 um in the P3 thresholds, the P1 term compare and the
+acquisition sequence, at 10 um into the SRAM pins and behind the reset
+synchronizers, and in none of the tight groups (``up_tready``, the term-hit
+outputs, the write bus into P5, the top's clock gates, the P3 skip count and
+the upload control). A fix there at 1,250 MHz must shorten the path elsewhere
+or is made for the 1,062.5 MHz grade only. The worst path of a group sets its
+figure, so other paths of the group may have more room.

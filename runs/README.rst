@@ -53,6 +53,14 @@ D5-D7 top      clock trees       see rec.  --      --     --       --    --     
 D8    top      SRAM lead 66 ps   +26.3     0       +4.8   --       --    --          ``release_2_0_layout.rst``
 C7    all      clean, 800 ps     +26.3     0       +4.0   --       0     2,833/4,495 ``release_2_0.rst``
 C8    all      clean, compared   +26.3     0       +4.0   --       0     2,833/4,495 ``release_2_0.rst``
+F1    pod      spares, route     +30.1     0       +5.1   --       0     --          ``release_2_1_layout.rst``
+F2    both     spares, route     +20.1     0       +0.9   2/3 tr.  0     2,867/4,714 ``release_2_1_layout.rst``
+F3    top      cover at 23 um    stopped   --      --     --       --    --          ``release_2_1_layout.rst``
+F4    top      cover at 25 um    +13.7     0       +5.2   2 tr.    0     4,714       ``release_2_1_layout.rst``
+G1    pod      sign-off of F2    +40.8     0       +4.5   --       0     2,867       ``release_2_1_layout.rst``
+G2    top      sign-off of F2    +20.0     0       +1.8   --       0     4,714       ``release_2_1_layout.rst``
+C9    all      clean, spares     +20.1     0       +1.8   --       0     2,867/4,714 ``release_2_1.rst``
+C10   all      clean, compared   @C10_WNS@     0       @C10_HOLD@   --       0     2,867/4,714 ``release_2_1.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -116,3 +124,14 @@ records the changes, the pod's grid and the clock trees.
 Run C7 is the clean ``make signoff`` of release 2.0 with ``--record``, and C8
 repeats it from a fresh clone and compares the recorded figures. Their WNS is
 the flat block's at both grades, and their hold the top's sign-off at FF.
+
+Release 2.1 adds spare groups to both levels. Runs F1 to F4 laid them out at
+800 ps, with the flow's final reports and the flat timing at 800 ps as WNS
+and hold (F2 gives the flat block's, F1 and F4 the level's own), and runs G1
+and G2 read F2's layouts with the sign-off command at 1,250 MHz
+(``release_2_1_layout.rst``). The spare checks and their faults are recorded
+in ``spare_checks.rst``. Run C9 is the clean ``make signoff`` of release 2.1
+with ``--record``, and C10 repeats it from a fresh clone and compares the
+recorded figures. Their WNS is the flat block's at 800 ps and their hold the
+top's sign-off at FF.
+

@@ -132,10 +132,9 @@ In the pod these are 16 flops on three leaves (``clknet_leaf_9_core_clk`` with
 7, ``clknet_leaf_11_core_clk`` with 5, ``clknet_leaf_23_core_clk`` with 4). At
 the top they are 17 flops on ten leaves of ``_08074_``, five of which carry a
 single spare flop. Both fwd_clk groups and all ring_clk flops share leaves
-with functional registers. Where the ungated tree's other sinks nearby are
-clock gates, the tree builder clusters the spare flops on their own leaf,
-balanced with the registers, and every one of those flops arrives within its
-domain's range at both corners. Such a leaf is at the register level of the
+with functional registers. The tree builder clustered the other spare flops
+on leaves of their own, balanced with the registers, and every one of those
+flops arrives within its domain's range at both corners. Such a leaf is at the register level of the
 ungated tree, so the rule was changed to ask for a register-level leaf: a
 net whose loads are all register clock pins. A flop moved onto a net that
 feeds a clock gate fails it (``gate_level_leaf`` in section 4). With that
@@ -192,7 +191,29 @@ at slow against 208.5 to 224.5 ps). At the
 pod, deleting ``spare_core_clk_g07`` leaves every register within 20 um of
 another group, so only the numbering fails there.
 
-5 Open Items
+5 Clock Sinks and the Map
+=========================
+
+``make flat-clocks`` now fails when a spare flop of either level is not a
+sink of its own domain's clock, or when a level has no spare flop, and the
+clock reports of both levels print how many spare flops they counted. On the
+layouts of section 3 they printed:
+
+.. code-block:: text
+
+   spare flops counted as sinks: 240 of 240 on core_clk and fwd_clk0 to fwd_clk3
+   spare flops of ring_clk, which has no row here: 6 of 6 on its tree
+
+A scratch copy of ``scripts/flat_clocks.tcl`` that skips
+``u_pod2/spare_core_clk_g03_ff1`` as a sink and hides
+``spare_ring_clk_g01_ff0`` from ``ring_clk``'s registers printed ``239 of
+240`` and ``5 of 6`` with a FAIL line for each flop, and exited with status
+1. The spare-cell map (``scripts/spare_map.tcl``) stops when a chain is
+broken. On a copy of the pod with the QN of ``spare_core_clk_g05_ff1`` cut it
+stopped with ``FLW-0962 ... chain 3 ends at spare_core_clk_g05_ff1, which has
+no QN net``, exit status 2, and wrote no map.
+
+6 Open Items
 ============
 
 At the top the farthest core_clk register lay 28.9 um from a group on both

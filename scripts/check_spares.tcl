@@ -550,9 +550,8 @@ foreach key [lsort -dictionary [dict keys $groups]] {
                 fault "$prefix: $flop/CLK on [$clock getName] from [expr {$root eq "" ? "no root" : $root}], not the $domain root [dict get $roots $domain]"
             }
             # Before the tree the flop must share the registers' clock net.
-            # On the final layout its net must be a register-level leaf: the
-            # tree builder gives spares a leaf of their own where the other
-            # sinks of the ungated tree nearby are clock gates, and their
+            # On the final layout its net must be a register-level leaf. The
+            # tree builder gives some spares a leaf of their own, and their
             # arrival is judged against the registers' below.
             if {$stage eq "6_final"} {
                 set others {}
