@@ -198,7 +198,37 @@ by 27% against release 2.0, and at idle the top's 78 spare flops draw
 5 Hand-off
 ==========
 
-@HANDOFF@
+``make THREADS=4 handoff`` ran in C9's clone after C9 and wrote 33 files,
+the views of release 2.0 and the spare-cell maps of both levels
+(``ribble_pod_spares.csv`` and ``ribble_sce_spares.csv``, 441 and 819 rows),
+with one SDC for each grade, mode and corner. It read each SDC back at its
+own corner on the hand-off netlist, extraction and pod views, and every one
+came back 0.000 ps from the committed constraints at its grade's period:
+
+.. code-block:: text
+
+   grade  mode   corner        setup    written       hold    written    apart  verdict
+   1062   func   slow         46.261     46.261     13.348     13.348    0.000  pass
+   1062   func   fast        143.058    143.058      3.218      3.218    0.000  pass
+   1062   func   typical     123.841    123.841      8.098      8.098    0.000  pass
+   1062   shift  slow        566.074    566.074     13.348     13.348    0.000  pass
+   1062   shift  fast        684.258    684.258      5.184      5.184    0.000  pass
+   1062   shift  typical     641.354    641.354      9.903      9.903    0.000  pass
+   1250   func   slow         20.274     20.274     13.348     13.348    0.000  pass
+   1250   func   fast        143.058    143.058      3.218      3.218    0.000  pass
+   1250   func   typical     123.841    123.841      8.098      8.098    0.000  pass
+   1250   shift  slow        566.074    566.074     13.348     13.348    0.000  pass
+   1250   shift  fast        684.258    684.258      5.184      5.184    0.000  pass
+   1250   shift  typical     641.354    641.354      9.903      9.903    0.000  pass
+
+These slacks are the top's own, timed with the pods by their views. The four
+pods in the merged GDS matched the pod's own GDS in shapes, child instances
+and bounding box, and every standard cell of the hand-off GDS matched the
+kit's. The GDS cell check of the hand-off failed on the two repeated patch
+rectangles of section 1, as in C9, so ``make handoff`` stopped before its
+manifest, and ``make handoff-manifest`` then wrote ``MANIFEST.txt`` with the
+hashes of all files. The lane-skew report ``runs/lane_skew.txt`` was written
+again from C9's layouts with ``make flat-lane-skew LANE_REPORT_RUN=C9``.
 
 6 Run C10
 =========

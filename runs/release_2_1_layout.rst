@@ -102,14 +102,20 @@ Flat hold at FF              +4.8          +0.9       ``seq_mark[3]`` to an acqu
                                                       block's mean clock arrival
 Top setup, flow              +26.3         +13.7      the same ``up_tready`` path with the pods
                                                       as timing views
+Top hold at FF, sign-off     +4.0          +1.8       ``seq_mark[6]`` to an acquisition mark
+                                                      register, with the sign-off's 5% OCV
 Block skew at SS             89.6          91.9       SRAM clock pins (363.7 ps) against a pod
                                                       register (455.6 ps)
 Hold cells, top              789           1,096      hold repair after the tree, where the spare
                                                       groups moved the registers
 ============================ ============= ========== ===========================================
 
-The flat hold at FF fell by 3.9 ps, and the flat setup at 1,250 MHz by
-6.2 ps. Both still meet, and no other figure moved by more than a few ps.
+The flat hold at FF fell by 3.9 ps, the top's hold at FF by 2.2 ps and the
+flat setup at 1,250 MHz by 6.2 ps. All still meet. The flow repairs hold to a
+5 ps margin in its own timing, which reads +5.2 ps at FF on the top, and the
+``seq_mark`` inputs' port budgets leave the rest. The hold cells on the
+``up_tready`` port path, which take part of its setup at 800 ps, come from
+the same repair. No other figure moved by more than a few ps.
 The sign-off command's own figures of the clean run are given in
 ``release_2_1.rst``.
 
@@ -127,4 +133,12 @@ check but ``record``, which compares with release 2.0's recorded figures:
 
 The excepted endpoints were not traced further. The pod's setup
 was +87.0 ps at 1,062.5 MHz and +40.8 ps at 1,250 MHz, and its hold +4.5 ps,
-against +77.4, +39.3 and +4.4 ps in release 2.0.
+against +77.4, +39.3 and +4.4 ps in release 2.0. G2 on the top under
+``ribble_sce_1250`` was open on the two 'tool:' rows with the same reports as
+release 2.0's, failed ``levels`` because G1's pod runs had failed ``record``,
+and failed ``record`` on the cell area (4,714 against 4,494.9 um2), the
+excepted endpoints (568 against 562) and the setup slack (+20.0 against
++44.9 ps), all of which the spare groups changed. Its hold slack at FF was
++1.8 ps. Every other check passed, ``equiv``, ``rtl``, ``structure``,
+``crossings`` and ``lvs`` among them. The clean run C9 was started while
+G1's last checks ran, and G2 ran beside it.
