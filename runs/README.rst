@@ -60,7 +60,7 @@ F4    top      cover at 25 um    +13.7     0       +5.2   2 tr.    0     4,714  
 G1    pod      sign-off of F2    +40.8     0       +4.5   --       0     2,867       ``release_2_1_layout.rst``
 G2    top      sign-off of F2    +20.0     0       +1.8   --       0     4,714       ``release_2_1_layout.rst``
 C9    all      clean, spares     +20.1     0       +1.8   --       0     2,867/4,714 ``release_2_1.rst``
-C10   all      clean, compared   @C10_WNS@     0       @C10_HOLD@   --       0     2,867/4,714 ``release_2_1.rst``
+C10   all      clean, compared   +20.1     0       +1.8   --       0     2,867/4,714 ``release_2_1.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing

@@ -233,7 +233,30 @@ again from C9's layouts with ``make flat-lane-skew LANE_REPORT_RUN=C9``.
 6 Run C10
 =========
 
-@C10@
+Run C10 repeated the clean build and sign-off from another fresh clone, of
+commit c1a038a, which holds C9's recorded figures, with ``make THREADS=8
+signoff`` and no ``--record``. It ran for 5,732 s, with the pods' release
+runs and the first top's release run of section 7 beside it, and ended with
+exit status 2 on the same single step as C9, ``check-gds-cells``, every other
+step passing. Both levels' DEFs have the same SHA-256 as C9's, the flat
+timing, lane skew and clock tree reports are equal to C9's, and every
+sign-off run compared all of its recorded figures with C9's and found them
+equal:
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN ribble_sce_1250 (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The testbench's eleven runs took 37.3 s and 38.8 s at the pod and 29.7 s
+and 37.0 s at the top, at 1,062.5 and 1,250 MHz, within the 40 s. In C9 the
+top's runs under ``ribble_sce_1250`` had taken 40.3 s in all, with run G2,
+the CI run and the idle power runs sharing the machine, so that figure
+depends on the load beside it. The sign-off excerpts
+``runs/signoff_ribble_pod.txt``, ``signoff_ribble_pod_1250.txt``,
+``signoff_ribble_sce.txt`` and ``signoff_ribble_sce_1250.txt`` are C10's.
 
 7 Release Runs
 ==============
