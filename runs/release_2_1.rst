@@ -261,12 +261,29 @@ depends on the load beside it. The sign-off excerpts
 7 Release Runs
 ==============
 
-@RELEASE@
+``signoff run --release``, which allows nothing open, ran on all four
+configurations in C9's clone after the hand-off, each with its own ``--out``
+(``build/signoff/NAME_release``), the pods with 3 jobs each and the tops with
+6 and 5, beside run C10. The verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ribble_sce (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ribble_sce_1250 (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The pods are released at both grades. Each top fails only the two items that
+stay open in ``signoff/pending`` for the pins laid on the pods' pins, with the
+reports of section 1, and passes ``levels``, ``goals`` and ``record`` in the
+same run. Release 2.1 therefore hands off a signed-off pod in a block that is
+not signed off, for the reason the README gives in its section 2.
 
 8 Continuous Integration
 ========================
 
 ``.ci/run`` now also holds the spare groups of the placed pod in its pod
 flow step. In a fresh clone of d113dfe with an empty ``HOME`` it passed 12 of
-12 steps in 926 s, with run C9 beside it. The pod flow step with its spare
-check took 95 s.
+12 steps in 926 s, with run C9 beside it, and in a fresh clone of 609e07b 12
+of 12 in 1,018 s, with the top's release run beside it. The pod flow step
+with its spare check took 95 s in both.
