@@ -52,7 +52,10 @@ top's placement repair ended with 136 failing ends, all of them lane ends that
 miss through the pod's timing view with ideal clocks, as in release 2.0, and
 every ``core_clk`` end met. Global routing ended with 3 tracks over on 3
 gcell edges in the pod and 2 on 2 at the top, none short of tracks, and
-detailed routing of both levels with no violation.
+detailed routing of both levels with no violation. Congestion was read from
+the global router's overflow report, and no congestion map was drawn. The
+pictures of the final layouts, with the spare groups coloured by domain, are
+``doc/images/ribble_pod_spares.png`` and ``ribble_sce_spares.png``.
 
 3 Spare Groups
 ==============
