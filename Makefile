@@ -112,7 +112,7 @@ equivalence-pod: report-pod
 ci-pod:
 	@status=0; \
 	$(MAKE) --no-print-directory check-pod || status=1; \
-	$(MAKE) --no-print-directory check-spares-pod-placed || status=1; \
+	$(MAKE) --no-print-directory check-spares-pod-placed-ci || status=1; \
 	$(MAKE) --no-print-directory equivalence-pod || status=1; \
 	exit $$status
 

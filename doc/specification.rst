@@ -703,11 +703,12 @@ Top        ring_clk  101       30 um     23.6 um    none
 ========== ========= ========= ========= ========== =======================
 
 The FIFO's 1,120 entry registers and the 68 capture registers of the capture
-row belong to fwd_clk too. The entry registers span the pod's width and the
-capture row is fixed with gates only, so they lie outside the reach of the two
-write-side groups: 693 of the 1,188 are farther than 20 um, the farthest at
-38.6 um. The spare check reports them as exempt. A fix of the FIFO's data
-side that needs a register must use a new base layer.
+row belong to fwd_clk too, and they miss the reach. One or two write-side
+groups of fwd_clk cannot reach the entry registers and the capture registers,
+which spread over the pod's width, and the capture row is fixed with gates
+only. On the final layout 693 of the 1,188 are farther than 20 um, the
+farthest at 38.6 um, and the spare check fails on them. A fix of the FIFO's
+data side that needs a register must use a new base layer.
 
 The spare cells' count and area in run C9 are given in the table below.
 

@@ -227,3 +227,136 @@ tree is built one net feeds the pods and every core_clk register. The top's
 placed layout passed every other rule in a run of the script outside these
 targets. ``check-spares-pod-placed`` runs in CI's pod flow step, and
 ``check-spares-pod`` and ``check-spares-top`` in ``make signoff``.
+
+7 Used Spares and the Pod's fwd_clk Reach
+=========================================
+
+Release 2.2 is a metal-only change of release 2.1's routed top that uses some
+of the top's core_clk spares. The check now takes a list of the used spares
+in ``SPARE_USED``, one line each of the form
+``instance<TAB>master<TAB>use``, with ``#`` starting a comment line. The
+setting is empty by default, and then every spare is unused, as in release
+2.1. ``check-spares-top`` passes ``SPARE_USED`` on, and the pod's targets
+clear it, so that a list given on the command line never reaches the pod.
+The runs below were made on 27 December 2026 between 00:01 and 00:06 UTC, on
+the work tree at commit fdf468f with the check files uncommitted, each on a
+scratch copy of the build's layouts through ``SPARE_DIR``.
+
+7.1 Rules for Listed Spares
+---------------------------
+
+Every listed instance must exist as a cell of a spare group with the master
+that the list gives, and must be placed. A listed spare is exempt from the
+rules of unused spares given in the table below, and every other rule of
+section 2 holds for it. A spare that is not listed is held to every rule of
+section 2 as before. Once a list is given, a fault of those rules on a spare
+that is not listed ends in ``used but not listed``.
+
+============== ======================================= ==========================
+Rule           Unused spare                            Listed spare
+============== ======================================= ==========================
+Inputs         on the group's tie nets                 connected
+Outputs        no load                                 any load
+Flop D         on the group's ``_lo`` net              connected
+Tie nets       reach only cells of the group           the listed tie cell's net
+                                                       may reach other cells
+============== ======================================= ==========================
+
+The reach is taken to the centres of the groups that still hold an unused
+flop of the domain, with the same limits. The group table gives the count of
+used and unused cells of each group, and a domain whose groups all have
+their flops used fails. A list line that does not read stops the check with
+``cannot run``.
+
+7.2 The Pod's fwd_clk Reach
+---------------------------
+
+The FIFO entry and capture registers of fwd_clk were exempt from the reach
+in section 3. They are now a miss of the specification's reach. The setting
+that names them is renamed ``SPARE_REACH_APART``, and its registers keep the
+report line of their own, so the figures stay comparable, but a FAIL line
+follows it whenever one of them lies beyond the reach. The line of the final
+pod changed as follows:
+
+.. code-block:: text
+
+   before:
+     fwd_clk   exempt: 1188 registers (...), 693 beyond reach, farthest 38.6 um at u_front.u_capture.rise_q\[28\]$_DFF_P_; exempt, not failed
+   after:
+     fwd_clk   apart: 1188 registers (...), 693 beyond reach, farthest 38.6 um at u_front.u_capture.rise_q\[28\]$_DFF_P_
+   FAIL reach fwd_clk apart: 693 of 1188 registers beyond 20.0 um of a fwd_clk group, farthest u_front.u_capture.rise_q\[28\]$_DFF_P_ at 38.6 um, a miss of the specification's reach
+
+The miss stands in ``signoff/pending`` under ``check-spares-pod``. The
+verdicts on the build's layouts before and after the change are given in the
+table below. Apart from the two new columns of the group table and the lines
+above, the reports are equal to those of section 3.
+
+========== ========= ============================== ==========================
+Level      Stage     Before                         After
+========== ========= ============================== ==========================
+pod        3_place   PASS                           FAIL, 1 (692 at 38.4 um)
+pod        6_final   PASS                           FAIL, 1 (693 at 38.6 um)
+top        6_final   PASS                           PASS
+========== ========= ============================== ==========================
+
+7.3 A Used Gate on the Top
+--------------------------
+
+The fault ``used`` of ``scripts/spare_check_faults.tcl`` cuts input A of the
+group's first NAND2 from the tie-high net, joins it to the QN net of the
+nearest register, and puts a new BUFx2 on its output. It was applied to the
+top's final layout:
+
+.. code-block:: text
+
+   make spare-fault-top SPARE_FAULT=used SPARE_FAULT_GROUP=spare_core_clk_g04 SPARE_FAULT_DIR=<scratch>
+   Spare fault used in <scratch>/6_final.odb: spare_core_clk_g04_nand20/A moved to _04259_ (QN of u_store.g_pair\[1\].u_pair.p5_data_even\[59\]$_DFF_P_), Y drives a new buffer eco_used_load
+   make check-spares-top SPARE_DIR=<scratch> SPARE_USED=<list>
+
+The copy was checked with the lists given in the table below. Runs a to c
+are the cases of the change, d and e show the faults of the list itself, and
+f lists both flops of ``spare_core_clk_g21`` on the plain top, so that the
+reach is taken without that group.
+
+=== ============ ============================================= ================
+Run Layout       List                                          Verdict
+=== ============ ============================================= ================
+a   used copy    none                                          FAIL, 2
+b   used copy    ``spare_core_clk_g04_nand20``                 PASS
+c   used copy    ``spare_core_clk_g05_nand20`` only            FAIL, 2
+d   used copy    g04's NAND2, a missing cell, a wrong master   FAIL, 2
+e   used copy    g04's NAND2, a line with spaces for tabs      FAIL, cannot run
+f   plain top    ``spare_core_clk_g21_ff0`` and ``_ff1``       FAIL, 1
+=== ============ ============================================= ================
+
+The failing lines were these:
+
+.. code-block:: text
+
+   a  FAIL spare_core_clk_g04: input spare_core_clk_g04_nand20/A not tied (_04259_)
+      FAIL spare_core_clk_g04: output spare_core_clk_g04_nand20/Y drives 1 load on eco_used_net
+   c  FAIL spare_core_clk_g04: input spare_core_clk_g04_nand20/A not tied (_04259_), used but not listed
+      FAIL spare_core_clk_g04: output spare_core_clk_g04_nand20/Y drives 1 load on eco_used_net, used but not listed
+   d  FAIL SPARE_USED line 3: no spare spare_core_clk_g40_inv0 in ribble_sce
+      FAIL SPARE_USED line 4: spare_core_clk_g05_ff0 is SDFHx1_ASAP7_75t_L, not DFFHQNx1_ASAP7_75t_L
+   e  FAIL SPARE_USED line 3 not read: spare_core_clk_g06_inv0 INVx1_ASAP7_75t_L spaces, not tabs
+   f  FAIL reach core_clk: 17 registers beyond 30.0 um of a core_clk group, farthest u_store.g_pair\[13\].u_pair.read_data\[42\]$_SDFF_PP0_ at 42.2 um
+
+In run b the group's line reads ``spare_core_clk_g04 core_clk 21 2 1 20``
+(cells, flops, used, unused), and the reach of the unused spares is 28.9 um
+for core_clk and 23.6 um for ring_clk, as on the plain top. Every spare flop
+of every run arrives within its domain's range. The copy's SPEF is the
+build's, so the reader warns that ``spare_core_clk_g04_hi`` no longer ends at
+the moved pin.
+
+7.4 Open Items
+--------------
+
+No routed top of release 2.2 and no list from its change were there to be
+checked, so the runs above use the fault copy. A used flop with its D on
+logic and a used tie cell were not made on a copy. Run f only lists two
+unused flops. Since the placed pod now fails, CI's ``make ci-pod`` fails on
+the fwd_clk miss as well. The spare-cell map does not read ``SPARE_USED``.
+The settings of ``flow/ribble_pod/config.mk`` are unchanged but for the
+renamed reach setting, which still changes the file's checksum, so the next
+build of the pod starts again at its floorplan.

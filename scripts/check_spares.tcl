@@ -60,8 +60,9 @@ foreach entry $::env(SPARE_DOMAINS) {
     dict set roots $domain $root
 }
 
-# Exempt registers of the reach, as domain:pattern
-set exempt [dict create]
+# Registers whose reach is reported apart, as domain:pattern. They fail
+# the reach like every other register.
+set apart [dict create]
 if {[info exists ::env(SPARE_REACH_EXEMPT)]} {
     foreach entry $::env(SPARE_REACH_EXEMPT) {
         if {![regexp {^([A-Za-z]\w*):(\S+)$} $entry -> domain pattern]} {
@@ -70,7 +71,7 @@ if {[info exists ::env(SPARE_REACH_EXEMPT)]} {
         if {![dict exists $roots $domain]} {
             give_up "SPARE_REACH_EXEMPT names $domain, which SPARE_DOMAINS lacks"
         }
-        dict lappend exempt $domain $pattern
+        dict lappend apart $domain $pattern
     }
 }
 
@@ -91,6 +92,51 @@ if {[info exists ::env(SPARE_GROUP_COUNT)]} {
 set capture_patterns [expr {[info exists ::env(SPARE_CAPTURE_ROW)] ? $::env(SPARE_CAPTURE_ROW) : {}}]
 set pods [expr {[info exists ::env(POD_INSTANCES)] ? $::env(POD_INSTANCES) : {}}]
 set pod_pin [expr {[info exists ::env(POD_CLOCK_PIN)] ? $::env(POD_CLOCK_PIN) : "core_clk"}]
+
+# Used spares, as instance, master and use on a line each
+set used_list [expr {[info exists ::env(SPARE_USED)] ? [string trim $::env(SPARE_USED)] : ""}]
+set used [dict create]
+if {$used_list ne ""} {
+    if {[catch {open $used_list r} file]} {
+        give_up "cannot read SPARE_USED $used_list"
+    }
+    set number 0
+    set unread 0
+    while {[gets $file line] >= 0} {
+        incr number
+        set line [string trimright $line "\r"]
+        if {[string trim $line] eq "" || [string index [string trimleft $line] 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        lassign $fields name master
+        set use [string trim [join [lrange $fields 2 end] " "]]
+        if {[llength $fields] < 3 || ![regexp {^\S+$} $name] || ![regexp {^\S+$} $master] || $use eq ""} {
+            fault "SPARE_USED line $number not read: $line"
+            incr unread
+            continue
+        }
+        if {[dict exists $used $name]} {
+            fault "SPARE_USED line $number lists $name again"
+            continue
+        }
+        dict set used $name [list $master $use $number]
+    }
+    close $file
+    if {$unread} {
+        give_up "SPARE_USED $used_list has [count_of $unread line] not read"
+    }
+}
+
+proc is_used {name} {
+    return [dict exists $::used $name]
+}
+
+# A fault of the rules for unused spares names a spare that is not listed
+# as used, once a list is given.
+proc unlisted {} {
+    return [expr {$::used_list eq "" ? "" : ", used but not listed"}]
+}
 
 # -----------------------------------------------------------------------------
 #  Database
@@ -384,6 +430,35 @@ foreach inst [$block getInsts] {
 }
 
 say "Spare cells of $design at $stage: $spare_count cells, [format %.1f $spare_area] um2, in [dict size $groups] groups"
+
+# Listed spares
+if {$used_list ne ""} {
+    set found 0
+    foreach name [dict keys $used] {
+        if {[$block findInst $name] ne "NULL" && [string match spare_* $name]} {
+            incr found
+        }
+    }
+    say "Used spares listed in $used_list: $found of $spare_count, [expr {$spare_count - $found}] unused"
+    dict for {name entry} $used {
+        lassign $entry master use number
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fault "SPARE_USED line $number: no spare $name in $design"
+            continue
+        }
+        if {![regexp "^spare_\\w+_g\\d\\d+_($kinds)\\d*\$" $name]} {
+            fault "SPARE_USED line $number: $name is no cell of a spare group"
+        }
+        if {[master_of $inst] ne $master} {
+            fault "SPARE_USED line $number: $name is [master_of $inst], not $master"
+        }
+        if {![$inst isPlaced]} {
+            fault "SPARE_USED line $number: $name is not placed"
+        }
+        puts $report [format "    used: %-28s %-20s %s" $name $master $use]
+    }
+}
 say ""
 
 # -----------------------------------------------------------------------------
@@ -436,7 +511,7 @@ foreach pod $pods {
 set flop_clocks [dict create]
 set group_places [dict create]
 set group_numbers [dict create]
-say [format "%-22s %-9s %5s %5s %8s %8s %7s  %s" group domain cells flops x y spread clock]
+say [format "%-22s %-9s %5s %5s %5s %6s %8s %8s %7s  %s" group domain cells flops used unused x y spread clock]
 foreach key [lsort -dictionary [dict keys $groups]] {
     lassign $key domain number
     set prefix [dict get $groups $key prefix]
@@ -473,32 +548,42 @@ foreach key [lsort -dictionary [dict keys $groups]] {
             fault "$prefix: ${prefix}_$cell/$pin does not drive $net_name"
         }
     }
-    foreach net_name [list $lo_name $hi_name] {
+
+    # A used tie cell may hold pins outside its group
+    foreach {net_name tie} [list $lo_name ${prefix}_tielo $hi_name ${prefix}_tiehi] {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
             fault "$prefix: no net $net_name"
             continue
         }
+        if {[is_used $tie]} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {![string match ${prefix}_* [[$iterm getInst] getName]]} {
-                fault "$prefix: $net_name also reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                fault "$prefix: $net_name also reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName][unlisted]"
             }
         }
         if {[llength [$net getBTerms]]} {
-            fault "$prefix: $net_name reaches a port"
+            fault "$prefix: $net_name reaches a port[unlisted]"
         }
     }
 
     # Gates and ties
     set flops 0
+    set free_flops 0
+    set used_cells 0
     set xs {}
     set ys {}
     dict for {cell inst} $cells {
         lassign [centre $inst] x y
         lappend xs $x
         lappend ys $y
+        set listed [is_used ${prefix}_$cell]
+        incr used_cells $listed
         if {[string match ff* $cell]} {
             incr flops
+            incr free_flops [expr {!$listed}]
             continue
         }
         if {![$inst isDoNotTouch]} {
@@ -510,15 +595,21 @@ foreach key [lsort -dictionary [dict keys $groups]] {
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
+            if {$listed} {
+                if {[$iterm isInputSignal] && $net eq "NULL"} {
+                    fault "$prefix: input ${prefix}_$cell/$pin of a used spare unconnected"
+                }
+                continue
+            }
             if {[$iterm isInputSignal]} {
                 if {$net eq "NULL" || [$net getName] ni [list $lo_name $hi_name]} {
                     set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-                    fault "$prefix: input ${prefix}_$cell/$pin not tied ($on)"
+                    fault "$prefix: input ${prefix}_$cell/$pin not tied ($on)[unlisted]"
                 }
             } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
                 set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
                 if {$loads > 0} {
-                    fault "$prefix: output ${prefix}_$cell/$pin drives [count_of $loads load] on [$net getName]"
+                    fault "$prefix: output ${prefix}_$cell/$pin drives [count_of $loads load] on [$net getName][unlisted]"
                 }
             }
         }
@@ -530,8 +621,12 @@ foreach key [lsort -dictionary [dict keys $groups]] {
         set inst [dict get $cells $cell]
         set flop ${prefix}_$cell
         set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL" || [$net getName] ne $lo_name} {
-            fault "$prefix: $flop/D not on $lo_name"
+        if {[is_used $flop]} {
+            if {$net eq "NULL"} {
+                fault "$prefix: $flop/D of a used spare unconnected"
+            }
+        } elseif {$net eq "NULL" || [$net getName] ne $lo_name} {
+            fault "$prefix: $flop/D not on $lo_name[unlisted]"
         }
         if {![behind_port [[$inst findITerm SE] getNet] $::env(SCAN_ENABLE)]} {
             fault "$prefix: $flop/SE not on $::env(SCAN_ENABLE)"
@@ -604,10 +699,11 @@ foreach key [lsort -dictionary [dict keys $groups]] {
     foreach cx $xs cy $ys {
         set spread [expr {max($spread, abs($cx - $x) + abs($cy - $y))}]
     }
-    if {$flops} {
+    if {$free_flops} {
         dict lappend group_places $domain [list $prefix $x $y]
     }
-    say [format "%-22s %-9s %5d %5d %8.1f %8.1f %7.1f  %s" $prefix $domain [dict size $cells] $flops $x $y $spread $clock_name]
+    say [format "%-22s %-9s %5d %5d %5d %6d %8.1f %8.1f %7.1f  %s" $prefix $domain [dict size $cells] $flops \
+             $used_cells [expr {[dict size $cells] - $used_cells}] $x $y $spread $clock_name]
 }
 
 # -----------------------------------------------------------------------------
@@ -646,22 +742,26 @@ foreach name $outside {
 # -----------------------------------------------------------------------------
 
 # Manhattan distance from each register's centre to the nearest centre of
-# a group with flops of its domain
+# a group with unused flops of its domain
 say ""
-say "Reach at $stage, limit $reach um from a group centre:"
+if {$used_list eq ""} {
+    say "Reach at $stage, limit $reach um from a group centre:"
+} else {
+    say "Reach of the unused spares at $stage, limit $reach um from the centre of a group with an unused flop:"
+}
 set beyond [dict create]
 set farthest [dict create]
-set exempt_count [dict create]
+set apart_count [dict create]
 set pattern_seen [dict create]
 dict for {name entry} $registers {
     lassign $entry domain x y
     set class $domain
-    if {[dict exists $exempt $domain]} {
-        foreach pattern [dict get $exempt $domain] {
+    if {[dict exists $apart $domain]} {
+        foreach pattern [dict get $apart $domain] {
             if {[string match $pattern $name]} {
-                set class "$domain exempt"
+                set class "$domain apart"
                 dict set pattern_seen "$domain $pattern" 1
-                dict incr exempt_count $domain
+                dict incr apart_count $domain
                 break
             }
         }
@@ -681,23 +781,33 @@ dict for {name entry} $registers {
         dict lappend beyond $class [list $name $best]
     }
 }
-dict for {domain patterns} $exempt {
+dict for {domain patterns} $apart {
     foreach pattern $patterns {
         if {![dict exists $pattern_seen "$domain $pattern"]} {
             give_up "SPARE_REACH_EXEMPT $domain:$pattern matches no $domain register"
         }
     }
 }
+dict for {domain count} $register_count {
+    if {[dict exists $group_numbers $domain] && ![dict exists $group_places $domain]} {
+        fault "reach $domain: no $domain group has an unused flop"
+    }
+}
 foreach class [lsort [dict keys $farthest]] {
     lassign [dict get $farthest $class] distance name
     set out [expr {[dict exists $beyond $class] ? [llength [dict get $beyond $class]] : 0}]
-    if {[string match "* exempt" $class]} {
-        set domain [lindex $class 0]
-        say [format "  %-9s exempt: %d registers (%s), %d beyond reach, farthest %.1f um at %s; exempt, not failed" \
-                 $domain [dict get $exempt_count $domain] [join [dict get $exempt $domain] " "] $out $distance $name]
+    set domain [lindex $class 0]
+    if {[string match "* apart" $class]} {
+        set count [dict get $apart_count $domain]
+        say [format "  %-9s apart: %d registers (%s), %d beyond reach, farthest %.1f um at %s" \
+                 $domain $count [join [dict get $apart $domain] " "] $out $distance $name]
+        if {$out} {
+            fault [format "reach %s apart: %d of %s beyond %.1f um of a %s group, farthest %s at %.1f um, a miss of the specification's reach" \
+                       $domain $out [count_of $count register] $reach $domain $name $distance]
+        }
     } else {
         say [format "  %-9s %d registers, %d beyond reach, farthest %.1f um at %s" $class \
-                 [expr {[dict get $register_count $class] - ([dict exists $exempt_count $class] ? [dict get $exempt_count $class] : 0)}] \
+                 [expr {[dict get $register_count $class] - ([dict exists $apart_count $class] ? [dict get $apart_count $class] : 0)}] \
                  $out $distance $name]
         if {$out} {
             fault [format "reach %s: %s beyond %.1f um of a %s group, farthest %s at %.1f um" \
@@ -706,7 +816,7 @@ foreach class [lsort [dict keys $farthest]] {
     }
 }
 foreach class [lsort [dict keys $beyond]] {
-    if {![string match "* exempt" $class]} {
+    if {![string match "* apart" $class]} {
         foreach entry [lsort -real -decreasing -index 1 [dict get $beyond $class]] {
             puts $report [format "    beyond reach: %-60s %.1f um" {*}$entry]
         }

@@ -224,15 +224,15 @@ switch -- $fault {
         set text "[$flop getName] bypassed ([join $moved {, }] moved to [$source getName]), SI on [$tie_low getName]"
     }
     out_of_reach {
-        # The register of the domain nearest the group, outside the exempt
-        # patterns, goes to the core point farthest from the centres of the
-        # domain's groups.
-        set exempt {}
+        # The register of the domain nearest the group, outside the patterns
+        # reported apart, goes to the core point farthest from the centres of
+        # the domain's groups.
+        set apart {}
         if {[info exists ::env(SPARE_REACH_EXEMPT)]} {
             foreach entry $::env(SPARE_REACH_EXEMPT) {
                 lassign [split $entry :] d pattern
                 if {$d eq $domain} {
-                    lappend exempt $pattern
+                    lappend apart $pattern
                 }
             }
         }
@@ -258,7 +258,7 @@ switch -- $fault {
                 continue
             }
             set skip 0
-            foreach pattern $exempt {
+            foreach pattern $apart {
                 if {[string match $pattern $name]} {
                     set skip 1
                 }
@@ -301,6 +301,42 @@ switch -- $fault {
         $register setLocation $x $y
         set text [format "%s moved to (%.1f, %.1f), %.1f um from the nearest %s group centre" \
                       [$register getName] {*}[centre $register] $target_distance $domain]
+    }
+    used {
+        # The group's first NAND2 taken into use as by a metal-only change,
+        # with input A moved from the tie-high net to the QN net of the
+        # nearest register and its output loaded by a new buffer
+        set gate [cell ${group}_nand20]
+        set here [centre $gate]
+        set best ""
+        set best_distance inf
+        foreach inst [$block getInsts] {
+            if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm QN]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set d [distance $here [centre $inst]]
+            if {$d < $best_distance} {
+                set best [$output getNet]
+                set best_distance $d
+                set source [$inst getName]
+            }
+        }
+        if {$best eq ""} {
+            puts "Spare fault: no register with a QN net"
+            exit 1
+        }
+        move_pin [$gate findITerm A] $best
+        set net [odb::dbNet_create $block eco_used_net]
+        move_pin [$gate findITerm Y] $net
+        set load [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_used_load]
+        [$load findITerm A] connect $net
+        $load setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+        $load setPlacementStatus PLACED
+        set text "[$gate getName]/A moved to [$best getName] (QN of $source), Y drives a new buffer [$load getName]"
     }
     pod_pin_net {
         set flop [cell ${group}_ff0]
