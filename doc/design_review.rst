@@ -272,3 +272,39 @@ part. The top's spare cells take 2.0% of its cell area, and the tree builder
 put some spare flops on leaves of their own, balanced with the registers
 (``runs/release_2_1_layout.rst``, section 3). The equivalence of the placed
 pod in CI and of the routed top in ``make prove-top`` passed with the spares.
+
+7 Release 2.2 Reading
+=====================
+
+A reading of the plan for release 2.2, which adds MARKED and REVISION
+(Interface, sections 9.5 and 11.2) to release 2.1's routed top as a
+metal-only ECO, found the cases given in the table below. The bench runs and
+cases are those of the patched testbench, and the ECO's timing and mask
+figures are given in the run records named.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+EC-1   high     A join of MARKED behind the ``do_read``      Join ahead of the ``do_read`` select sign-off equivalence and ``make
+                select or the reset of ``access_rdata``      and the reset, so that the next      prove-eco`` of the ECO'd top against
+                loads bit 4 in cycles with no read or in     state of ``access_rdata[4]`` equals  the patched RTL; testbench run
+                reset, so the read data differ from the      the patched RTL's in every cycle     ``resets``, cases i and j (reads
+                patched RTL's                                                                     around a core reset)
+EC-2   high     MARKED set by every mark in ARMED is set by  Set on a mark of slot 0, or of slot  testbench run ``force``, case c: a
+                a slot-1 mark that the merge ignores because 1 with ``trigger_slot0`` low         forced trigger pending, slot 0 kept
+                slot 0 takes a pending forced trigger, so                                         and a mark on slot 1 only
+                the forced trigger reads as the sequencer's                                       (TRIGGERED 1, MARKED 0)
+EC-3   high     The join lengthens every existing path into  Release 2.1's worst slack into both  the ECO's global-route timing of
+                ``access_rdata[4]`` and ``[0]``, and a       bits from each startpoint read at    those ends (``runs/eco_rounds.rst``)
+                spare gate costs tens of picoseconds         both grades first (``make            and the clean run's flat timing
+                                                             eco-paths``); join placed where
+                                                             each path keeps the cost of the
+                                                             Specification, section 11.3
+EC-4   low      Release 2.2 and release 2.1 read the same ID REVISION at 0x0004 reads 1           testbench run ``registers``, case k
+                and may ship on the same base layers, so                                          (REVISION), which fails on release
+                software cannot tell them apart                                                   2.1's RTL
+EC-5   low      The router moves neighbouring wires while it The ECO route holds every unchanged  ``make check-masks`` against release
+                routes the changed nets, so masks and nets   net and the clock nets as special    2.1's GDS, seen failing on scratch
+                that the ECO does not need change too        wiring and routes only the changed   copies (``runs/mask_check.rst``)
+                                                             nets
+====== ======== ============================================ ==================================== ====================================

@@ -373,3 +373,39 @@ each path group at which distance a one-gate fix still fits at either grade.
 A fix of the FIFO's entry registers or of the capture row has no spare flop
 within reach and needs new base layers.
 
+
+11 Revision and Trigger Source
+==============================
+
+From release 2.2, the block has the register REVISION at 0x0004 and a MARKED
+bit in each pod's POD_STATE register (Interface, sections 9.5 and 11.2).
+Release 2.2 is a metal-only change of release 2.1's routed top
+(Specification, section 12), so a die built on release 2.1's base layers can
+be either release, as its metal masks decide. Both releases read the same ID.
+What each release reads in the new places is given in the table below.
+
+======================= ================ ===================== ==================
+Release                 REVISION         POD_STATE bit 4       Base layers
+======================= ================ ===================== ==================
+2.0 and earlier         0 (unused)       0 (reserved)          not release 2.1's
+2.1                     0 (unused)       0 (reserved)          release 2.1's
+2.2                     1                MARKED                release 2.1's
+======================= ================ ===================== ==================
+
+The chip's software reads REVISION once after the core reset. A value of 1
+means release 2.2. A value of 0 means release 2.1 or earlier, which the
+software tells apart by other means, as before. On such a die bit 4 of
+POD_STATE reads 0 in every state, so the software must not take MARKED 0 as
+a forced trigger there.
+
+On release 2.2 the software reads TRIGGERED with MARKED to tell a trigger of
+the sequencer from a forced trigger alone. When TRIGGERED is 1, MARKED 1
+means that a mark of the sequencer made the trigger record, and MARKED 0
+means a forced trigger alone, with one exception. A mark on the pair in P5 in
+the core cycle in which STOP acts still writes the trigger record and sets
+TRIGGERED but leaves MARKED at 0. Software that has both forced a trigger and
+sent STOP to a pod therefore cannot tell from TRIGGERED 1 and MARKED 0 which
+of the two made the record. While the pod is ARMED, MARKED 1 with TRIGGERED 0
+means that the sequencer has marked a state and the mark waits for its
+trigger record, the next record that the storage qualifier keeps. If STOP
+comes first, the pod stops with MARKED 1, TRIGGERED 0 and no trigger record.

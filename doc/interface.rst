@@ -276,9 +276,9 @@ refused.
 Each pod has the states STOPPED, ARMED and TRIGGERED, and starts STOPPED.
 
 * ARM, accepted only for an active pod that is STOPPED and not being uploaded,
-  clears the pod's write index, record count, WRAPPED, TRIGGERED and trigger
-  address, loads the post-trigger count as ``min(POST_TRIGGER, depth - 1)``,
-  sends ``cfg_arm`` and enters ARMED.
+  clears the pod's write index, record count, WRAPPED, TRIGGERED, MARKED (from
+  release 2.2) and trigger address, loads the post-trigger count as
+  ``min(POST_TRIGGER, depth - 1)``, sends ``cfg_arm`` and enters ARMED.
 * In ARMED and TRIGGERED each record goes to the write index, which then steps
   modulo the depth. The record count saturates at the depth, and WRAPPED is set
   when the index returns to 0.
@@ -341,6 +341,65 @@ a write with OP 0 has no effect whatever bit 4 holds. Release 1.2 added the
 command by an ECO on release 1.1's routed top, and release 2.0 carries it in
 its RTL (Specification, section 3.5). All three releases read the same ID.
 
+9.5 Marked Trigger
+------------------
+
+From release 2.2, MARKED (bit 4 of POD_STATE k, section 11.2) shows whether a
+mark of the trigger sequencer made pod k's trigger. It is set in every core
+cycle in which the pod is ARMED, no STOP acts on it, and a mark on the pair in
+P5 makes the pending trigger or selects the trigger record. Such a mark is a
+mark of slot 0, or a mark of slot 1 when slot 0 does not take the trigger.
+Marks count only after the gating of section 9.2, so a mark on a pair that
+entered P1 before the ARM never sets MARKED, and neither does a mark in
+STOPPED or TRIGGERED or a mark of an inactive pod. A forced trigger does not
+set it. When a forced trigger is pending and slot 0 of the pair holds a
+record, slot 0 takes the trigger, and a mark of slot 1 alone is ignored by the
+merge and leaves MARKED at 0.
+
+MARKED is cleared by the core reset, by an accepted ARM of pod k and by an
+accepted CONFIG write. It is held through STOP, an upload and the trigger
+record, and a refused ARM or CONFIG write leaves it unchanged.
+
+A mark that selects a trigger record on the pair in P5 in the core cycle in
+which STOP acts still writes that record with TRIGGER and sets TRIGGERED, but
+it does not set MARKED. TRIGGERED 1 with MARKED 0 in a stopped pod is
+therefore not always a forced trigger.
+
+The readings of POD_STATE k that tell the source of the trigger are given in
+the table below.
+
+=========== ========= ====== ===================================================
+STATE       TRIGGERED MARKED Meaning
+=========== ========= ====== ===================================================
+ARMED       0         0      no mark taken yet, though a forced trigger may be
+                             pending
+ARMED       0         1      a mark waits for its trigger record
+TRIGGERED   1         1      trigger of the sequencer
+TRIGGERED   1         0      forced trigger alone
+STOPPED     1         1      trigger of the sequencer
+STOPPED     1         0      forced trigger alone, or a mark on the pair in P5
+                             in the cycle in which STOP acted
+STOPPED     0         1      STOP acted after a mark and before its record
+STOPPED     0         0      no trigger
+=========== ========= ====== ===================================================
+
+A forced trigger that is pending beside a mark that sets MARKED gives the same
+trigger record as the mark alone, so MARKED 1 with TRIGGERED 1 is read as a
+trigger of the sequencer whether or not a trigger was also forced.
+
+A ring access is carried out in one core cycle, which ends at a rising
+``core_clk`` edge in the window that section 9.4 gives for the pending
+trigger. The window is counted from the E0 of the access's own frame, the
+edge that takes its byte 7. A read of POD_STATE returns the fields as they
+stand in that cycle. If a mark is on ``seq_mark`` in core cycle m, it acts on
+the pair in P5 in cycle m + 1, and MARKED is set at the edge that ends cycle
+m + 1. A read whose access cycle is m + 2 or later shows the mark, and a read
+whose access cycle is m + 1 does not. Except in the cycle in which STOP acts,
+a mark that selects the trigger record sets TRIGGERED and MARKED at the same
+edge, so no read shows one without the other for that record.
+
+Releases 2.1 and earlier read 0 in bit 4 of POD_STATE.
+
 10 Upload
 =========
 
@@ -395,8 +454,10 @@ Address  Name            Acc  Fields
                               (from release 1.2, section 9.4)
 0x0003   STATUS          rw   [0] UPLOAD_BUSY (ro), [4] UPLOAD_REFUSED,
                               [5] ARM_REFUSED, [6] CONFIG_REFUSED (sticky)
+0x0004   REVISION        ro   1 (from release 2.2)
 0x0100+  POD_STATE       ro   [1:0] STATE (0 STOPPED, 1 ARMED, 2 TRIGGERED),
-0x10k                         [2] WRAPPED, [3] TRIGGERED
+0x10k                         [2] WRAPPED, [3] TRIGGERED,
+                              [4] MARKED (from release 2.2, section 9.5)
 0x0101+  TRIGGER_ADDRESS ro   [12:0] store index of the trigger record
 0x10k
 0x0102+  RECORD_COUNT    ro   [13:0] records held, at most the depth
@@ -409,9 +470,16 @@ Address  Name            Acc  Fields
 
 A write of CONFIG is accepted only while every pod is STOPPED and no upload
 runs, else it is refused with CONFIG_REFUSED. An accepted write discards the
-stored records: it clears every pod's record count, WRAPPED, TRIGGERED and
-trigger address, so an upload is refused until the next capture. A refused
-command or write changes nothing else. Reads of unused addresses return 0.
+stored records: it clears every pod's record count, WRAPPED, TRIGGERED,
+MARKED (from release 2.2) and trigger address, so an upload is refused until
+the next capture. A refused command or write changes nothing else. Reads of
+unused addresses return 0.
+
+From release 2.2, REVISION reads 1, and writes to it have no effect. Release
+2.1 and every earlier release read 0 at 0x0004, an unused address there. The
+ID is the same in every release. Release 2.2 changes only the metal and via
+layers of release 2.1, so dies of both releases can share one set of base
+layers, and REVISION is the register that tells them apart.
 
 11.3 Pod Registers
 ------------------
@@ -523,6 +591,15 @@ Two records of one pair           slot 0's record takes the lower store index,
                                   in the other SRAM of the pair
 Upload read and capture write     never on one SRAM: the upload reads only a
                                   stopped pod's pairs
+Mark that selects the trigger     the record is written with TRIGGER and
+record, and STOP, in one cycle    TRIGGERED is set, but MARKED stays 0
+(from release 2.2)
+Forced trigger pending, slot 0    slot 0 takes the trigger, the mark is
+kept and a mark of slot 1 only    ignored and MARKED stays 0
+(from release 2.2)
+Read of POD_STATE and a mark in   the read returns MARKED as it was before the
+P5 in the access cycle (from      mark, and the next read shows the mark
+release 2.2)
 ================================= =============================================
 
 14 Test Mode

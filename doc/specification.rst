@@ -778,3 +778,52 @@ outputs, the write bus into P5, the top's clock gates, the P3 skip count and
 the upload control). A fix there at 1,250 MHz must shorten the path elsewhere
 or is made for the 1,062.5 MHz grade only. The worst path of a group sets its
 figure, so other paths of the group may have more room.
+
+12 Release 2.2: Metal-Only ECO
+==============================
+
+Release 2.2 adds two read-only register fields to release 2.1's routed top
+``ribble_sce`` by a change of the metal and via layers alone, using the spare
+cells of section 11. The pods, the ports and the ID are unchanged, and dies of
+release 2.1 and release 2.2 can share one set of base layers.
+
+12.1 Function
+-------------
+
+From release 2.2, bit 4 of each POD_STATE register is MARKED, and the top
+register at 0x0004 is REVISION, which reads 1. The Ribble-SCE Interface gives
+their behaviour, MARKED in section 9.5 and both registers in section 11.2.
+The signals that release 2.2 adds to the RTL are given in the table below.
+
+===================== ==================== ===================================
+Signal                Module               Function
+===================== ==================== ===================================
+``mark_taken``        acquisition, per pod ``armed && !stop &&
+                                           (acquisition_mark[0] ||
+                                           (acquisition_mark[1] &&
+                                           !trigger_slot0))``
+``marked``            acquisition, per pod set by ``mark_taken``, cleared by
+                                           ``reset``, ``arm`` and
+                                           ``config_clear``
+``select_revision``   register file        ``access_address == 16'h0004``
+``top_read_data[4]``  register file        ``marked[status_pod]`` in a read
+                                           of POD_STATE
+``top_read_data[0]``  register file        1 in a read of REVISION
+===================== ==================== ===================================
+
+``mark_taken`` is built from the terms of the trigger merge in P5 (section
+3.2). ``acquisition_mark`` is the mark after the gating of pairs that entered
+P1 before the ARM, so those marks are left out. ``trigger_slot0`` is the
+merge's own choice of slot 0, which leaves out a slot-1 mark when slot 0 holds
+a record and takes a pending forced trigger. A mark in P5 in the cycle in
+which ``stop`` is high is left out as well, although the merge still writes
+its trigger record and sets ``triggered``. Otherwise a mark on an empty or
+skipped slot counts too, because it makes the pending trigger.
+
+``marked`` is cleared by the same terms as ``triggered``. It is clocked by the
+free ``core_clk``, not by the acquisition's gated clock, and cleared
+synchronously, because it takes the place of a spare flop, which hangs on a
+leaf of the ungated tree and has no reset. The new read data join the
+existing select of the register file, so ``access_rdata`` takes them in the
+cycle of the access, as it does for every other top register. No write
+decode is added, so a write to 0x0004 has no effect.
