@@ -9,6 +9,7 @@ design  = "design.json"
 [vars]
 results        = "build/ribble_sce/results/asap7/ribble_sce/base"
 stage          = "6_final"
+synth          = "build/ribble_sce/results/asap7/ribble_sce/base/1_2_yosys.v"
 pod_views      = "build/ribble_pod/views"
 pod_report     = "build/signoff/ribble_pod/report.json"
 window         = "capture"

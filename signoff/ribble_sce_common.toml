@@ -3,13 +3,13 @@
 # =============================================================================
 
 # Read by ribble_sce.toml (1,062.5 MHz) and ribble_sce_1250.toml (1,250 MHz),
-# which include their grade's limits and read the same layout. Each names
-# results, stage, pod_views, pod_report, window and core_period_ps in its
-# [vars].
+# which include their grade's limits and read the same layout, and by the
+# ECO configurations of release 2.2. Each names results, stage, synth,
+# pod_views, pod_report, window and core_period_ps in its [vars].
 include = ["flow/ribble_sce/bumps.toml"]
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synth"
 def   = "$results/$stage.def"
 gds   = "$results/6_final.gds"
 

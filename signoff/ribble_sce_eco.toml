@@ -1,0 +1,53 @@
+# =============================================================================
+#  ribble_sce_eco.toml : sign-off of release 2.2's top at the 1,062.5 MHz grade
+# =============================================================================
+
+# Release 2.1's final top with MARKED and REVISION laid in from its spare
+# cells, in the metal and via layers alone. The patched RTL, testbench and
+# model are read from the copy that make eco-src writes, and files.synth is
+# the patched RTL's synthesis.
+include = ["signoff/ribble_sce.limits.toml", "signoff/ribble_sce_common.toml"]
+design  = "designs/ribble_sce_eco.json"
+
+[vars]
+results        = "build/ribble_sce/results/asap7/ribble_sce/eco"
+stage          = "6_final"
+synth          = "build/eco/synth/ribble_sce.v"
+pod_views      = "build/ribble_pod/views"
+pod_report     = "build/signoff/ribble_pod/report.json"
+window         = "capture"
+core_period_ps = "941.2"
+
+# -----------------------------------------------------------------------------
+#  Frozen layout
+# -----------------------------------------------------------------------------
+
+# The start is release 2.1's final top of the same build, copied by make
+# eco-start before the ECO round.
+[frozen]
+start  = "build/eco/start/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+
+# -----------------------------------------------------------------------------
+#  ECO goals
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
