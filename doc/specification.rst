@@ -827,3 +827,67 @@ leaf of the ungated tree and has no reset. The new read data join the
 existing select of the register file, so ``access_rdata`` takes them in the
 cycle of the access, as it does for every other top register. No write
 decode is added, so a write to 0x0004 has no effect.
+
+12.2 Spare Cells Used
+---------------------
+
+The ECO takes 56 cells from six ``core_clk`` groups of the top and adds,
+removes, moves or resizes no cell, fill included. Each pod's MARKED is the
+spare flop of the group nearest its acquisition slice, and eight gates of the
+same group form its next state from the slice's registers, with the set
+term as
+
+    set = armed & !stop & run_delay[5] & (mark[0] | (mark[1] & !(p5_valid[0] & pending)))
+
+and the next state ``!clear & (MARKED | set)``, where ``clear`` is the slice's
+existing term of reset, ARM and CONFIG clear. Inside ``set``, ``armed`` and
+``run_delay[5]`` make ``trigger_slot0`` equal to ``p5_valid[0] & (pending |
+mark[0])``, so the term equals ``mark_taken`` of section 12.1 in every state.
+A group beside the read mux of bit 4 holds the select of four by address bits
+5 and 4, the POD_STATE register-0 decode and the join, a NOR2 and an inverter
+into the POD_STATE leg of the read value ahead of the read enable and the
+reset. A group beside the read mux of bit 0 holds the REVISION decode, which
+is qualified by the read enable because it joins after it. The table lists
+the groups.
+
+========================= ====== ==========================================
+Group                     Cells  Use
+========================= ====== ==========================================
+``spare_core_clk_g03``    9      MARKED of pod 0
+``spare_core_clk_g19``    9      MARKED of pod 1
+``spare_core_clk_g34``    9      MARKED of pod 2
+``spare_core_clk_g05``    9      MARKED of pod 3
+``spare_core_clk_g07``    12     read select and join of bit 4, join of bit 0
+``spare_core_clk_g18``    8      REVISION decode
+========================= ====== ==========================================
+
+The MARKED nets run 51 to 93 um to their read gates, within the 120 um over
+which a spare buffer would be taken, so no buffer is used. Gate inputs that
+a used gate leaves unused stay on their tie nets.
+
+12.3 Timing
+-----------
+
+Before the structure was chosen, release 2.1's worst slack into
+``access_rdata[4]`` and ``access_rdata[0]`` was +130.0 ps and +121.6 ps at SS
+from the ring node's frame under the 800 ps crossing bound, the same at both
+grades. At the ECO's global route, with estimates on every net, the joins cost
+63 ps (bit 4) and 41.5 ps (bit 0) and leave +52.1 ps and +63.1 ps at 800 ps.
+Each join is two gates about 10 um from its mux, and the bit-4 join costs more
+than the 43.7 ps of one gate at 10 um in section 11.3 and less than the
+65.8 ps of one at 20 um. An XOR2 join, tried first, cost 75 ps and 86 ps. The new
+load on the inverted output of pod 0's ``state[1]`` slows release 2.1's path
+from it into an SRAM write-data pin by 7.6 ps. Every new path has at least
++30 ps of hold at FF. On the routed layout the flat setup margin is +18.3 ps
+at both grades, on the crossing from address bit 4 into ``access_rdata[2]``,
+and flat hold +0.9 ps (development build).
+
+12.4 Masks
+----------
+
+Release 2.2 changes M1 to M4 and the vias V1 to V3 alone. Every unchanged net
+is held through the ECO's detailed route, the 120 changed or tapped nets are
+routed on M4 and below, and the 16 tapped nets with wiring above M4 keep it
+and gain a branch from their driver. ``make check-masks`` compares the merged
+GDS of release 2.2 with release 2.1's layer by layer and fails where any other
+layer, a placement or a pod's cell differs.

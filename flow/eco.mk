@@ -162,6 +162,11 @@ eco-route:
 	  --routed $(ECO_ROUND)/routed.def --held $(ECO_ROUND)/held_nets.txt --taps $(ECO_ROUND)/tapped_nets.txt \
 	  --start $(ECO_START)/6_final.def \
 	  --output $(ECO_ROUND)/spliced.def
+	$(MAKE) --no-print-directory eco-database
+
+.PHONY: eco-database
+
+eco-database:
 	$(call layout_make,ribble_sce) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/eco_database.tcl) \
 	  RUN_LOG_NAME_STEM=eco_database ECO_REPORTS=$(abspath $(ECO_ROUND))
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -228,10 +233,11 @@ signoff-run-eco-1250: $(ECO_SRC)/applied $(ECO_NETLIST)
 check-spares-eco:
 	$(MAKE) --no-print-directory check-spares-top TOP_VARIANT=$(ECO_VARIANT) SPARE_USED=$(abspath $(ECO_USED_SPARES))
 
-# The ECO'd netlist proved equal to the patched RTL
+# The ECO'd netlist proved equal to the patched RTL, with release 2.1's
+# synthesis stages as hints, since the layout comes from that synthesis
 prove-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
 	$(MAKE) --no-print-directory prove-top PROVE_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  PROVE_RTL="$(ECO_RTL_ribble_sce)" PROVE_STAGES=$(ECO_SYNTH)/stages PROVE_NAME=ribble_sce_eco
+	  PROVE_RTL="$(ECO_RTL_ribble_sce)" PROVE_NAME=ribble_sce_eco
 
 # The flat checks of the top, read on release 2.2's layout in a folder of
 # their own
@@ -264,3 +270,26 @@ check-top-floorplan-eco:
 
 scan-shift-eco:
 	$(call eco_flat,scan-shift-top)
+
+# -----------------------------------------------------------------------------
+#  Hand-off of release 2.2
+# -----------------------------------------------------------------------------
+
+# The hand-off of the ECO'd top adds the list of changed masks and the lane
+# skew of release 2.2, and its spare map marks the used spares. Its LEF must
+# equal release 2.1's, since the outline, pins and base layers are frozen.
+ifeq ($(HANDOFF_VARIANT),eco)
+$(eval $(call handoff_copy,ribble_sce_masks.txt,$(MASKS_REPORT),make check-masks: scripts/check_masks.py))
+$(eval $(call handoff_copy,ribble_sce_lane_skew.txt,$(ECO_FLAT_DIR)/lane_skew.txt,make flat-lane-skew-eco: scripts/flat_lane_skew.tcl))
+HANDOFF_FILES             += ribble_sce_masks.txt ribble_sce_lane_skew.txt
+endif
+
+ECO_HANDOFF_DIR           := $(BUILD)/handoff_eco
+
+.PHONY: handoff-eco
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  SPARE_USED=$(abspath $(ECO_USED_SPARES))
+	cmp $(ECO_HANDOFF_DIR)/ribble_sce.lef $(BUILD)/ribble_sce/views/ribble_sce.lef \
+	  && echo "release 2.2's LEF equals release 2.1's"

@@ -16,7 +16,7 @@ spare-map-pod:
 
 spare-map-top:
 	$(call layout_script,ribble_sce,scripts/spare_map.tcl) FLOW_VARIANT=$(TOP_VARIANT) \
-	  LOG_DIR=$(dir $(SPARE_MAP_TOP))
+	  LOG_DIR=$(dir $(SPARE_MAP_TOP)) SPARE_USED="$(SPARE_USED)"
 
 # Pictures of both final layouts with the spare groups coloured by domain
 SPARE_IMAGE_LEFS = $(KIT_LEF) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -61,6 +61,10 @@ G1    pod      sign-off of F2    +40.8     0       +4.5   --       0     2,867  
 G2    top      sign-off of F2    +20.0     0       +1.8   --       0     4,714       ``release_2_1_layout.rst``
 C9    all      clean, spares     +20.1     0       +1.8   --       0     2,867/4,714 ``release_2_1.rst``
 C10   all      clean, compared   +20.1     0       +1.8   --       0     2,867/4,714 ``release_2_1.rst``
+R2    top      ECO, XOR2 joins   -3.5      --      +5.2   --       --    4,714       ``release_2_2_eco.rst``
+R4    top      ECO, kept round   -3.5      --      +5.2   --       --    4,714       ``release_2_2_eco.rst``
+R5    top      ECO, M4 nets      -36.1     --      +5.2   --       --    4,714       ``release_2_2_eco.rst``
+D6    top      ECO detailed      +18.3     0       +0.9   --       0     4,714       ``release_2_2_eco.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -135,3 +139,8 @@ with ``--record``, and C10 repeats it from a fresh clone and compares the
 recorded figures. Their WNS is the flat block's at 800 ps and their hold the
 top's sign-off at FF.
 
+Release 2.2 is an ECO of release 2.1's final top from its spare cells. Rounds
+R2 to R5 are judged at the incremental global route with estimates on every
+net (WNS at SS and hold at FF of the top at 800 ps), and D6 is the kept
+detailed route, whose WNS and hold are the flat block's. R1, R3 and D1 to D5
+are recorded in ``release_2_2_eco.rst``.

@@ -174,8 +174,27 @@ proc net_name {iterm} {
     return [[$iterm getNet] getName]
 }
 
+# Spares that a metal-only change has used, from the list that it wrote:
+# instance, master and use, a line each
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set list [open $::env(SPARE_USED)]
+    while {[gets $list line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 3} {
+            utl::error FLW 965 "Spare map: used-spare line not read: $line"
+        }
+        dict set used [lindex $fields 0] [lindex $fields 2]
+    }
+    close $list
+}
+
 set rows {}
 set groups [dict create]
+set left [dict create]
 set functions [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -224,14 +243,26 @@ foreach inst [$block getInsts] {
         set tie_net [join [lsort -unique $nets] " "]
     }
 
-    lappend rows [list $name $master $function $group {*}[lmap value $place {format %.3f $value}] \
-                      [dict get $orientations [$inst getOrient]] $clock_net $clock_domain \
-                      $chain $position $tie_net]
+    set row [list $name $master $function $group {*}[lmap value $place {format %.3f $value}] \
+                 [dict get $orientations [$inst getOrient]] $clock_net $clock_domain \
+                 $chain $position $tie_net]
+    if {[dict size $used]} {
+        lappend row [expr {[dict exists $used $name] ? [dict get $used $name] : ""}]
+    }
+    lappend rows $row
     dict incr groups $group
+    if {![dict exists $used $name] && ![string match "tie *" $function]} {
+        dict set left $group $function [expr {[dict exists $left $group $function] ? [dict get $left $group $function] + 1 : 1}]
+    }
     dict incr functions $function
 }
 if {![llength $rows]} {
     utl::error FLW 963 "Spare map: no spare cells in $database."
+}
+dict for {name use} $used {
+    if {[lsearch -exact -index 0 $rows $name] < 0} {
+        utl::error FLW 965 "Spare map: used spare $name is not in $database."
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -251,9 +282,26 @@ puts $file "# Scan flops: clock_net is the net at CLK, scan_chain n runs from $:
 puts $file "# Gates: tie_net is the net at their inputs. Tie cells: tie_net is the net they drive."
 puts $file "# Chains as traced from their ports: [join [lmap port $ports {
                 format "%s\[%d\] %d flops" $::env(SCAN_IN) $port [llength [dict get $chains $port]]}] {, }]"
-puts $file "instance,cell,function,group,x_ll,y_ll,x_centre,y_centre,orientation,clock_net,clock_domain,scan_chain,scan_position,tie_net"
+if {[dict size $used]} {
+    puts $file "# Used: the use of each spare that a metal-only change took ($::env(SPARE_USED)), empty for\
+                an unused one. The lines at the end give the gates and flops left in each group."
+}
+puts $file "instance,cell,function,group,x_ll,y_ll,x_centre,y_centre,orientation,clock_net,clock_domain,scan_chain,scan_position,tie_net[expr {[dict size $used] ? ",used" : ""}]"
 foreach row [lsort -dictionary -index 0 $rows] {
     puts $file [join [lmap field $row {csv_field $field}] ,]
+}
+if {[dict size $used]} {
+    foreach group [lsort -dictionary [dict keys $groups]] {
+        set counts {}
+        if {![dict exists $left $group]} {
+            puts $file "# Left in $group: none"
+            continue
+        }
+        foreach function [lsort [dict keys [dict get $left $group]]] {
+            lappend counts "$function [dict get $left $group $function]"
+        }
+        puts $file "# Left in $group: [join $counts {, }]"
+    }
 }
 close $file
 file rename -force $temporary $output

@@ -23,11 +23,13 @@ core_period_ps = "941.2"
 # -----------------------------------------------------------------------------
 
 # The start is release 2.1's final top of the same build, copied by make
-# eco-start before the ECO round.
+# eco-start before the ECO round. The layers named are those that must stay
+# as they are: a metal-only change of release 2.2 may alter M1 to M4 and the
+# vias between them alone.
 [frozen]
 start  = "build/eco/start/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # -----------------------------------------------------------------------------
 #  ECO goals

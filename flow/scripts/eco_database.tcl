@@ -22,4 +22,21 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 check_placement -verbose
 
+# DEF carries no dont_touch. Spare gates and tie cells keep it, used or not,
+# and so do the tie nets; spare flops stay free for the tree builder.
+set block [ord::get_db_block]
+set marked 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr marked
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^spare_.*_(lo|hi)$} [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+puts "eco: $marked spare gates and tie cells set dont_touch"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

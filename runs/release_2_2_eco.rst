@@ -1,0 +1,174 @@
+===============================================
+Release 2.2 ECO Rounds on Release 2.1's Top
+===============================================
+
+The ECO lays MARKED (POD_STATE bit 4) and REVISION (0x0004) into release
+2.1's final top from its spare cells (Specification, section 12). Every round
+below ran on the development build, whose routed DEFs equal those of clean
+run C9 (``make check-release-2-1``), with ``THREADS=8``. The round is judged at
+the incremental global route, with global-route estimates on every net, before
+the detailed route. The figures of the start are given both from its
+extraction and from its own global routes, and only the second compares with
+a round.
+
+1 Slack into the Joined Bits
+============================
+
+``make eco-paths`` read release 2.1's worst slack into ``access_rdata[4]``
+and ``access_rdata[0]`` from each startpoint at both grades before the
+structure was chosen (``build/eco/paths_base_*.txt``). The worst are the ring
+node's frame bits under the 800 ps crossing bound, the same at both grades.
+
+.. list-table:: Release 2.1, extracted, in ps
+   :header-rows: 1
+
+   * - End
+     - Worst setup at SS, from
+     - Setup slack
+     - Worst hold at FF
+   * - ``access_rdata[4]``
+     - ``frame[28]`` (address bit 4)
+     - +130.0
+     - +69.0
+   * - ``access_rdata[0]``
+     - ``frame[25]`` (address bit 1)
+     - +121.6
+     - +77.2
+
+The pods' ``cfg_rdata`` reach bit 4 with +221.6 ps at 800 ps and the reset
+with +431.0 ps. Each bit's read mux was traced from its D pin: bit 4 takes
+``read_enable & data`` in an AO32 whose data input is the POD_STATE leg
+ahead of the enable and the reset, and bit 0 an AO332 whose output is the
+read value after the enable. The bit-4 term joins that data input, and the
+REVISION term, qualified by the read enable, joins the AO332's output.
+
+2 Rounds
+========
+
+.. list-table:: Rounds at global route, 800 ps, SS setup and FF hold in ps
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Bit 4
+     - Bit 0
+     - Worst setup
+     - Result
+   * - R1
+     - first round
+     - 
+     - 
+     - 
+     - stopped: ODB-0372 on a dont_touch tie net
+   * - R2
+     - joins by XOR2 (bit 0 in a group 17 um away)
+     - +40.0
+     - +18.7
+     - -3.5
+     - joins cost 75 and 86 ps
+   * - R3
+     - bit 0 by NOR2 and inverter beside its mux
+     - +39.9
+     - +63.6
+     - -3.5
+     - bit 0 costs 41 ps
+   * - R4
+     - bit 4 by NOR2 and inverter
+     - +52.1
+     - +63.1
+     - -3.5
+     - kept
+   * - R5
+     - candidate nets wired on M4 and below first
+     - +2.2
+     - +53.5
+     - -36.1
+     - dropped, far nets slow the frame paths
+
+The start's own global routes read +115.1 ps (bit 4), +104.6 ps (bit 0) and
++0.1 ps worst setup (``up_tready``) at SS, and +5.2 ps worst hold at FF. In R4
+the joins cost 63 ps (bit 4) and 41.5 ps (bit 0) at global route. The worst
+setup of the round, -3.5 ps at global route, is release 2.1's path from
+``state[1]`` of pod 0 to an SRAM write-data pin (+4.1 ps at the start's global
+route), which the new load on ``state[1]``'s inverted output slows by 7.6 ps.
+Every slice register that the MARKED logic reads has only that net in the
+wanted polarity. Hold at FF kept +5.2 ps, and every new path has at least
++30 ps of hold. The round uses 56 spare cells in six groups and adds, removes,
+moves and resizes no cell.
+
+3 Detailed Route
+================
+
+The changed nets were routed in a session of their own on a DEF in which every
+other net is special wiring, so the router cannot move it. Five attempts
+preceded the kept one (D6).
+
+.. list-table:: Detailed routes of R4
+   :header-rows: 1
+
+   * - Route
+     - Tapped nets (54)
+     - Result
+   * - D1
+     - held special under their own name, new pins in NETS
+     - the router leaves nets with special wiring open (DRT-9828)
+   * - D2
+     - regular with their old wiring
+     - routed anew on M4 and below, 16 nets lose wiring on M5 to M7
+   * - D3
+     - branch from the driver, old wiring left out
+     - two shorts between tapped nets (RCX-0577)
+   * - D4
+     - branch, old wiring held under another name
+     - no access point at a driver covered by its own wiring (DRT-0073)
+   * - D5
+     - as D4, shapes reaching into the driver's box left out
+     - one short between tapped nets, four extraction faults
+   * - D6
+     - 38 nets wired on M4 and below routed anew on M4 and below, 16 nets
+       wired higher keep their wiring and gain a branch, held under
+       another name less the shapes inside the driver's box
+     - 0 violations between real nets, clean extraction, kept
+
+The router's last report of D6 lists 142 violations, each between a tapped
+net's branch and its own held wiring under the other name, which is the same
+net once the wiring is spliced back. The final extraction found no short, and
+the sign-off's routing, DRC and LVS checks pass (section 4). The splice writes
+the two M3 patch rectangles that release 2.1's top repeats (nets ``_15322_``
+and ``net23534``) once.
+
+4 Release 2.2 on the Development Build
+======================================
+
+The development sign-off runs of both ECO configurations and the project's
+checks on release 2.2 gave the following. These figures are from the
+development build and not from a clean run.
+
+.. list-table:: Development checks of release 2.2
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-masks``
+     - PASS: M1 to M4 and V1 to V3 changed, every other layer, the pods and
+       the 610,916 top placements unchanged (1,642 router via placements
+       added, 386 removed), changed area 7.9 um2 M2, 12.9 um2 M3, 9.7 um2 M4
+   * - ``make check-spares-eco``
+     - PASS with the 56 used spares listed
+   * - sign-off ``equiv``, ``rtl``
+     - PASS at both grades against the patched RTL and its synthesis
+   * - sign-off ``slack``
+     - PASS at both grades
+   * - sign-off ``frozen``
+     - base layers, pins, pin order, outline, ports and clock tree kept
+   * - flat timing
+     - setup +18.3 ps at both grades (``frame[28]`` to ``access_rdata[2]``
+       under the 800 ps crossing bound, +40.0 in release 2.1), hold +0.9 ps
+   * - ``make prove-eco``
+     - not proved: the equivalence checker ends undecided, "no relation
+       between the registers was found"
+
+The flat setup margin fell from +40.0 ps to +18.3 ps at 1,062.5 MHz on the
+crossing from address bit 4 into the read data: the tapped copy of that bit
+is routed anew on M4 with a load more. At 1,250 MHz the release 2.1 worst,
++20.1 ps on ``up_tready``, is unchanged and the crossing path is now the worst.
