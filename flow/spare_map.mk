@@ -12,7 +12,7 @@ SPARE_MAP_TOP  = $(TOP_WORK)/reports/$(PLATFORM)/ribble_sce/$(TOP_VARIANT)/spare
 .PHONY: spare-map-pod spare-map-top
 
 spare-map-pod:
-	$(call layout_script,ribble_pod,scripts/spare_map.tcl) LOG_DIR=$(dir $(SPARE_MAP_POD))
+	$(call layout_script,ribble_pod,scripts/spare_map.tcl) LOG_DIR=$(dir $(SPARE_MAP_POD)) SPARE_USED=
 
 spare-map-top:
 	$(call layout_script,ribble_sce,scripts/spare_map.tcl) FLOW_VARIANT=$(TOP_VARIANT) \

@@ -81,6 +81,9 @@ set groups {
     {"P1 term compare"                  func  setup {-to {cells u_pod*/u_terms.g_state_data*}} {}}
     {"Acquisition sequence"             func  setup {-from {clocks core_clk} -to {cells g_acquisition*.u_acquisition.*}} {}}
     {"Upload control"                   func  setup {-from {cells {u_registers.* u_upload.*}} -to {cells u_upload.*}} {}}
+    {"Ring requests into read data"     func  setup {-from {cells {u_ring_node.request_seen* u_ring_node.busy*
+                                                                   u_ring_node.u_request_sync.*}}
+                                                  -to {cells u_registers.access_rdata*}} {}}
     {"Reset synchronizer outputs"       func  setup {-from {cells {*reset_sync.* u_pod*/*reset_sync.*}}} {}}
     {"Pod FIFO crossings"               func  setup {-from {clocks fwd_clk*} -to {clocks core_clk}} {}}
     {"Scan ports, static"               func  setup {-to {ports scan_out*}} {}}
