@@ -293,3 +293,11 @@ handoff-eco:
 	  SPARE_USED=$(abspath $(ECO_USED_SPARES))
 	cmp $(ECO_HANDOFF_DIR)/ribble_sce.lef $(BUILD)/ribble_sce/views/ribble_sce.lef \
 	  && echo "release 2.2's LEF equals release 2.1's"
+
+# Release 2.2's top with its spare groups, the used spares in white
+.PHONY: image-spares-eco
+
+image-spares-eco:
+	python3 scripts/draw_spares.py --def $(ECO_RESULTS)/6_final.def \
+	  $(foreach lef,$(SPARE_IMAGE_LEFS),--lef $(lef)) --used $(ECO_USED_SPARES) \
+	  --out doc/images/ribble_sce_eco_spares.png

@@ -22,6 +22,7 @@ COLOURS = {
     "fwd_clk": (60, 200, 255),
     "ring_clk": (255, 200, 40),
 }
+USED = (255, 255, 255)
 
 
 def read_sizes(lef_paths):
@@ -69,6 +70,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of used spares (instance, master, use), drawn in white")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -104,8 +106,19 @@ def main():
         sys.exit(f"draw_spares: no LEF size for {', '.join(sorted(missing)[:5])}")
     if not spares:
         sys.exit(f"draw_spares: no spare cell in {args.def_path}")
-    for domain, x, y, width, height_um in spares:
-        fill(x, y, width, height_um, COLOURS.get(domain, (255, 255, 255)), grow=1)
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    used.add(line.split("\t")[0])
+    names = [name for name, master, x, y, orient in components if SPARE.match(name) and master in sizes]
+    unknown = used - set(names)
+    if unknown:
+        sys.exit(f"draw_spares: used spares not in the DEF: {', '.join(sorted(unknown)[:5])}")
+    for name, (domain, x, y, width, height_um) in zip(names, spares):
+        colour = USED if name in used else COLOURS.get(domain, (255, 255, 255))
+        fill(x, y, width, height_um, colour, grow=2 if name in used else 1)
     write_png(args.out, image)
     print(f"draw_spares: {len(spares)} spare cells of {len(components)} drawn into {args.out}")
 
