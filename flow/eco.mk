@@ -277,7 +277,9 @@ scan-shift-eco:
 
 # The hand-off of the ECO'd top adds the list of changed masks and the lane
 # skew of release 2.2, and its spare map marks the used spares. Its LEF must
-# equal release 2.1's, since the outline, pins and base layers are frozen.
+# equal release 2.1's, since the outline, pins and base layers are frozen. A
+# database read from DEF lists the supply pins in another order, so the pins
+# are compared by name.
 ifeq ($(HANDOFF_VARIANT),eco)
 $(eval $(call handoff_copy,ribble_sce_masks.txt,$(MASKS_REPORT),make check-masks: scripts/check_masks.py))
 $(eval $(call handoff_copy,ribble_sce_lane_skew.txt,$(ECO_FLAT_DIR)/lane_skew.txt,make flat-lane-skew-eco: scripts/flat_lane_skew.tcl))
@@ -291,8 +293,8 @@ ECO_HANDOFF_DIR           := $(BUILD)/handoff_eco
 handoff-eco:
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(ECO_VARIANT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  SPARE_USED=$(abspath $(ECO_USED_SPARES))
-	cmp $(ECO_HANDOFF_DIR)/ribble_sce.lef $(BUILD)/ribble_sce/views/ribble_sce.lef \
-	  && echo "release 2.2's LEF equals release 2.1's"
+	python3 scripts/lef_equal.py $(ECO_HANDOFF_DIR)/ribble_sce.lef $(BUILD)/ribble_sce/views/ribble_sce.lef \
+	  | tee $(ECO_HANDOFF_DIR)/checks/lef_equal.txt
 
 # Release 2.2's top with its spare groups, the used spares in white
 .PHONY: image-spares-eco

@@ -166,7 +166,17 @@ development build and not from a clean run.
        under the 800 ps crossing bound, +40.0 in release 2.1), hold +0.9 ps
    * - ``make prove-eco``
      - not proved: the equivalence checker ends undecided, "no relation
-       between the registers was found"
+       between the registers was found", with the used spare flops among the
+       "registers without partner"; the same for the patched RTL against
+       release 2.1's netlist (7,640 points), while release 2.1's netlist
+       against its RTL is proved; naming the resets and the settled mode
+       changed nothing
+   * - flat path groups
+     - pass with a group added for the ring requests into the read data
+       (``request_seen`` to ``access_rdata[8]``, +39.7 ps at 800 ps)
+   * - scan shift, GDS cells, abutted pins, pin order, top floorplan,
+       flat clocks, lane skew
+     - pass (20 chains, 2,936 cycles; lane skew -12.7 ps at FF)
 
 The flat setup margin fell from +40.0 ps to +18.3 ps at 1,062.5 MHz on the
 crossing from address bit 4 into the read data: the tapped copy of that bit
