@@ -135,7 +135,11 @@ net's branch and its own held wiring under the other name, which is the same
 net once the wiring is spliced back. The final extraction found no short, and
 the sign-off's routing, DRC and LVS checks pass (section 4). The splice writes
 the two M3 patch rectangles that release 2.1's top repeats (nets ``_15322_``
-and ``net23534``) once.
+and ``net23534``) once. Both repeats are already in the database that release
+2.1's detailed route wrote (``5_2_route.odb``, read back to DEF), each a
+patch at a via written twice at the same point, so they come from the
+router's own patching and not from fill, the final report or the GDS merge.
+``make check-gds-cells-eco`` passes on release 2.2's GDS.
 
 4 Release 2.2 on the Development Build
 ======================================
@@ -177,6 +181,64 @@ development build and not from a clean run.
    * - scan shift, GDS cells, abutted pins, pin order, top floorplan,
        flat clocks, lane skew
      - pass (20 chains, 2,936 cycles; lane skew -12.7 ps at FF)
+
+Both development sign-off runs (``build/signoff/ribble_sce_eco`` and
+``ribble_sce_1250_eco``) end SIGNOFF FAIL. Besides the two ``tool:`` rows of
+release 2.1's top, which appear with the same reports, two checks fail that
+the clean run settles: ``levels`` reads the development build's pod runs,
+which were not repeated for release 2.1's last layout, and ``record`` compares
+with release 1.2's figures under the same configuration names. The full runs
+were made before the frozen layers were corrected, and ``frozen`` passed 16
+of 16 items in runs of its own (``--only frozen,goals``).
+
+.. list-table:: Development sign-off of the top, release 2.1 (C9) against release 2.2
+   :header-rows: 1
+
+   * - Figure
+     - 1,062.5 MHz, 2.1
+     - 1,062.5 MHz, 2.2
+     - 1,250 MHz, 2.1
+     - 1,250 MHz, 2.2
+   * - Setup slack at SS (ps)
+     - +54.9
+     - +34.1
+     - +20.0
+     - +19.4
+   * - Hold slack at FF (ps)
+     - +1.8
+     - +2.2
+     - +1.8
+     - +2.2
+   * - Shift setup at WC (ps)
+     - +521.3
+     - +521.2
+     - +521.3
+     - +521.2
+   * - Wire length (um)
+     - 485,556
+     - 486,860
+     - 485,556
+     - 486,860
+   * - Block power, capture (mW)
+     - 145.58
+     - 145.59
+     - 148.87
+     - 148.88
+   * - Cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0
+     - 
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 
+     - 120
+     - 
+     - 120
+
+Mutants, gate-level simulation, coverage, DRC, LVS, routing, power and drop
+pass in both runs. The testbench's eleven runs took 45 s and 48 s there, with
+other runs on the machine, and 50 s alone at 1,250 MHz, where release 2.1's
+took 45 s back to back on the same machine (37.0 s in run C10).
 
 The flat setup margin fell from +40.0 ps to +18.3 ps at 1,062.5 MHz on the
 crossing from address bit 4 into the read data: the tapped copy of that bit
