@@ -141,6 +141,10 @@ patch at a via written twice at the same point, so they come from the
 router's own patching and not from fill, the final report or the GDS merge.
 ``make check-gds-cells-eco`` passes on release 2.2's GDS.
 
+A repeat of the whole stage (``make eco THREADS=8``, from the copies of
+release 2.1's top onwards) wrote the same ``6_final.def`` (SHA-256
+``4401ffa3...``) and the same list of used spares.
+
 4 Release 2.2 on the Development Build
 ======================================
 
