@@ -295,7 +295,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2153,6 +2302,323 @@
+@@ -2153,6 +2302,386 @@
        end
      end
      check_status_register();
@@ -422,21 +422,69 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +  // mid-stream. Each trial marks one state near the first pair of the
 +  // acquisition, which the first record shows: a mark on an earlier pair is
 +  // ignored, and one on that pair or later sets MARKED and makes the trigger
-+  // record. The first trial finds the first pair, and the next ones mark
-+  // states around it until slot 1 of the pair before and slot 0 of that pair
-+  // were both hit, since the pair can move by one between trials.
-+  localparam int SWEEP_PAIRS  = 50;
-+  localparam int SWEEP_TRIALS = 9;
-+  localparam int SWEEP_OFFSET [SWEEP_TRIALS] = '{0, -1, 0, -2, 1, -3, 2, -4, 3};
++  // record. The first trial finds the first pair. The next ones mark slot 0
++  // of that pair, then slot 1 of the pair before, until both were hit. In
++  // this order a MARKED left over from the trial before shows.
++  //
++  // The command of every trial leaves at about the same core clock phase,
++  // which keeps the boundary pair in place from one trial to the next. At a
++  // core period that does not divide the ring period the phases drift, so
++  // the nearest one among the next PHASE_EDGES ring edges is taken.
++  localparam int      SWEEP_PAIRS  = 50;
++  localparam int      SWEEP_TRIALS = 6;
++  localparam int      PHASE_EDGES  = 16;
++
++  function automatic realtime phase_apart(realtime a, realtime b);
++    realtime period = core_period_ns * 1ns;
++    realtime apart  = a - b;
++    apart -= period * $floor(apart / period + 0.5);
++    return (apart < 0) ? -apart : apart;
++  endfunction
++
++  // Waits until a command posted next starts its frame nearest the core clock
++  // phase given. A negative phase takes that of the next ring edge that
++  // stands at least a quarter core period away from the phase to avoid.
++  task automatic wait_ring_phase(inout realtime phase, input realtime avoid = -1ns);
++    realtime quarter = core_period_ns * 1ns / 4.0;
++    realtime nearest = 4 * quarter;
++    int      wait_edges = 0;
++    @(negedge ring_clk);
++    for (int i = 0; i < PHASE_EDGES; i++) begin
++      realtime start  = $realtime + (i + 1) * RING_PERIOD;
++      realtime offset = start - edge_time(edge_at_or_before(start));
++      if (phase < 0) begin
++        if (avoid < 0 || phase_apart(offset, avoid) >= quarter) begin
++          phase      = offset;
++          wait_edges = i;
++          break;
++        end
++      end else if (phase_apart(offset, phase) < nearest) begin
++        nearest    = phase_apart(offset, phase);
++        wait_edges = i;
++      end
++    end
++    if (phase < 0) begin
++      fail("no ring edge away from the core clock phase to avoid");
++    end
++    repeat (wait_edges) @(negedge ring_clk);
++  endtask
++
++  function automatic int boundary_guess(int found [$]);
++    if (found.size() == 0) begin
++      return SWEEP_PAIRS;
++    end
++    return found[$];
++  endfunction
 +
 +  task automatic arm_boundary_sweep(int k);
-+    int first_pair_state = -1;
-+    bit before_seen = 1'b0;
-+    bit after_seen  = 1'b0;
++    int      firsts [$];
++    realtime phase = -1ns;
++    bit      before_seen = 1'b0;
++    bit      after_seen  = 1'b0;
 +    configure_transparent(k);
 +    reg_write(pod_status_register(k, REG_POST_TRIGGER), 500);
 +    for (int trial = 0; trial < SWEEP_TRIALS && !(before_seen && after_seen); trial++) begin
-+      int        marked_index = (trial == 0) ? SWEEP_PAIRS : first_pair_state + SWEEP_OFFSET[trial];
++      int        marked_index = SWEEP_PAIRS;
 +      int        first;
 +      int        first_number;
 +      bit        expect_mark;
@@ -446,10 +494,14 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +      if (fwd_clk[k]) begin
 +        fail("the sweep stream must start on a rising edge");
 +      end
++      if (trial > 0) begin
++        marked_index = boundary_guess(firsts) - (after_seen ? 1 : 0);
++      end
 +      restart_sequence(k);
 +      queue_sequence(k, 2 * SWEEP_PAIRS);
 +      first_number = stimulus[k][0][15:0];
 +      mark_number[k] = stimulus[k][marked_index][7:0];
++      wait_ring_phase(phase);
 +      fork
 +        command(k, OP_ARM);
 +        begin
@@ -457,7 +509,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +          drive_pod(k, 1.25, 60.0);
 +        end
 +      join
-+      core_cycles(60);
++      core_cycles(20);
 +      mark_number[k] = -1;
 +      command(k, OP_STOP);
 +      upload_numbered(k, count);
@@ -498,12 +550,9 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +      acquisitions[k].trigger_address = expect_mark ? marked_index - first : 0;
 +      check_marked(k, expect_mark, $sformatf("in sweep trial %0d", trial), expect_mark);
 +
-+      if (trial == 0) begin
-+        first_pair_state = first;
-+      end else begin
-+        before_seen |= !expect_mark && marked_index >= first - 2;
-+        after_seen  |= expect_mark && marked_index < first + 2;
-+      end
++      firsts.push_back(first);
++      before_seen |= !expect_mark && marked_index >= first - 2;
++      after_seen  |= expect_mark && marked_index < first + 2;
 +    end
 +    if (!before_seen || !after_seen) begin
 +      fail($sformatf("the sweep marked the last pair before the ARM %0s and the first pair after it %0s",
@@ -519,30 +568,41 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +  // the trigger record but no longer sets MARKED. A mark on an earlier pair
 +  // sets MARKED, and one on a later pair does nothing. The forwarded clock
 +  // runs just below the core clock, so that bubbles are rare.
++  //
++  // Trials after the first mark slot 0 of the pair in P5, then slot 1 of the
++  // pair before. A bubble behind that pair leaves MARKED open, and the next
++  // trial then goes at another core clock phase.
 +  task automatic stop_boundary_sweep(int k);
-+    int last_record = -1;
-+    bit stop_pair_seen = 1'b0;
-+    bit before_seen = 1'b0;
++    int      lasts [$];
++    realtime phase = -1ns;
++    realtime avoid = -1ns;
++    bit      stop_pair_seen = 1'b0;
++    bit      before_seen = 1'b0;
 +    timing_on = 1'b1;
 +    for (int trial = 0; trial < SWEEP_TRIALS && !(before_seen && stop_pair_seen); trial++) begin
-+      int        marked_index = (trial == 0) ? SWEEP_PAIRS : last_record - 1 + SWEEP_OFFSET[trial];
++      int        marked_index = SWEEP_PAIRS;
 +      int        last;
 +      int        first_number;
 +      int        marked_pair;
 +      int        last_pair;
 +      bit        expect_trigger;
 +      int        expect_mark;
++      bit        bubble;
 +      bit [31:0] count;
 +      bit [31:0] data;
 +      bit [64:0] beats [$];
 +      if (fwd_clk[k]) begin
 +        fail("the sweep stream must start on a rising edge");
 +      end
++      if (trial > 0) begin
++        marked_index = boundary_guess(lasts) - (stop_pair_seen ? 2 : 1);
++      end
 +      restart_sequence(k);
 +      command(k, OP_ARM);
 +      queue_sequence(k, 2 * SWEEP_PAIRS);
 +      first_number = stimulus[k][0][15:0];
 +      mark_number[k] = stimulus[k][marked_index][7:0];
++      wait_ring_phase(phase, avoid);
 +      fork
 +        command(k, OP_STOP);
 +        begin
@@ -550,7 +610,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +          drive_pod(k, core_period_ns / 0.995, 70.0);
 +        end
 +      join
-+      core_cycles(60);
++      core_cycles(20);
 +      mark_number[k] = -1;
 +      ring_access(1'b0, pod_status_register(k, REG_POD_STATE), '0, data);
 +      upload_numbered(k, count);
@@ -565,6 +625,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +                       trial, last, 2 * SWEEP_PAIRS));
 +        continue;
 +      end
++      bubble         = (hit_cycle[k][last + 1] != hit_cycle[k][last] + 1);
 +      marked_pair    = marked_index / 2;
 +      last_pair      = last / 2;
 +      expect_trigger = (marked_pair <= last_pair);
@@ -572,11 +633,15 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +        expect_mark = 1;
 +      end else if (marked_pair > last_pair) begin
 +        expect_mark = 0;
-+      end else if (hit_cycle[k][last + 1] == hit_cycle[k][last] + 1) begin
++      end else if (!bubble) begin
 +        expect_mark = 0;
 +        stop_pair_seen = 1'b1;
 +      end else begin
 +        expect_mark = -1;
++      end
++      if (bubble) begin
++        avoid = phase;
++        phase = -1ns;
 +      end
 +      before_seen |= (marked_pair == last_pair - 1);
 +      $display("stop sweep trial %0d: last record at state %0d, mark on state %0d, MARKED %0d",
@@ -606,9 +671,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +      acquisitions[k].triggered       = expect_trigger;
 +      acquisitions[k].marked          = data[POD_STATE_MARKED];
 +      acquisitions[k].trigger_address = expect_trigger ? marked_index : 0;
-+      if (trial == 0) begin
-+        last_record = last;
-+      end
++      lasts.push_back(last);
 +    end
 +    if (!stop_pair_seen || !before_seen) begin
 +      fail($sformatf("the stop sweep marked the pair in P5 as STOP acts %0s and the pair before it %0s",
@@ -619,7 +682,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2622,12 +3088,107 @@
+@@ -2622,12 +3151,114 @@
      for (int k = 0; k < PODS; k++) begin
        finish_sequence(k);
      end
@@ -696,6 +759,13 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
 +        for (int k = 1; k < PODS; k++) begin
 +          check_marked(k, 1'b0, "after core_rst_n", 0);
 +        end
++
++        // end the streams after the state in flight
++        for (int k = 0; k < PODS; k++) begin
++          if (stimulus[k].size() > driven_state[k].size()) begin
++            stimulus[k] = stimulus[k][0:driven_state[k].size()];
++          end
++        end
 +      end
 +    join
 +    for (int k = 0; k < PODS; k++) begin
@@ -727,7 +797,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
    bit [47:0] model_config [0:1023];
    bit [31:0] model_trigger [0:0];
    bit [69:0] model_states [0:16383];
-@@ -2643,10 +3204,11 @@
+@@ -2643,10 +3274,11 @@
        model_states[i] = '1;
      end
      model_trigger[0] = '0;
@@ -743,7 +813,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
  
      for (int i = 0; i < 1024 && model_config[i] != 48'hFFFF_FFFF_FFFF; i++) begin
        reg_write(model_config[i][47:32], model_config[i][31:0]);
-@@ -2754,7 +3316,10 @@
+@@ -2754,7 +3386,10 @@
    //   2  the last edge at or before E0 + 2 Tr + 4 Tc, the end of the window
    localparam int WINDOW_PAIR = 8;
  
@@ -755,7 +825,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
      realtime period = core_period_ns * 1ns;
      longint  target;
      int      expected_address = (place == 0) ? 1 : 0;
-@@ -2766,8 +3331,9 @@
+@@ -2766,8 +3401,9 @@
      command(0, OP_ARM);
      for (int i = 0; i < 40; i++) begin
        bit [33:0] value = rng.state34();
@@ -767,7 +837,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
        stimulus[0].push_back(value);
      end
      fork
-@@ -2798,6 +3364,10 @@
+@@ -2798,6 +3434,10 @@
                       place, acquisitions[0].trigger_address, expected_address));
      end
      check_pod_status(0);
@@ -778,7 +848,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
      upload(0);
      forget(0);
    endtask
-@@ -2910,6 +3480,7 @@
+@@ -2910,6 +3550,7 @@
        stimulus[0].push_back(value);
        if (i == 15) begin
          drive_all(4'b0001, 1.25);
@@ -786,7 +856,7 @@ diff -ru a/tb/ribble_sce_tb.sv b/tb/ribble_sce_tb.sv
          check_pod_status(0);
          force_trigger(0);
        end
-@@ -2926,8 +3497,70 @@
+@@ -2926,8 +3567,70 @@
      window_trial(0, 1'b0);
      window_trial(2, 1'b0);
      window_trial(1, 1'b0);

@@ -242,7 +242,16 @@ of 16 items in runs of its own (``--only frozen,goals``).
 Mutants, gate-level simulation, coverage, DRC, LVS, routing, power and drop
 pass in both runs. The testbench's eleven runs took 45 s and 48 s there, with
 other runs on the machine, and 50 s alone at 1,250 MHz, where release 2.1's
-took 45 s back to back on the same machine (37.0 s in run C10).
+took 45 s back to back on the same machine (37.0 s in run C10). Release 2.2's
+cases add 65,604 core cycles at 800 ps, most in the triggers run (67,590 to
+102,497). Its two sweeps then took three trials each instead of six, each
+command at one core-clock phase, with shorter waits, which cut the added
+cycles to 55,493 (triggers 93,622) with every case kept. The same eight
+faults of the MARKED logic (no ``!stop``, no ``!trigger_slot0``, ``running``
+for ``armed``, ungated marks, no clear by ARM, by CONFIG or by reset, a clear
+by STOP) each still fail the same cases. Timed back to back, the sign-off's
+bench took 43 s for release 2.1 and 48 s for release 2.2, within the
+machine's spread, so the runs stay over the 40 s.
 
 The flat setup margin fell from +40.0 ps to +18.3 ps at 1,062.5 MHz on the
 crossing from address bit 4 into the read data: the tapped copy of that bit
