@@ -37,9 +37,9 @@ node's frame bits under the 800 ps crossing bound, the same at both grades.
 
 The pods' ``cfg_rdata`` reach bit 4 with +221.6 ps at 800 ps and the reset
 with +431.0 ps. Each bit's read mux was traced from its D pin: bit 4 takes
-``read_enable & data`` in an AO32 whose data input is the POD_STATE leg
-ahead of the enable and the reset, and bit 0 an AO332 whose output is the
-read value after the enable. The bit-4 term joins that data input, and the
+``read_enable & data`` in an AO32 whose data input is the read value ahead
+of the enable and the reset (0 in bit 4 whenever POD_STATE is read), and bit
+0 an AO332 whose output is the read value after the enable. The bit-4 term joins that data input, and the
 REVISION term, qualified by the read enable, joins the AO332's output.
 
 2 Rounds
