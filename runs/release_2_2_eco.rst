@@ -257,3 +257,20 @@ The flat setup margin fell from +40.0 ps to +18.3 ps at 1,062.5 MHz on the
 crossing from address bit 4 into the read data: the tapped copy of that bit
 is routed anew on M4 with a load more. At 1,250 MHz the release 2.1 worst,
 +20.1 ps on ``up_tready``, is unchanged and the crossing path is now the worst.
+
+5 Continuous Integration
+========================
+
+``.ci/run`` adds the patched copy, the patched model's tests, the lock,
+design and bench checks of both ECO configurations, and the latency and X
+check of the patched RTL. From a fresh clone with an empty build folder and an
+empty HOME it passed 18 of 18 steps in 1,211 s at eecc762, and in 1,495 s at
+448bdf6 while the development sign-off runs shared the machine.
+
+6 Not Yet Run
+=============
+
+No clean ``make signoff`` of release 2.2 has been made, with or without
+``--record``, and no release run (``--release``) of its configurations. The
+hand-off, the sign-off runs and every figure above come from the development
+build.
