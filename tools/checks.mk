@@ -4,8 +4,8 @@
 
 CHECK_DIR      := $(BUILD)/scan_xcheck
 CHECK_SECONDS  ?= 60
-CHECK_POPPY    := timeout $(CHECK_SECONDS) poppy sim --threads 1 --build-threads 1 \
-                  --timescale 1ns/1ps -nospecify
+POPPY_FLAGS    := --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify
+CHECK_POPPY    := timeout $(CHECK_SECONDS) poppy sim $(POPPY_FLAGS)
 
 # The kit's models are RVT only. The LVT and SLVT names used by the project
 # are wrappers around them, generated from the models' own port lists.
@@ -79,4 +79,29 @@ xcheck: $(CELL_WRAPPERS)
 	  tests/xcheck_tb.sv --top xcheck_tb > $(CHECK_DIR)/$(XCHECK_RUN)/xcheck.log 2>&1 || status=1; \
 	grep -E '^(FIGURE|ERROR)|error:' $(CHECK_DIR)/$(XCHECK_RUN)/xcheck.log; \
 	[ "$$(tail -n 1 $(CHECK_DIR)/$(XCHECK_RUN)/xcheck.log)" = "BENCH PASS" ] || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+#  Unknowns after reset on the routed netlists
+# -----------------------------------------------------------------------------
+
+# The top netlist with the pods' netlists, judged at its ports and by register
+# reads through the ring (tests/xcheck_netlist_tb.sv). XNET_REVISION is the
+# value that REVISION must read. A 96,000-cell netlist takes about 1.5 minutes.
+XNET_NETLIST   ?=
+XNET_REVISION  ?= 1
+XNET_RUN       ?= xcheck_netlist
+XNET_SECONDS   ?= 900
+
+.PHONY: xcheck-netlist
+
+xcheck-netlist: $(CELL_WRAPPERS)
+	@[ -n "$(XNET_NETLIST)" ] || { echo "xcheck-netlist needs XNET_NETLIST"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/$(XNET_RUN)
+	@status=0; \
+	timeout $(XNET_SECONDS) poppy sim $(POPPY_FLAGS) -DXCHECK_REVISION=$(XNET_REVISION) \
+	  $(CELL_MODELS) $(CELL_WRAPPERS) $(MACRO_MODELS) $(XNET_NETLIST) \
+	  tests/xcheck_netlist_tb.sv --top xcheck_netlist_tb > $(CHECK_DIR)/$(XNET_RUN)/xcheck.log 2>&1 || status=1; \
+	grep -E '^(FIGURE|ERROR)|error:' $(CHECK_DIR)/$(XNET_RUN)/xcheck.log; \
+	[ "$$(tail -n 1 $(CHECK_DIR)/$(XNET_RUN)/xcheck.log)" = "BENCH PASS" ] || status=1; \
 	exit $$status
