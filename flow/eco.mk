@@ -218,7 +218,7 @@ check-release-2-1:
 #  Sign-off and checks of release 2.2
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff-run-eco signoff-run-eco-1250 check-spares-eco prove-eco scan-shift-eco \
+.PHONY: signoff-run-eco signoff-run-eco-1250 check-spares-eco prove-eco scan-shift-eco xcheck-netlist-eco \
         flat-timing-eco flat-lane-skew-eco flat-clocks-eco path-groups-eco check-abutted-ports-eco \
         check-pin-order-eco check-gds-cells-eco check-top-floorplan-eco
 
@@ -270,6 +270,10 @@ check-top-floorplan-eco:
 
 scan-shift-eco:
 	$(call eco_flat,scan-shift-top)
+
+# The ECO'd top netlist reads REVISION 1.
+xcheck-netlist-eco:
+	$(call eco_flat,xcheck-netlist-top) XNET_TOP_REVISION=1 XNET_TOP_RUN=xcheck_netlist_eco
 
 # -----------------------------------------------------------------------------
 #  Hand-off of release 2.2

@@ -143,4 +143,5 @@ Release 2.2 is an ECO of release 2.1's final top from its spare cells. Rounds
 R2 to R5 are judged at the incremental global route with estimates on every
 net (WNS at SS and hold at FF of the top at 800 ps), and D6 is the kept
 detailed route, whose WNS and hold are the flat block's. R1, R3 and D1 to D5
-are recorded in ``release_2_2_eco.rst``.
+are recorded in ``release_2_2_eco.rst``. ``xcheck_netlist.rst`` records the X check of
+the routed netlists of releases 2.1 and 2.2 and its two faults.
