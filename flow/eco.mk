@@ -233,11 +233,21 @@ signoff-run-eco-1250: $(ECO_SRC)/applied $(ECO_NETLIST)
 check-spares-eco:
 	$(MAKE) --no-print-directory check-spares-top TOP_VARIANT=$(ECO_VARIANT) SPARE_USED=$(abspath $(ECO_USED_SPARES))
 
-# The ECO'd netlist proved equal to the patched RTL, with release 2.1's
-# synthesis stages as hints, since the layout comes from that synthesis
+# The ECO'd netlist proved equal to the patched RTL, with the synthesis
+# stages of the patched RTL as hints. The four spare flops that hold MARKED
+# keep their spare names in the layout; in a copy of the netlist for the
+# proof they take the names of the MARKED registers of that synthesis
+# (scripts/eco_prove_names.py), without which no register pairs at all and
+# the proof ends undecided (runs/release_2_2_eco.rst, section 5).
+ECO_PROVE_NETLIST         := $(ECO_DIR)/prove/ribble_sce.v
+ECO_PROVE_FLOPS           := 4
+
 prove-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
-	$(MAKE) --no-print-directory prove-top PROVE_NETLIST=$(ECO_RESULTS)/6_final.v \
-	  PROVE_RTL="$(ECO_RTL_ribble_sce)" PROVE_NAME=ribble_sce_eco
+	@mkdir -p $(dir $(ECO_PROVE_NETLIST))
+	python3 scripts/eco_prove_names.py --netlist $(ECO_RESULTS)/6_final.v --used $(ECO_USED_SPARES) \
+	  --synth $(ECO_NETLIST) --expect $(ECO_PROVE_FLOPS) --output $(ECO_PROVE_NETLIST)
+	$(MAKE) --no-print-directory prove-top PROVE_NETLIST=$(ECO_PROVE_NETLIST) \
+	  PROVE_RTL="$(ECO_RTL_ribble_sce)" PROVE_STAGES=$(ECO_SYNTH)/stages PROVE_NAME=ribble_sce_eco
 
 # The flat checks of the top, read on release 2.2's layout in a folder of
 # their own

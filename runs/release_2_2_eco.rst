@@ -173,12 +173,11 @@ development build and not from a clean run.
      - setup +18.3 ps at both grades (``frame[28]`` to ``access_rdata[2]``
        under the 800 ps crossing bound, +40.0 in release 2.1), hold +0.9 ps
    * - ``make prove-eco``
-     - not proved: the equivalence checker ends undecided, "no relation
-       between the registers was found", with the used spare flops among the
-       "registers without partner"; the same for the patched RTL against
-       release 2.1's netlist (7,640 points), while release 2.1's netlist
-       against its RTL is proved; naming the resets and the settled mode
-       changed nothing
+     - first not proved: the equivalence checker ended undecided, "no
+       relation between the registers was found", with the used spare flops
+       among the "registers without partner"; naming the resets and the
+       settled mode changed nothing. Proved (exit 0) once the four MARKED
+       flops take their register names in a copy for the proof (section 5)
    * - flat path groups
      - pass with a group added for the ring requests into the read data
        (``request_seen`` to ``access_rdata[8]``, +39.7 ps at 800 ps)
@@ -258,7 +257,47 @@ crossing from address bit 4 into the read data: the tapped copy of that bit
 is routed anew on M4 with a load more. At 1,250 MHz the release 2.1 worst,
 +20.1 ps on ``up_tready``, is unchanged and the crossing path is now the worst.
 
-5 Continuous Integration
+5 Equivalence of the ECO'd Netlist
+==================================
+
+The equivalence checker pairs the registers of the netlist with those of the
+reference through the synthesis stages given as hints. The four spare flops
+that hold MARKED keep their spare names in the layout, and the reference
+names them ``g_acquisition[k].u_acquisition.marked``. Three runs on the
+development build, each against the patched RTL with 4 threads:
+
+.. list-table:: Proof of the ECO'd top
+   :header-rows: 1
+
+   * - Netlist
+     - Hints
+     - Verdict
+   * - ECO'd ``6_final.v`` as laid out
+     - release 2.1's synthesis stages (the first ``make prove-eco``)
+     - INCONCLUSIVE (exit 2): "no relation between the registers was found"
+   * - ECO'd ``6_final.v`` as laid out
+     - stages of the patched RTL's synthesis (``make eco-synth``)
+     - INCONCLUSIVE (exit 2), the same words
+   * - copy with the four MARKED spare flops renamed to the synthesis's
+       ``g_acquisition[k].u_acquisition.marked$_SDFFE_PP0P_``
+     - stages of the patched RTL's synthesis
+     - EQUIVALENT (exit 0): "the Lean checker accepted the certificate of
+       mode replace, with registers free", scan_en held at 0, control rule
+       off, 36 boxes compared at their pins
+
+``make prove-eco`` now writes that copy with ``scripts/eco_prove_names.py``,
+which takes the flops and their functions from the ECO stage's list of used
+spares ("MARKED of pod k") and the names from the patched RTL's synthesis.
+The rename changes no cell, pin or net, so the copy has the netlist's function.
+The script fails if a listed flop is not in the netlist once with its cell, if
+a register is not found once in the synthesis, if a new name is taken, or if
+the count differs from 4; it was seen failing on a used list with one flop
+misspelt and on an expected count of 5. A scratch copy of the renamed netlist
+whose MARKED flop of pod 0 takes pod 1's next state ended INCONCLUSIVE
+(exit 2), not with a counterexample, which fails the step as any answer but
+exit 0 does.
+
+6 Continuous Integration
 ========================
 
 ``.ci/run`` adds the patched copy, the patched model's tests, the lock,
@@ -267,7 +306,7 @@ check of the patched RTL. From a fresh clone with an empty build folder and an
 empty HOME it passed 18 of 18 steps in 1,211 s at eecc762, and in 1,495 s at
 448bdf6 while the development sign-off runs shared the machine.
 
-6 Not Yet Run
+7 Not Yet Run
 =============
 
 No clean ``make signoff`` of release 2.2 has been made, with or without
