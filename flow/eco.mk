@@ -281,6 +281,23 @@ check-top-floorplan-eco:
 scan-shift-eco:
 	$(call eco_flat,scan-shift-top)
 
+# Insertion, skew and SRAM lead of the core tree on release 2.2's top (not a
+# step of make signoff; the tree is frozen, and only wiring beside it changed)
+.PHONY: clocks-top-eco
+clocks-top-eco:
+	$(MAKE) --no-print-directory clocks-top TOP_VARIANT=$(ECO_VARIANT)
+
+# Power of release 2.2's top over the workload's idle window at both grades,
+# as make power-idle reads release 2.1's (not a step of make signoff)
+.PHONY: power-idle-eco
+power-idle-eco: $(ECO_SRC)/applied
+	@for config in ribble_sce_eco ribble_sce_1250_eco; do \
+	  signoff run signoff/$$config.toml --only power -j $(SIGNOFF_JOBS) -D window=idle \
+	    --out $(IDLE_POWER_DIR)/$${config}_idle || exit 1; \
+	  python3 scripts/power_groups.py --run $(IDLE_POWER_DIR)/$${config}_idle \
+	    --report $(IDLE_POWER_DIR)/$${config}_idle_groups.txt || exit 1; \
+	done
+
 # The ECO'd top netlist reads REVISION 1.
 xcheck-netlist-eco:
 	$(call eco_flat,xcheck-netlist-top) XNET_TOP_REVISION=1 XNET_TOP_RUN=xcheck_netlist_eco
