@@ -75,22 +75,41 @@ ribble_sce_1250,setup_slack_ns,0.019979
 ribble_sce_1250,synth_cells,15642
 ribble_sce_1250,timed_endpoints,32747
 ribble_sce_1250,wire_length_um,485556
+ribble_sce_1250_eco,bench_capture_end_ns,4206.3
+ribble_sce_1250_eco,bench_capture_start_ns,2406.3
+ribble_sce_1250_eco,bench_cycles,99077
+ribble_sce_1250_eco,bench_idle_end_ns,542.4
+ribble_sce_1250_eco,bench_idle_start_ns,222.4
+ribble_sce_1250_eco,bench_pod_states_per_kcycle,1990
+ribble_sce_1250_eco,cell_area_um2,4714.03
+ribble_sce_1250_eco,core_area_um2,64631.5
+ribble_sce_1250_eco,die_area_um2,64800
+ribble_sce_1250_eco,excepted_endpoints,568
+ribble_sce_1250_eco,exceptions,17
+ribble_sce_1250_eco,hold_slack_ns,0.002248
+ribble_sce_1250_eco,max_delays_ns,0.8
+ribble_sce_1250_eco,period_ns,0.8
+ribble_sce_1250_eco,power_mw,148.884
+ribble_sce_1250_eco,setup_slack_ns,0.019426
+ribble_sce_1250_eco,synth_cells,15747
+ribble_sce_1250_eco,timed_endpoints,32755
+ribble_sce_1250_eco,wire_length_um,486861
 ribble_sce_eco,bench_capture_end_ns,4276.3
 ribble_sce_eco,bench_capture_start_ns,2476.3
 ribble_sce_eco,bench_cycles,86820
 ribble_sce_eco,bench_idle_end_ns,612.7
 ribble_sce_eco,bench_idle_start_ns,236.2
 ribble_sce_eco,bench_pod_states_per_kcycle,1990
-ribble_sce_eco,cell_area_um2,4589.93
+ribble_sce_eco,cell_area_um2,4714.03
 ribble_sce_eco,core_area_um2,64631.5
 ribble_sce_eco,die_area_um2,64800
-ribble_sce_eco,excepted_endpoints,582
+ribble_sce_eco,excepted_endpoints,568
 ribble_sce_eco,exceptions,17
-ribble_sce_eco,hold_slack_ns,0.003821
-ribble_sce_eco,max_delays_ns,0.94
+ribble_sce_eco,hold_slack_ns,0.002248
+ribble_sce_eco,max_delays_ns,0.8
 ribble_sce_eco,period_ns,0.9412
-ribble_sce_eco,power_mw,144.308
-ribble_sce_eco,setup_slack_ns,0.098663
-ribble_sce_eco,synth_cells,15902
-ribble_sce_eco,timed_endpoints,32513
-ribble_sce_eco,wire_length_um,455936
+ribble_sce_eco,power_mw,145.591
+ribble_sce_eco,setup_slack_ns,0.034106
+ribble_sce_eco,synth_cells,15747
+ribble_sce_eco,timed_endpoints,32755
+ribble_sce_eco,wire_length_um,486861
