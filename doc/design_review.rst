@@ -287,7 +287,7 @@ ID     Severity Failing case                                 Fix                
 ====== ======== ============================================ ==================================== ====================================
 EC-1   high     A join of MARKED behind the ``do_read``      Join ahead of the ``do_read`` select sign-off equivalence and ``make
                 select or the reset of ``access_rdata``      and the reset, so that the next      prove-eco`` of the ECO'd top against
-                loads bit 4 in cycles with no read or in     state of ``access_rdata[4]`` equals  the patched RTL; testbench run
+                loads bit 4 in cycles with no read or in     state of ``access_rdata[4]`` equals  the patched RTL (run C11); testbench run
                 reset, so the read data differ from the      the patched RTL's in every cycle     ``resets``, cases i and j (reads
                 patched RTL's                                                                     around a core reset)
 EC-2   high     MARKED set by every mark in ARMED is set by  Set on a mark of slot 0, or of slot  testbench run ``force``, case c: a
@@ -295,10 +295,10 @@ EC-2   high     MARKED set by every mark in ARMED is set by  Set on a mark of sl
                 slot 0 takes a pending forced trigger, so                                         and a mark on slot 1 only
                 the forced trigger reads as the sequencer's                                       (TRIGGERED 1, MARKED 0)
 EC-3   high     The join lengthens every existing path into  Release 2.1's worst slack into both  the ECO's global-route timing of
-                ``access_rdata[4]`` and ``[0]``, and a       bits from each startpoint read at    those ends (``runs/eco_rounds.rst``)
-                spare gate costs tens of picoseconds         both grades first (``make            and the clean run's flat timing
-                                                             eco-paths``); join placed where
-                                                             each path keeps the cost of the
+                ``access_rdata[4]`` and ``[0]``, and a       bits from each startpoint read at    those ends (``runs/release_2_2_eco.rst``,
+                spare gate costs tens of picoseconds         both grades first (``make            sections 1 and 2) and run C11's flat
+                                                             eco-paths``); join placed where      timing (``runs/release_2_2.rst``,
+                                                             each path keeps the cost of the      section 3)
                                                              Specification, section 11.3
 EC-4   low      Release 2.2 and release 2.1 read the same ID REVISION at 0x0004 reads 1           testbench run ``registers``, case k
                 and may ship on the same base layers, so                                          (REVISION), which fails on release

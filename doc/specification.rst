@@ -880,7 +880,7 @@ load on the inverted output of pod 0's ``state[1]`` slows release 2.1's path
 from it into an SRAM write-data pin by 7.6 ps. Every new path has at least
 +30 ps of hold at FF. On the routed layout the flat setup margin is +18.3 ps
 at both grades, on the crossing from address bit 4 into ``access_rdata[2]``,
-and flat hold +0.9 ps (development build).
+and flat hold +0.9 ps (run C11; the development build gave the same figures).
 
 12.4 Masks
 ----------

@@ -65,6 +65,7 @@ R2    top      ECO, XOR2 joins   -3.5      --      +5.2   --       --    4,714  
 R4    top      ECO, kept round   -3.5      --      +5.2   --       --    4,714       ``release_2_2_eco.rst``
 R5    top      ECO, M4 nets      -36.1     --      +5.2   --       --    4,714       ``release_2_2_eco.rst``
 D6    top      ECO detailed      +18.3     0       +0.9   --       0     4,714       ``release_2_2_eco.rst``
+C11   all      clean, ECO        +18.3     0       +2.2   --       0     2,867/4,714 ``release_2_2.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -144,4 +145,8 @@ R2 to R5 are judged at the incremental global route with estimates on every
 net (WNS at SS and hold at FF of the top at 800 ps), and D6 is the kept
 detailed route, whose WNS and hold are the flat block's. R1, R3 and D1 to D5
 are recorded in ``release_2_2_eco.rst``. ``xcheck_netlist.rst`` records the X check of
-the routed netlists of releases 2.1 and 2.2 and its two faults.
+the routed netlists of releases 2.1 and 2.2 and its two faults. Run C11 is the clean ``make signoff`` of
+release 2.2 with ``--record``: it rebuilds release 2.1, signs off its four
+configurations, lays the ECO into its top and signs off release 2.2's two
+configurations. Its WNS is the flat block's of release 2.2 and its hold the
+ECO'd top's sign-off at FF (``release_2_2.rst``).

@@ -167,7 +167,8 @@ of commit ce46086, whose ``runs/signoff.csv`` holds C5's rows. It ran for
 4,473 s and ended as C5 did, with every step passing but the listed power
 comparison, whose figures equal C5's to the microwatt. Its verdicts are
 given below (excerpts in ``signoff_ribble_pod.txt``, ``signoff_ribble_sce.txt``
-and ``signoff_ribble_sce_eco.txt``).
+and ``signoff_ribble_sce_eco.txt``; that last file now holds release 2.2's
+excerpt, and release 1.2's stands in it at commit ce46086).
 
 .. code-block:: text
 

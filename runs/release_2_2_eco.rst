@@ -306,10 +306,10 @@ check of the patched RTL. From a fresh clone with an empty build folder and an
 empty HOME it passed 18 of 18 steps in 1,211 s at eecc762, and in 1,495 s at
 448bdf6 while the development sign-off runs shared the machine.
 
-7 Not Yet Run
-=============
+7 Clean Run
+===========
 
-No clean ``make signoff`` of release 2.2 has been made, with or without
-``--record``, and no release run (``--release``) of its configurations. The
-hand-off, the sign-off runs and every figure above come from the development
-build.
+Run C11, the clean ``make signoff`` of release 2.2 with ``--record`` at
+377b16d, repeated the ECO from release 2.1's rebuilt top with the same routed
+DEF (SHA-256 ``4401ffa3...``) and the same used spares, and its sign-off and
+checks replace the development figures of section 4 (``release_2_2.rst``).
