@@ -213,9 +213,99 @@ took 40.7 s and 42.0 s, the two pod runs side by side with the CI run. Release
 2.2's eleven runs took 45.8 s and 46.3 s, over the 40 s, as in the
 development runs (``release_2_2_eco.rst``, section 4).
 
-6 Run C12
+6 Hand-off
+==========
+
+The hand-off ran in C11's clone after C11 (``make THREADS=4 handoff``, then
+``make THREADS=4 handoff-manifest`` and ``make THREADS=4 handoff-eco``).
+Release 2.1's ``make handoff`` stopped at its GDS cell check on the two
+repeated patch rectangles, as in C9, and the manifest was then written on its
+own. ``make handoff-eco`` wrote release 2.2's hand-off into
+``build/handoff_eco/`` in 1,414 s with every check passing: 35 files, four
+check reports and the manifest. The top's LEF was found equal to release
+2.1's:
+
+.. code-block:: text
+
+   LEF check: PASS, 430 pins alike, in any order
+
+The spare-cell map of the top lists all 819 spares, 56 of them with their use
+(such as ``MARKED of pod 0`` for ``spare_core_clk_g03_ff0``), and a line for
+each of the 39 groups with the gates and flops left in it, such as
+
+.. code-block:: text
+
+   # Left in spare_core_clk_g07: XOR2 1, buffer 2, inverter 2, scan flop 2
+
+Each of the 12 SDCs was read back at its own corner on the hand-off netlist,
+extraction and pod views and came back 0.000 ps from the committed
+constraints at its grade's period:
+
+.. code-block:: text
+
+   grade  mode   corner        setup    written       hold    written    apart  verdict
+   1062   func   slow         18.634     18.634     12.717     12.717    0.000  pass
+   1062   func   fast        143.058    143.058      3.304      3.304    0.000  pass
+   1062   func   typical     123.841    123.841      7.513      7.513    0.000  pass
+   1062   shift  slow        566.011    566.011     12.717     12.717    0.000  pass
+   1062   shift  fast        684.231    684.231      5.184      5.184    0.000  pass
+   1062   shift  typical     641.315    641.315      9.911      9.911    0.000  pass
+   1250   func   slow         18.634     18.634     12.717     12.717    0.000  pass
+   1250   func   fast        143.058    143.058      3.304      3.304    0.000  pass
+   1250   func   typical     123.841    123.841      7.513      7.513    0.000  pass
+   1250   shift  slow        566.011    566.011     12.717     12.717    0.000  pass
+   1250   shift  fast        684.231    684.231      5.184      5.184    0.000  pass
+   1250   shift  typical     641.315    641.315      9.911      9.911    0.000  pass
+
+These slacks are the top's own, timed with the pods by their views. The
+hand-off also holds ``ribble_sce_masks.txt`` (the report of ``make
+check-masks``) and ``ribble_sce_lane_skew.txt``.
+
+The idle power of release 2.2's top (``make power-idle-eco``) was read on the
+development build, whose ECO'd DEF equals C11's: the top's own cells draw
+2.051 mW at 1,062.5 MHz and 2.393 mW at 1,250 MHz (release 2.1: 2.050 and
+2.391), and the block 104.25 and 104.94 mW with release 2.1's pods, as in
+release 2.1.
+
+7 Release Runs
+==============
+
+``signoff run --release``, which allows nothing open, ran on all six
+configurations in C11's clone with C11's recorded figures, each with its own
+``--out`` (``build/signoff/NAME_release``) and 3 jobs: the pods beside C11's
+top sign-offs, release 2.1's first top and release 2.2's first top beside
+C11's later steps, and the two tops of the 1,250 MHz grade beside the
+hand-off and run C12. The verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ribble_sce (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ribble_sce_1250 (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ribble_sce_eco (not signed off): 29 passed; failed: parasitics, electrical; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL ribble_sce_1250_eco (not signed off): 29 passed; failed: parasitics, electrical; not applicable: antenna, rebuilt, faults
+
+The pods are released at both grades. Each top, of release 2.1 and of
+release 2.2, fails only the two items that stay open in ``signoff/pending``
+for the pins laid on the pods' pins, with the reports of section 2, and passes
+``levels``, ``goals`` and ``record`` (21 of 21 figures equal to C11's) in the
+same run; release 2.2's two also pass ``frozen`` (16 of 16) and ``goals`` (6
+of 6: no cell added, removed, moved or resized).
+
+8 Continuous Integration
+========================
+
+``.ci/run`` gained no step for release 2.2's clean run. In a fresh clone of
+b636ffc with an empty ``HOME`` it passed 18 of 18 steps in 1,519 s, with C11,
+the pods' release runs and two top release runs beside it.
+
+9 Run C12
 =========
 
 Run C12 repeats the clean build and sign-off from another fresh clone, of the
 recorded commit e979c6f, with ``make THREADS=8 signoff`` and no
-``--record``. It had not ended when this record was written.
+``--record``. It started at 07:54 beside the release runs and the hand-off
+and had not ended when this record was written; its pods' sign-off runs had
+compared all of their recorded figures with C11's and passed (SIGNOFF PASS,
+28 passed, ``record`` 21 of 21 at both grades).
