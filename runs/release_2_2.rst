@@ -298,7 +298,9 @@ of 6: no cell added, removed, moved or resized).
 
 ``.ci/run`` gained no step for release 2.2's clean run. In a fresh clone of
 b636ffc with an empty ``HOME`` it passed 18 of 18 steps in 1,519 s, with C11,
-the pods' release runs and two top release runs beside it.
+the pods' release runs and two top release runs beside it, and in a fresh
+clone of 67beed8, which holds C11's record, 18 of 18 in 1,250 s with run C12
+beside it.
 
 9 Run C12
 =========
