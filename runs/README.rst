@@ -66,6 +66,7 @@ R4    top      ECO, kept round   -3.5      --      +5.2   --       --    4,714  
 R5    top      ECO, M4 nets      -36.1     --      +5.2   --       --    4,714       ``release_2_2_eco.rst``
 D6    top      ECO detailed      +18.3     0       +0.9   --       0     4,714       ``release_2_2_eco.rst``
 C11   all      clean, ECO        +18.3     0       +2.2   --       0     2,867/4,714 ``release_2_2.rst``
+C12   all      compared, stopped +40.0     0       +1.8   --       0     2,867/4,714 ``release_2_2.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -149,4 +150,6 @@ the routed netlists of releases 2.1 and 2.2 and its two faults. Run C11 is the c
 release 2.2 with ``--record``: it rebuilds release 2.1, signs off its four
 configurations, lays the ECO into its top and signs off release 2.2's two
 configurations. Its WNS is the flat block's of release 2.2 and its hold the
-ECO'd top's sign-off at FF (``release_2_2.rst``).
+ECO'd top's sign-off at FF (``release_2_2.rst``). Run C12 repeats it from a fresh clone of
+the recorded commit; it was stopped inside release 2.2's first sign-off run,
+so its WNS and hold are release 2.1's (flat block, and top at FF).

@@ -308,6 +308,28 @@ beside it.
 Run C12 repeats the clean build and sign-off from another fresh clone, of the
 recorded commit e979c6f, with ``make THREADS=8 signoff`` and no
 ``--record``. It started at 07:54 beside the release runs and the hand-off
-and had not ended when this record was written; its pods' sign-off runs had
-compared all of their recorded figures with C11's and passed (SIGNOFF PASS,
-28 passed, ``record`` 21 of 21 at both grades).
+and was stopped at 10:15, inside release 2.2's first sign-off run
+(``signoff-run-eco``, in its mutants and DRC), so that the records could land
+within the session. What it had done by then:
+
+- ``check-release-2-1``: both routed DEFs equal to run C9's.
+- Release 2.1's four sign-off runs gave C11's verdicts and compared all of
+  their recorded figures with C11's, ``record`` 21 of 21 at each:
+
+  .. code-block:: text
+
+     SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF OPEN ribble_sce_1250 (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+- Release 2.1's project checks ended as in C11: every one passed but the two
+  listed misses, ``check-spares-pod`` and ``check-gds-cells``. The flat
+  timing and both clock tree reports are equal to C11's files, and the lane
+  skew report differs only in its commit line.
+- The ECO stage wrote the same routed DEF as C11's (SHA-256
+  ``4401ffa3...``).
+
+Release 2.2's two sign-off runs with their record comparison and the project
+checks on release 2.2 were not reached, so C12 does not yet repeat release
+2.2's sign-off.
