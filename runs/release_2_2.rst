@@ -186,7 +186,7 @@ ECO'd GDS. ``make check-top-floorplan-eco`` gives 721 SLVT cells of 32,109
 (2.2%) at the top, as in release 2.1.
 
 ``make prove-eco`` proved the ECO'd netlist equal to the patched RTL
-("Verdict: EQUIVALENT (exit 0)"), with the four MARKED spare flops renamed in
+(exit status 0), with the four MARKED spare flops renamed in
 a copy for the proof (``release_2_2_eco.rst``, section 5). Scan shift passed
 through all 20 chains (2,936 cycles), the X check on the patched RTL (0 of 11
 groups unknown, 613 clock gates high in reset) and on the ECO'd netlist (0 of

@@ -173,9 +173,9 @@ development build and not from a clean run.
      - setup +18.3 ps at both grades (``frame[28]`` to ``access_rdata[2]``
        under the 800 ps crossing bound, +40.0 in release 2.1), hold +0.9 ps
    * - ``make prove-eco``
-     - first not proved: the equivalence checker ended undecided, "no
-       relation between the registers was found", with the used spare flops
-       among the "registers without partner"; naming the resets and the
+     - first not proved: the equivalence checker ended undecided, finding no
+       pairing of registers, with the used spare flops among the registers
+       left without a partner; naming the resets and the
        settled mode changed nothing. Proved (exit 0) once the four MARKED
        flops take their register names in a copy for the proof (section 5)
    * - flat path groups
@@ -274,16 +274,16 @@ development build, each against the patched RTL with 4 threads:
      - Verdict
    * - ECO'd ``6_final.v`` as laid out
      - release 2.1's synthesis stages (the first ``make prove-eco``)
-     - INCONCLUSIVE (exit 2): "no relation between the registers was found"
+     - undecided (exit status 2): no pairing of registers found
    * - ECO'd ``6_final.v`` as laid out
      - stages of the patched RTL's synthesis (``make eco-synth``)
-     - INCONCLUSIVE (exit 2), the same words
+     - undecided (exit status 2), for the same reason
    * - copy with the four MARKED spare flops renamed to the synthesis's
        ``g_acquisition[k].u_acquisition.marked$_SDFFE_PP0P_``
      - stages of the patched RTL's synthesis
-     - EQUIVALENT (exit 0): "the Lean checker accepted the certificate of
-       mode replace, with registers free", scan_en held at 0, control rule
-       off, 36 boxes compared at their pins
+     - equal (exit status 0), with registers free, scan_en held at 0, the
+       control rule off and 36 boxes compared at their pins; the checker's
+       lines stand in ``tools/logs/prove_eco.txt``
 
 ``make prove-eco`` now writes that copy with ``scripts/eco_prove_names.py``,
 which takes the flops and their functions from the ECO stage's list of used
@@ -293,7 +293,7 @@ The script fails if a listed flop is not in the netlist once with its cell, if
 a register is not found once in the synthesis, if a new name is taken, or if
 the count differs from 4; it was seen failing on a used list with one flop
 misspelt and on an expected count of 5. A scratch copy of the renamed netlist
-whose MARKED flop of pod 0 takes pod 1's next state ended INCONCLUSIVE
+whose MARKED flop of pod 0 takes pod 1's next state ended undecided
 (exit 2), not with a counterexample, which fails the step as any answer but
 exit 0 does.
 
