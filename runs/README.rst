@@ -67,6 +67,8 @@ R5    top      ECO, M4 nets      -36.1     --      +5.2   --       --    4,714  
 D6    top      ECO detailed      +18.3     0       +0.9   --       0     4,714       ``release_2_2_eco.rst``
 C11   all      clean, ECO        +18.3     0       +2.2   --       0     2,867/4,714 ``release_2_2.rst``
 C12   all      compared, stopped +40.0     0       +1.8   --       0     2,867/4,714 ``release_2_2.rst``
+C13   all      clean, compared   +18.3     0       +2.2   --       0     2,867/4,714 ``release_2_2.rst``
+B1    both     testbench alone   --        --      --     --       --    --          ``release_2_2.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -152,4 +154,7 @@ configurations, lays the ECO into its top and signs off release 2.2's two
 configurations. Its WNS is the flat block's of release 2.2 and its hold the
 ECO'd top's sign-off at FF (``release_2_2.rst``). Run C12 repeats it from a fresh clone of
 the recorded commit; it was stopped inside release 2.2's first sign-off run,
-so its WNS and hold are release 2.1's (flat block, and top at FF).
+so its WNS and hold are release 2.1's (flat block, and top at FF). Run C13 is
+the whole comparing run from another fresh clone of the recorded commit,
+with C11's figures in every configuration. B1 times the
+testbench alone on the machine, twice on each of four configurations.

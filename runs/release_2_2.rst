@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release_2_2.rst : run C11, the clean sign-off of release 2.2
+   release_2_2.rst : runs C11 and C13, the clean sign-off of release 2.2
    ===========================================================================
 
 Release 2.2: Clean Run C11
@@ -211,7 +211,9 @@ The pods' sign-off runs gave the same figures as in C9 (setup +87.0 and
 +40.8 ps, hold +4.5 ps at FF, drop 0.198% and 0.200%); their testbench runs
 took 40.7 s and 42.0 s, the two pod runs side by side with the CI run. Release
 2.2's eleven runs took 45.8 s and 46.3 s, over the 40 s, as in the
-development runs (``release_2_2_eco.rst``, section 4).
+development runs (``release_2_2_eco.rst``, section 4). In run C13 and in runs of
+the testbench alone the same configurations took 35.3 to 45.2 s (section
+9.3).
 
 6 Hand-off
 ==========
@@ -275,7 +277,7 @@ configurations in C11's clone with C11's recorded figures, each with its own
 ``--out`` (``build/signoff/NAME_release``) and 3 jobs: the pods beside C11's
 top sign-offs, release 2.1's first top and release 2.2's first top beside
 C11's later steps, and the two tops of the 1,250 MHz grade beside the
-hand-off and run C12. The verdicts are given below.
+hand-off and run C12 (section 9). The verdicts are given below.
 
 .. code-block:: text
 
@@ -302,8 +304,11 @@ the pods' release runs and two top release runs beside it, and in a fresh
 clone of 67beed8, which holds C11's record, 18 of 18 in 1,250 s with run C12
 beside it.
 
-9 Run C12
-=========
+9 Runs C12 and C13
+==================
+
+9.1 Run C12, Stopped
+--------------------
 
 Run C12 repeats the clean build and sign-off from another fresh clone, of the
 recorded commit e979c6f, with ``make THREADS=8 signoff`` and no
@@ -331,5 +336,80 @@ within the session. What it had done by then:
   ``4401ffa3...``).
 
 Release 2.2's two sign-off runs with their record comparison and the project
-checks on release 2.2 were not reached, so C12 does not yet repeat release
-2.2's sign-off.
+checks on release 2.2 were not reached, so C12 does not repeat release
+2.2's sign-off; run C13 does.
+
+9.2 Run C13, the Comparing Run
+------------------------------
+
+Run C13 repeats the whole clean build and sign-off from another fresh clone
+of the recorded commit e979c6f, with an empty ``build/`` linked to a new
+folder, by the same command without ``--record``:
+
+.. code-block:: text
+
+   make THREADS=8 signoff
+
+It ran alone on the machine for 10,212 s (170 minutes) and ended with exit
+status 2, with the same step verdicts as C11: every step passed but the two
+listed misses of release 2.1, ``check-spares-pod`` (693 of 1,188 fwd_clk
+registers beyond 20 um, farthest 38.6 um) and ``check-gds-cells``.
+
+- ``check-release-2-1``: both routed DEFs of release 2.1 equal to run C9's.
+- The ECO stage started from the same top DEF as C11's (SHA-256
+  ``770d6b10...``) and wrote the same routed DEF (SHA-256 ``4401ffa3...``),
+  the same list of used spares and the same list of rerouted nets.
+- All six sign-off runs gave C11's verdicts, and ``record`` compared their
+  recorded figures with C11's, 21 of 21 in each:
+
+  .. code-block:: text
+
+     SIGNOFF PASS ribble_pod: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SIGNOFF PASS ribble_pod_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SIGNOFF OPEN ribble_sce (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF OPEN ribble_sce_1250 (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+     SIGNOFF OPEN ribble_sce_eco (not signed off): 29 passed; open: parasitics, electrical; not applicable: antenna, rebuilt, faults
+     SIGNOFF OPEN ribble_sce_1250_eco (not signed off): 29 passed; open: parasitics, electrical; not applicable: antenna, rebuilt, faults
+
+  Release 2.2's two runs passed ``frozen`` (16 of 16) and ``goals`` (6 of 6).
+  Of every figure in the six reports, recorded or not, only the testbench
+  time differs from C11's (below).
+- The project's checks on both releases wrote the same reports as C11's:
+  the flat timing, path groups, clock trees, lane skew, floorplan, pin order
+  and scan chain files of both releases and the list of step verdicts are
+  equal to C11's files, the lane skew summary differs only in its commit
+  line, the GDS cell reports and the mask comparison only in their paths
+  (and the mask comparison's run time).
+
+C13 thus repeats release 2.1 and release 2.2 from the recorded commit, with
+every recorded figure equal.
+
+9.3 Testbench Time
+------------------
+
+The sign-off command's total of the eleven testbench runs, in C13 and in
+run B1, in which ``signoff run --only bench -j 1`` ran twice on each of four
+configurations one after another in C13's clone, alone on the machine after
+C13 (each with its own ``--out`` under ``build/``'s folder), in seconds:
+
+============================== ====== ====== ====== ======
+Configuration                  C11    C13    B1 (1) B1 (2)
+============================== ====== ====== ====== ======
+``ribble_pod``                 40.7   41.7   37.1   39.8
+``ribble_pod_1250``            42.0   38.9   --     --
+``ribble_sce``                 35.9   36.8   34.8   36.3
+``ribble_sce_1250``            36.0   35.8   --     --
+``ribble_sce_eco``             45.8   35.3   35.4   40.8
+``ribble_sce_1250_eco``        46.3   45.2   43.2   36.7
+============================== ====== ====== ====== ======
+
+The same runs of the same build vary by up to 30% from one run to the next
+(``ribble_sce_eco``: 35.3 s in C13, 45.8 s in C11), and by up to 18% alone on
+the machine (B1); the simulator's own CPU time of a single run
+(``registers`` of ``ribble_sce_1250_eco``: 11.8 s in C13, 14.1 s in C11)
+varies as much as the total. Release 2.2's cases add about 6.6% of simulated
+time to release 2.1's top (723 against 678 us at 1,062.5 MHz, the sum of the
+eleven runs' end times in C11). The
+40 s of the specification is thus met in some runs and missed in others, at
+the pod and at release 2.2's top; it stays a listed miss with its worst figure
+of 46.3 s (C11).
