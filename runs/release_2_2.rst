@@ -302,7 +302,9 @@ of 6: no cell added, removed, moved or resized).
 b636ffc with an empty ``HOME`` it passed 18 of 18 steps in 1,519 s, with C11,
 the pods' release runs and two top release runs beside it, and in a fresh
 clone of 67beed8, which holds C11's record, 18 of 18 in 1,250 s with run C12
-beside it.
+beside it. In a fresh clone of a430417, which holds run C13's record, it passed
+18 of 18 in about 1,020 s (13:49 to 14:06 by the clock), alone on the
+machine.
 
 9 Runs C12 and C13
 ==================
