@@ -205,6 +205,4 @@ include flow/signoff.mk
 # Hand-off views for chip integration
 include flow/handoff.mk
 
-# Release 2.2: the metal-only ECO on release 2.1's top
-include flow/eco.mk
 

@@ -2,6 +2,10 @@
 #  eco.mk : release 2.2, metal-only ECO on release 2.1's top
 # =============================================================================
 
+# Release 2.2 only. This stage is outside the build and CI, since release 2.3
+# lays the top out from its RTL; it runs at commit 44cca61, with the eco/
+# patches and the ECO configurations in signoff/.
+
 # Release 2.1's RTL and testbench stay as they are. Every change of release
 # 2.2 to the RTL, the testbench, the reference model and the tests is a patch
 # in eco/, applied here to a copy of those folders.

@@ -340,31 +340,21 @@ scan-shift-top: $(TOP_NETLIST) $(FLAT_DIR)/ribble_sce_scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift NETLIST="$(TOP_NETLIST) $(POD_NETLIST)" TOP=ribble_sce \
 	  SCAN_CLOCK=scan_clk SCAN_RECORD=$(FLAT_DIR)/ribble_sce_scan_chains.txt SCAN_RUN=ribble_sce
 
-# Unknowns after reset on the final netlists of both levels. REVISION reads 0
-# before release 2.2.
-XNET_TOP_REVISION         ?= 0
+# Unknowns after reset on the final netlists of both levels
 XNET_TOP_RUN              ?= xcheck_netlist
 
 .PHONY: xcheck-netlist-top
 xcheck-netlist-top: $(TOP_NETLIST)
 	$(MAKE) --no-print-directory xcheck-netlist XNET_NETLIST="$(TOP_NETLIST) $(POD_NETLIST)" \
-	  XNET_REVISION=$(XNET_TOP_REVISION) XNET_RUN=$(XNET_TOP_RUN)
+	  XNET_RUN=$(XNET_TOP_RUN)
 
 # Both levels are built from the RTL at the 1,250 MHz grade and signed off at
 # both grades, then the project's checks judge the same layouts.
-SIGNOFF_BUILD_STEPS       := build-levels check-release-2-1 signoff-run-pods signoff-run-top signoff-run-top-1250
+SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pods signoff-run-top signoff-run-top-1250
 SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks clocks-pod clocks-top check-top-floorplan \
                              check-spares-pod check-spares-top path-groups \
                              check-abutted-ports check-pin-order check-gds-cells prove-top \
                              scan-shift-pod scan-shift-top xcheck xcheck-netlist-top latency unit
-
-# Release 2.2: the ECO on release 2.1's final top, its sign-off at both
-# grades and the same checks on its layout
-ECO_SIGNOFF_STEPS         := eco-src eco eco-synth signoff-run-eco signoff-run-eco-1250 \
-                             check-masks check-spares-eco flat-timing-eco flat-lane-skew-eco flat-clocks-eco \
-                             path-groups-eco check-top-floorplan-eco check-abutted-ports-eco check-pin-order-eco \
-                             check-gds-cells-eco prove-eco scan-shift-eco xcheck-eco xcheck-netlist-eco \
-                             latency-eco model-tests-eco
 
 # Every step runs even when an earlier one fails, and the verdict of each
 # is listed at the end. A failed build leaves the later steps to fail on
@@ -372,7 +362,7 @@ ECO_SIGNOFF_STEPS         := eco-src eco eco-synth signoff-run-eco signoff-run-e
 signoff:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/signoff.txt; \
-	for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
 	  printf '%-22s %s\n' $$step $$verdict >> $(FLAT_DIR)/signoff.txt; \

@@ -168,6 +168,8 @@ def check(summary):
     for flag in ("trigger", "forced", "marker0", "marker1"):
         if not any(getattr(record, flag) for record in records):
             problems.append(f"no record with {flag.upper()}")
+    if not summary["pod_state"] & rm.MARKED_BIT:
+        problems.append("the sequencer's mark leaves MARKED clear")
     if {record.edge for record in records} != {0, 1}:
         problems.append("records of one edge only")
     return problems

@@ -36,7 +36,11 @@ ID       = 0x0000
 CONFIG   = 0x0001
 COMMAND  = 0x0002
 STATUS   = 0x0003
+REVISION = 0x0004
 ID_VALUE = 0x5253_4345
+
+# REVISION (release 2.2) reads 1, and release 2.1 reads 0 at its address.
+REVISION_VALUE = 1
 
 POD_STATE       = 0x0100
 TRIGGER_ADDRESS = 0x0101
@@ -60,6 +64,11 @@ TRIGGER = 1 << 4
 STOPPED   = 0
 ARMED     = 1
 TRIGGERED = 2
+
+# POD_STATE bits beside STATE
+WRAPPED_BIT   = 1 << 2
+TRIGGERED_BIT = 1 << 3
+MARKED_BIT    = 1 << 4
 
 # ---------------------------------------------------------------------------
 # Pod registers
@@ -436,6 +445,7 @@ class Acquisition:
         self.record_count = 0
         self.wrapped = False
         self.triggered = False
+        self.marked = False
         self.trigger_address = 0
         self.remaining = 0
         self.pending = False
@@ -458,15 +468,22 @@ class Acquisition:
 
     @property
     def pod_state(self):
-        return self.state | int(self.wrapped) << 2 | int(self.triggered) << 3
+        return (self.state
+                | (WRAPPED_BIT if self.wrapped else 0)
+                | (TRIGGERED_BIT if self.triggered else 0)
+                | (MARKED_BIT if self.marked else 0))
 
     def accept(self, records, marks, depth):
         """Store indices and records written for one pair, in write order."""
         by_slot = {record.edge: record for record in records}
         written = []
         for slot in (0, 1):
+            # MARKED (release 2.2): a mark that makes the pending trigger or
+            # selects the trigger record. A slot-1 mark after slot 0 took the
+            # trigger finds the pod no longer ARMED.
             if self.state == ARMED and marks[slot]:
                 self.pending = True
+                self.marked = True
             record = by_slot.get(slot)
             if record is None or self.state == STOPPED:
                 continue
@@ -611,6 +628,8 @@ class RibbleSce:
             return self.mode
         if address == STATUS:
             return self.status | (UPLOAD_BUSY if self.upload.busy else 0)
+        if address == REVISION:
+            return REVISION_VALUE
         if 0x0100 <= address < 0x0140:
             acquisition = self.acquisitions[(address >> 4) & 3]
             return {
@@ -710,6 +729,7 @@ class RibbleSce:
             "state": acquisition.state,
             "wrapped": acquisition.wrapped,
             "triggered": acquisition.triggered,
+            "marked": acquisition.marked,
             "trigger_address": acquisition.trigger_address,
             "record_count": acquisition.record_count,
         }

@@ -25,6 +25,7 @@ module ribble_acquisition (
   output logic [1:0]  state,
   output logic        wrapped,
   output logic        triggered,
+  output logic        marked,
   output logic [12:0] trigger_address,
   output logic [13:0] record_count,
   output logic [12:0] upload_start_index
@@ -283,5 +284,26 @@ module ribble_acquisition (
   end
 
   assign upload_start_index = wrapped ? commit_index : 13'd0;
+
+  // ---------------------------------------------------------------------------
+  // Marked trigger (release 2.2)
+  // ---------------------------------------------------------------------------
+
+  // Set by a mark that makes the pending trigger or selects the trigger
+  // record. A slot-1 mark behind a slot-0 record that a forced trigger
+  // takes leaves it clear. The register runs on the free clock and is
+  // cleared synchronously, since it stands in a spare flop without a reset.
+  logic mark_taken;
+
+  assign mark_taken = armed && !stop
+                   && (acquisition_mark[0] || (acquisition_mark[1] && !trigger_slot0));
+
+  always_ff @(posedge clk) begin
+    if (reset || arm || config_clear) begin
+      marked <= 1'b0;
+    end else if (mark_taken) begin
+      marked <= 1'b1;
+    end
+  end
 
 endmodule

@@ -25,6 +25,7 @@ module ribble_registers (
   input  logic [3:0][1:0]  pod_state,
   input  logic [3:0]       wrapped,
   input  logic [3:0]       triggered,
+  input  logic [3:0]       marked,
   input  logic [3:0][12:0] trigger_address,
   input  logic [3:0][13:0] record_count,
   output logic             upload_start,
@@ -33,7 +34,8 @@ module ribble_registers (
   input  logic [1:0]       upload_busy_pod
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4345;
+  localparam logic [31:0] ID_VALUE       = 32'h5253_4345;
+  localparam logic [31:0] REVISION_VALUE = 32'd1;
 
   localparam logic [1:0] OP_NONE   = 2'd0;
   localparam logic [1:0] OP_ARM    = 2'd1;
@@ -50,6 +52,7 @@ module ribble_registers (
   logic       select_config;
   logic       select_command;
   logic       select_status;
+  logic       select_revision;
   logic       select_pod_status;
   logic       select_pod_register;
   logic [1:0] status_pod;
@@ -60,6 +63,7 @@ module ribble_registers (
   assign select_config       = (access_address == 16'h0001);
   assign select_command      = (access_address == 16'h0002);
   assign select_status       = (access_address == 16'h0003);
+  assign select_revision     = (access_address == 16'h0004);
   assign select_pod_status   = (access_address[15:6] == 10'b0000_0001_00) && (access_address[3:2] == 2'b00);
   assign select_pod_register = (access_address[15:10] == 6'b0001_00);
   assign status_pod          = access_address[5:4];
@@ -301,9 +305,12 @@ module ribble_registers (
       top_read_data = {30'd0, mode};
     end else if (select_status) begin
       top_read_data = {25'd0, config_refused, arm_refused, upload_refused, 3'd0, upload_busy};
+    end else if (select_revision) begin
+      top_read_data = REVISION_VALUE;
     end else if (select_pod_status) begin
       case (status_register)
-        2'd0:    top_read_data = {28'd0, triggered[status_pod], wrapped[status_pod], pod_state[status_pod]};
+        2'd0:    top_read_data = {27'd0, marked[status_pod], triggered[status_pod], wrapped[status_pod],
+                                  pod_state[status_pod]};
         2'd1:    top_read_data = {19'd0, trigger_address[status_pod]};
         2'd2:    top_read_data = {18'd0, record_count[status_pod]};
         default: top_read_data = {19'd0, post_trigger[status_pod]};

@@ -228,6 +228,7 @@ module ribble_sce #(
   logic [3:0][1:0]  pod_state;
   logic [3:0]       wrapped;
   logic [3:0]       triggered;
+  logic [3:0]       marked;
   logic [3:0][12:0] trigger_address;
   logic [3:0][13:0] record_count;
   logic [3:0][12:0] upload_start_index;
@@ -272,6 +273,7 @@ module ribble_sce #(
     .pod_state       (pod_state),
     .wrapped         (wrapped),
     .triggered       (triggered),
+    .marked          (marked),
     .trigger_address (trigger_address),
     .record_count    (record_count),
     .upload_start    (upload_start),
@@ -315,6 +317,7 @@ module ribble_sce #(
       .state              (pod_state[pod]),
       .wrapped            (wrapped[pod]),
       .triggered          (triggered[pod]),
+      .marked             (marked[pod]),
       .trigger_address    (trigger_address[pod]),
       .record_count       (record_count[pod]),
       .upload_start_index (upload_start_index[pod])

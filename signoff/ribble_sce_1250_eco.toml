@@ -2,6 +2,9 @@
 #  ribble_sce_1250_eco.toml : sign-off of release 2.2's top at the 1,250 MHz grade
 # =============================================================================
 
+# Release 2.2 only, outside the build and CI since release 2.3 lays the top
+# out from its RTL. It runs at commit 44cca61, with make eco-src and make eco.
+
 # Release 2.1's final top with MARKED and REVISION laid in from its spare
 # cells, in the metal and via layers alone. The patched RTL, testbench and
 # model are read from the copy that make eco-src writes, and files.synth is

@@ -14,11 +14,13 @@ package ribble_tb_pkg;
   localparam int SKIP_MAX     = 24'hFF_FFFF;
   localparam int RING_ADDRESS = 8'h5C;
   localparam int ID_VALUE     = 32'h5253_4345;
+  localparam int REVISION     = 1;
 
   localparam bit [15:0] REG_ID              = 16'h0000;
   localparam bit [15:0] REG_CONFIG          = 16'h0001;
   localparam bit [15:0] REG_COMMAND         = 16'h0002;
   localparam bit [15:0] REG_STATUS          = 16'h0003;
+  localparam bit [15:0] REG_REVISION        = 16'h0004;
   localparam bit [15:0] REG_POD_STATE       = 16'h0100;
   localparam bit [15:0] REG_TRIGGER_ADDRESS = 16'h0101;
   localparam bit [15:0] REG_RECORD_COUNT    = 16'h0102;
@@ -47,6 +49,9 @@ package ribble_tb_pkg;
   localparam int STOPPED   = 0;
   localparam int ARMED     = 1;
   localparam int TRIGGERED = 2;
+
+  localparam int POD_STATE_TRIGGERED = 3;
+  localparam int POD_STATE_MARKED    = 4;
 
   localparam int STATUS_UPLOAD_BUSY     = 0;
   localparam int STATUS_UPLOAD_REFUSED  = 4;
@@ -362,6 +367,7 @@ package ribble_tb_pkg;
     int        depth;
     int        post_remaining;
     bit        pending;
+    bit        marked;
     bit [63:0] store [8192];
 
     function new();
@@ -377,6 +383,7 @@ package ribble_tb_pkg;
       record_count    = 0;
       write_index     = 0;
       pending         = 1'b0;
+      marked          = 1'b0;
     endfunction
 
     function void arm(int mode_depth, int post_trigger);
@@ -386,15 +393,20 @@ package ribble_tb_pkg;
       state          = ARMED;
     endfunction
 
+    // A mark of the sequencer in ARMED makes the pending trigger or selects
+    // the trigger record, and sets MARKED.
     function void mark();
       if (state == ARMED) begin
         pending = 1'b1;
+        marked  = 1'b1;
       end
     endfunction
 
-    // A forced trigger acts as a mark on a skipped state.
+    // A forced trigger acts as a mark on a skipped state, but leaves MARKED.
     function void force_trigger();
-      mark();
+      if (state == ARMED) begin
+        pending = 1'b1;
+      end
     endfunction
 
     function void take(bit [63:0] record);
@@ -424,7 +436,7 @@ package ribble_tb_pkg;
     endfunction
 
     function bit [31:0] pod_state();
-      return {28'd0, triggered, wrapped, state[1:0]};
+      return {27'd0, marked, triggered, wrapped, state[1:0]};
     endfunction
 
     function int upload_start();

@@ -259,7 +259,7 @@ def test_dr2_mark_takes_first_record_at_or_after(slots, mark, expected):
     assert record.channels >> 8 == serials[pair_name][slot]
     assert record.edge == slot
     assert trigger_address(engine) == index
-    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 3 | rm.MARKED_BIT
 
 
 @pytest.mark.parametrize("pod", [0, 3])
@@ -286,7 +286,7 @@ def test_dr2_trigger_at_index_2047_in_x1(pod):
 
     assert trigger_address(engine, pod) == 2047
     assert record_count(engine, pod) == 2048
-    assert pod_state(engine, pod) == rm.STOPPED | 1 << 2 | 1 << 3
+    assert pod_state(engine, pod) == rm.STOPPED | 1 << 2 | 1 << 3 | rm.MARKED_BIT
     trigger = rm.Record.unpack(engine.store.srams[2 * (4 * pod + 3) + 1][255])
     assert trigger.trigger and trigger.channels == 2047
 
@@ -309,7 +309,7 @@ def test_dr2_post_trigger_zero(mode, pod):
     assert result.written[0][1].trigger
     assert record_count(engine, pod) == 5
     assert trigger_address(engine, pod) == 4
-    assert pod_state(engine, pod) == rm.STOPPED | 1 << 3
+    assert pod_state(engine, pod) == rm.STOPPED | 1 << 3 | rm.MARKED_BIT
 
 
 @pytest.mark.parametrize("mode, pod", [(0, 3), (1, 0), (2, 0)])
@@ -323,7 +323,7 @@ def test_dr2_post_trigger_depth_minus_one(mode, pod):
 
     assert trigger_address(engine, pod) == 10
     assert record_count(engine, pod) == depth
-    assert pod_state(engine, pod) == rm.STOPPED | 1 << 2 | 1 << 3
+    assert pod_state(engine, pod) == rm.STOPPED | 1 << 2 | 1 << 3 | rm.MARKED_BIT
     assert engine.acquisitions[pod].write_index == 10
 
     assert engine.start_upload(pod)
@@ -467,7 +467,7 @@ def test_forced_trigger_of_triggered_pod_has_no_effect():
     engine.arm(0)
     results = [engine.capture(0, Pair(rise=keep_state(1, True), fall=keep_state(2, True)),
                               marks=(True, False))]
-    assert pod_state(engine) == rm.TRIGGERED | 1 << 3
+    assert pod_state(engine) == rm.TRIGGERED | 1 << 3 | rm.MARKED_BIT
     before = engine.status_of(0)
     force(engine, 0)
     assert engine.status_of(0) == before
@@ -477,7 +477,7 @@ def test_forced_trigger_of_triggered_pod_has_no_effect():
     results += engine.run(0, [Pair(rise=keep_state(3, True), fall=keep_state(4, True))] * 3)
     assert [index for index, _ in trigger_records(results)] == [0]
     assert record_count(engine) == 5
-    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 3 | rm.MARKED_BIT
 
 
 def command_script(trigger_bit):
@@ -505,7 +505,7 @@ def test_trigger_bit_ignored_with_op_1_to_3():
     with_bit = command_script(True)
     assert with_bit == command_script(False)
     assert with_bit[0] == ({"state": rm.ARMED, "wrapped": False, "triggered": False,
-                            "trigger_address": 0, "record_count": 0}, False)
+                            "marked": False, "trigger_address": 0, "record_count": 0}, False)
     assert not any(word >> rm.TRIGGER_BIT & 1 for _, word in with_bit[1])
     assert len(with_bit[4][1]) == 2
 
@@ -533,20 +533,21 @@ def test_forced_trigger_ignores_high_bits():
 
 # The forced trigger is pending when the pair under test reaches the trigger
 # merge, and a mark stands on a state of that pair: one trigger record, the
-# first record at or after either.
-@pytest.mark.parametrize("slots, mark, expected", [
-    ((1, 1), 0, ("A", 0)),
-    ((1, 1), 1, ("A", 0)),
-    ((1, 0), 0, ("A", 0)),
-    ((1, 0), 1, ("A", 0)),
-    ((0, 1), 0, ("A", 1)),
-    ((0, 1), 1, ("A", 1)),
-    ((0, 0), 0, ("B", 0)),
-    ((0, 0), 1, ("B", 0)),
-    ((None, 1), 1, ("A", 1)),
-    ((1, None), 0, ("A", 0)),
+# first record at or after either. The mark sets MARKED unless it stands on
+# slot 1 and slot 0 takes the forced trigger.
+@pytest.mark.parametrize("slots, mark, expected, mark_counts", [
+    ((1, 1), 0, ("A", 0), True),
+    ((1, 1), 1, ("A", 0), False),
+    ((1, 0), 0, ("A", 0), True),
+    ((1, 0), 1, ("A", 0), False),
+    ((0, 1), 0, ("A", 1), True),
+    ((0, 1), 1, ("A", 1), True),
+    ((0, 0), 0, ("B", 0), True),
+    ((0, 0), 1, ("B", 0), True),
+    ((None, 1), 1, ("A", 1), True),
+    ((1, None), 0, ("A", 0), True),
 ])
-def test_forced_trigger_and_mark_on_same_pair(slots, mark, expected):
+def test_forced_trigger_and_mark_on_same_pair(slots, mark, expected, mark_counts):
     engine = keep_engine(post_trigger=1)
     engine.arm(0)
 
@@ -568,7 +569,7 @@ def test_forced_trigger_and_mark_on_same_pair(slots, mark, expected):
     assert record.channels >> 8 == serials[pair_name][slot]
     assert record.edge == slot
     assert trigger_address(engine) == index
-    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 3 | (rm.MARKED_BIT if mark_counts else 0)
 
 
 @pytest.mark.parametrize("first", ["mark", "force"])
@@ -592,7 +593,7 @@ def test_forced_trigger_while_trigger_pending(first):
     assert [(index, record.channels >> 8) for index, record in trigger_records(results)] == \
         [(0, 4)]
     assert record_count(engine) == 3
-    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 3 | (rm.MARKED_BIT if first == "mark" else 0)
 
 
 # The forced trigger reaches the pod in the cycle in which the pod's own
@@ -613,7 +614,7 @@ def test_forced_trigger_in_cycle_of_trigger_record(post_trigger):
     results += engine.run(0, [Pair(rise=keep_state(3, True), fall=keep_state(4, True))] * 3)
     assert [index for index, _ in trigger_records(results)] == [0]
     assert record_count(engine) == 1 + post_trigger
-    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 3 | rm.MARKED_BIT
 
 
 def test_stop_clears_forced_trigger():
@@ -672,10 +673,10 @@ def test_dr5_stop_after_mark_with_clock_stopped():
     engine = every_state(post_trigger=500)
     engine.arm(0)
     engine.run(0, serial_pairs(100), marks={50: (True, False)})
-    assert pod_state(engine) == rm.TRIGGERED | 1 << 3
+    assert pod_state(engine) == rm.TRIGGERED | 1 << 3 | rm.MARKED_BIT
 
     engine.stop(0)
-    assert pod_state(engine) == rm.STOPPED | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 3 | rm.MARKED_BIT
     assert record_count(engine) == 200
     assert trigger_address(engine) == 100
     assert engine.start_upload(0)
@@ -776,7 +777,7 @@ def test_config_clears():
     engine = every_state(post_trigger=3)
     engine.arm(0)
     engine.run(0, serial_pairs(1100), marks={1090: (True, False)})
-    assert pod_state(engine) == rm.STOPPED | 1 << 2 | 1 << 3
+    assert pod_state(engine) == rm.STOPPED | 1 << 2 | 1 << 3 | rm.MARKED_BIT
 
     engine.write(rm.CONFIG, 0)
     assert engine.read(rm.STATUS) == 0
@@ -1129,7 +1130,7 @@ def test_register_reads():
     assert engine.read(rm.pod_address(rm.STORE_ANY, 0)) == 0x8000_0000 | ((1 << (rm.N_TERMS + 2)) - 1)
     assert engine.read(rm.pod_address(rm.MARKERS, 0)) == 0x1F1F
     assert engine.read(rm.status_address(rm.POST_TRIGGER, 2)) == 0x1FFF
-    assert engine.read(0x0004) == 0 and engine.read(rm.pod_address(0x8D, 0)) == 0
+    assert engine.read(0x0005) == 0 and engine.read(rm.pod_address(0x8D, 0)) == 0
 
 
 def test_status_bits_sticky_until_cleared():
@@ -1141,6 +1142,213 @@ def test_status_bits_sticky_until_cleared():
     assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED | rm.ARM_REFUSED | rm.CONFIG_REFUSED
     engine.write(rm.STATUS, rm.ARM_REFUSED)
     assert engine.read(rm.STATUS) == rm.UPLOAD_REFUSED | rm.CONFIG_REFUSED
+
+
+# ---------------------------------------------------------------------------
+# MARKED and REVISION (release 2.2)
+# ---------------------------------------------------------------------------
+
+MARKED = rm.MARKED_BIT
+TRIGGERED_FLAG = rm.TRIGGERED_BIT
+
+
+def marked(engine, pod=0):
+    return bool(pod_state(engine, pod) & MARKED)
+
+
+def kept_pair(first, second):
+    return Pair(rise=keep_state(first, True), fall=keep_state(second, True))
+
+
+def skipped_pair(first, second):
+    return Pair(rise=keep_state(first, False), fall=keep_state(second, False))
+
+
+def test_marked_while_trigger_pending_and_after_trigger_record():
+    engine = keep_engine(post_trigger=1)
+    engine.arm(0)
+    engine.capture(0, skipped_pair(1, 2), marks=(False, True))
+    assert pod_state(engine) == rm.ARMED | MARKED
+    assert engine.acquisitions[0].pending
+
+    results = engine.run(0, [skipped_pair(3, 4), kept_pair(5, 6), kept_pair(7, 8)])
+    assert [(index, record.channels >> 8) for index, record in trigger_records(results)] == [(0, 5)]
+    assert pod_state(engine) == rm.STOPPED | TRIGGERED_FLAG | MARKED
+
+
+@pytest.mark.parametrize("slot", [0, 1])
+def test_marked_on_trigger_record(slot):
+    engine = keep_engine(post_trigger=4)
+    engine.arm(0)
+    marks = (slot == 0, slot == 1)
+    results = [engine.capture(0, kept_pair(1, 2), marks=marks)]
+    assert [record.edge for _, record in trigger_records(results)] == [slot]
+    assert pod_state(engine) == rm.TRIGGERED | TRIGGERED_FLAG | MARKED
+
+
+def test_forced_trigger_alone_leaves_marked_clear():
+    engine = keep_engine(post_trigger=1)
+    engine.arm(0)
+    force(engine, 0)
+    assert pod_state(engine) == rm.ARMED
+    results = engine.run(0, [skipped_pair(1, 2), kept_pair(3, 4)])
+    assert [index for index, _ in trigger_records(results)] == [0]
+    assert pod_state(engine) == rm.STOPPED | TRIGGERED_FLAG
+
+
+def test_forced_trigger_pending_slot0_kept_mark_on_slot1():
+    engine = keep_engine(post_trigger=3)
+    engine.arm(0)
+    force(engine, 0)
+    results = [engine.capture(0, Pair(rise=keep_state(1, True), fall=keep_state(2, False)),
+                              marks=(False, True))]
+    assert [(record.channels >> 8, record.edge) for _, record in trigger_records(results)] == [(1, 0)]
+    assert pod_state(engine) == rm.TRIGGERED | TRIGGERED_FLAG
+    assert not marked(engine)
+
+
+def test_arm_clears_marked_and_refused_arm_does_not():
+    engine = keep_engine(post_trigger=1)
+    engine.arm(0)
+    engine.capture(0, skipped_pair(1, 2), marks=(True, False))
+
+    # refused while ARMED
+    assert not engine.arm(0)
+    assert marked(engine)
+    engine.run(0, [kept_pair(3, 4)])
+    assert pod_state(engine) == rm.STOPPED | TRIGGERED_FLAG | MARKED
+
+    # refused while its records are uploaded, then accepted
+    assert engine.start_upload(0)
+    assert not engine.arm(0)
+    assert marked(engine)
+    engine.take_beats()
+    assert engine.arm(0)
+    assert pod_state(engine) == rm.ARMED
+
+
+def test_arm_of_another_pod_keeps_marked():
+    engine = keep_engine(post_trigger=1)
+    engine.arm(0)
+    engine.capture(0, skipped_pair(1, 2), marks=(True, False))
+    assert engine.arm(1)
+    assert marked(engine, 0) and not marked(engine, 1)
+
+
+@pytest.mark.parametrize("refusal", ["running", "mode 3", "upload"])
+def test_config_write_clears_marked_only_when_accepted(refusal):
+    engine = keep_engine(post_trigger=1)
+    engine.arm(0)
+    engine.run(0, [kept_pair(1, 2)], marks={0: (True, False)})
+    assert pod_state(engine) == rm.STOPPED | TRIGGERED_FLAG | MARKED
+
+    mode = 0
+    if refusal == "running":
+        engine.arm(1)
+    elif refusal == "mode 3":
+        mode = 3
+    else:
+        assert engine.start_upload(0)
+    engine.write(rm.CONFIG, mode)
+    assert engine.read(rm.STATUS) & rm.CONFIG_REFUSED
+    assert marked(engine)
+
+    engine.stop(1)
+    engine.take_beats()
+    engine.write(rm.CONFIG, 0)
+    assert pod_state(engine) == rm.STOPPED
+
+
+def test_stop_and_upload_keep_marked():
+    engine = keep_engine(post_trigger=3)
+    engine.arm(0)
+    engine.run(0, [kept_pair(1, 2), skipped_pair(3, 4)], marks={1: (True, False)})
+    assert pod_state(engine) == rm.ARMED | MARKED
+    engine.stop(0)
+    assert pod_state(engine) == rm.STOPPED | MARKED
+    assert not engine.acquisitions[0].pending
+
+    assert engine.start_upload(0)
+    assert marked(engine)
+    assert len(engine.take_beats()) == 2
+    assert pod_state(engine) == rm.STOPPED | MARKED
+
+
+def test_marks_in_stopped_are_ignored():
+    engine = keep_engine(post_trigger=0)
+    engine.run(0, [kept_pair(1, 2)], marks={0: (True, True)})
+    assert pod_state(engine) == rm.STOPPED
+
+    # after STOP
+    engine.arm(0)
+    engine.stop(0)
+    engine.run(0, [kept_pair(3, 4)], marks={0: (True, True)})
+    assert pod_state(engine) == rm.STOPPED
+
+    # on the pair after a post-trigger count of 0 ran out, forced
+    engine.arm(0)
+    force(engine, 0)
+    engine.run(0, [kept_pair(5, 6), kept_pair(7, 8)], marks={1: (True, True)})
+    assert pod_state(engine) == rm.STOPPED | TRIGGERED_FLAG
+
+
+def test_marks_in_triggered_are_ignored():
+    engine = keep_engine(post_trigger=5)
+    engine.arm(0)
+    force(engine, 0)
+    engine.run(0, [kept_pair(1, 2), kept_pair(3, 4)], marks={1: (True, True)})
+    assert pod_state(engine) == rm.TRIGGERED | TRIGGERED_FLAG
+
+
+def test_marks_before_the_arm_are_ignored():
+    engine = keep_engine(post_trigger=1)
+    engine.run(0, [skipped_pair(1, 2)], marks={0: (True, True)})
+    engine.arm(0)
+    results = engine.run(0, [kept_pair(3, 4)])
+    assert trigger_records(results) == []
+    assert pod_state(engine) == rm.ARMED
+
+
+@pytest.mark.parametrize("mode", [1, 2])
+def test_marks_of_inactive_pods_are_ignored(mode):
+    engine = every_state(mode=mode)
+    for pod in (1, 3) if mode == 1 else (1, 2, 3):
+        assert not engine.arm(pod)
+        engine.run(pod, serial_pairs(4), marks={0: (True, True), 2: (False, True)})
+        assert pod_state(engine, pod) == rm.STOPPED
+
+
+def test_core_reset_clears_marked():
+    engine = keep_engine(post_trigger=1)
+    engine.arm(0)
+    engine.capture(0, skipped_pair(1, 2), marks=(True, False))
+    assert marked(engine)
+    engine.reset()
+    assert pod_state(engine) == rm.STOPPED
+    engine.run(0, [kept_pair(3, 4)], marks={0: (True, True)})
+    assert pod_state(engine) == rm.STOPPED
+
+
+def test_vector_case_is_marked():
+    texts, summary = gen_cases.build_case()
+    assert summary["pod_state"] == rm.STOPPED | TRIGGERED_FLAG | MARKED
+
+
+def test_revision_reads_one_and_ignores_writes():
+    engine = RibbleSce()
+    assert engine.read(rm.REVISION) == rm.REVISION_VALUE == 1
+    engine.arm(1)
+    engine.arm(1)
+    before = [engine.read(address) for address in range(0x0000, 0x0010)]
+    before += [engine.read(address) for address in range(0x0100, 0x0140)]
+    for data in (0xFFFF_FFFF, 0x9, 0xD, 0x70, 0):
+        engine.write(rm.REVISION, data)
+    after = [engine.read(address) for address in range(0x0000, 0x0010)]
+    after += [engine.read(address) for address in range(0x0100, 0x0140)]
+    assert after == before
+    assert engine.read(rm.ID) == rm.ID_VALUE
+    assert engine.read(rm.STATUS) == rm.ARM_REFUSED
+    assert pod_state(engine, 1) == rm.ARMED
 
 
 # ---------------------------------------------------------------------------
