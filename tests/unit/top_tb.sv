@@ -235,6 +235,7 @@ module top_tb;
   int          model_count [4];
   bit          model_wrapped [4];
   bit          model_triggered [4];
+  bit          model_marked [4];
   int          model_trigger_address [4];
   int          model_post [4];
   int          model_post_setting [4];
@@ -260,6 +261,7 @@ module top_tb;
     model_count[pod]           = 0;
     model_wrapped[pod]         = 0;
     model_triggered[pod]       = 0;
+    model_marked[pod]          = 0;
     model_trigger_address[pod] = 0;
     model_pending[pod]         = 0;
     model_post[pod]            = (model_post_setting[pod] > depth - 1) ? depth - 1 : model_post_setting[pod];
@@ -271,6 +273,10 @@ module top_tb;
     for (int slot = 0; slot < 2; slot++) begin
       if (model_state[pod] == STOPPED) begin
         return;
+      end
+      // MARKED: a mark that makes the pending trigger or the trigger record
+      if (model_state[pod] == ARMED && mark[slot]) begin
+        model_marked[pod] = 1;
       end
       if (records[slot]) begin
         logic [63:0] record;
@@ -424,6 +430,7 @@ module top_tb;
       model_count[pod]           = 0;
       model_wrapped[pod]         = 0;
       model_triggered[pod]       = 0;
+      model_marked[pod]          = 0;
       model_trigger_address[pod] = 0;
     end
   endtask
@@ -473,7 +480,8 @@ module top_tb;
 
   task automatic check_status_registers(input int pod);
     logic [31:0] state_word;
-    state_word = {28'd0, model_triggered[pod], model_wrapped[pod], 2'(model_state[pod])};
+    state_word = {27'd0, model_marked[pod], model_triggered[pod], model_wrapped[pod],
+                  2'(model_state[pod])};
     expect_register(16'h0100 + 16'(pod * 16), state_word, $sformatf("POD_STATE %0d", pod));
     expect_register(16'h0101 + 16'(pod * 16), 32'(model_trigger_address[pod]),
                     $sformatf("TRIGGER_ADDRESS %0d", pod));
@@ -576,7 +584,8 @@ module top_tb;
     expect_register(ADDRESS_CONFIG, 32'h0, "CONFIG");
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS");
     expect_register(ADDRESS_COMMAND, 32'h0, "COMMAND");
-    expect_register(16'h0004, 32'h0, "unused 0x0004");
+    expect_register(16'h0004, 32'h1, "REVISION");
+    expect_register(16'h0005, 32'h0, "unused 0x0005");
     expect_register(16'h0134, 32'h0, "unused 0x0134");
     expect_register(16'h0200, 32'h0, "unused 0x0200");
 
