@@ -220,8 +220,8 @@ if {$sdc_mode eq "func"} {
 # =============================================================================
 
 # The core and ring resets are asserted asynchronously and released by the
-# reset synchronizers of each domain, so their paths are bounded to one core
-# period without a removal check.
+# reset synchronizers of each domain, so their paths take the crossing bound
+# of 800 ps without a removal check.
 set_max_delay $async_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Release is retimed by the reset synchronizers
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -85,8 +85,11 @@ module ribble_acquisition (
   logic [12:0] index_plus_one;
   logic [12:0] index_plus_two;
 
+  // Only pairs that sampled cfg_run high in this acquisition make records.
+  // After a post-trigger stop, an ARM can come while pairs of the previous
+  // acquisition are still in P1 to P4.
   assign running        = (state != STOPPED);
-  assign accept         = rec_valid & {2{running}};
+  assign accept         = rec_valid & {2{running && run_delay[RUN_TO_P5-2]}};
   assign index_plus_one = (write_index + 13'd1) & index_mask;
   assign index_plus_two = (write_index + 13'd2) & index_mask;
 
@@ -117,15 +120,28 @@ module ribble_acquisition (
     end else begin
       p5_valid  <= accept;
       mark      <= seq_mark;
-      run_delay <= {run_delay[RUN_TO_P5-2:0], cfg_run};
+      if (arm) begin
+        run_delay <= '0;
+      end else begin
+        run_delay <= {run_delay[RUN_TO_P5-2:0], cfg_run};
+      end
     end
   end
 
-  always_ff @(posedge acquisition_clk) begin
-    if (accept != 2'b00) begin
-      p5_index0 <= write_index;
-      p5_index1 <= accept[0] ? index_plus_one : write_index;
-    end
+  // The store indices have no reset, so they take a gate of their own that
+  // the reset does not open.
+  logic index_clk;
+
+  ribble_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (accept != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    p5_index0 <= write_index;
+    p5_index1 <= accept[0] ? index_plus_one : write_index;
   end
 
   // ---------------------------------------------------------------------------

@@ -45,14 +45,19 @@ module ribble_ring_node (
   // input delay
   // Bytes wait two ring cycles, the depth of the reset synchronizer, so a byte
   // in the first cycle after the reset pin rises meets a node out of reset,
-  // while a byte sent during reset still meets it in reset.
+  // while a byte sent during reset still meets it in reset. A byte that
+  // arrives while the node sends is dropped on entry, since the last bytes of
+  // a frame leave after the state has returned to RECEIVE.
   logic [1:0]      delay_valid;
   logic [1:0][7:0] delay_data;
   logic            byte_valid;
   logic [7:0]      byte_data;
+  logic            byte_accepted;
+
+  assign byte_accepted = in_valid && (ring_state == RECEIVE) && !out_valid;
 
   always_ff @(posedge ring_clk) begin
-    delay_valid <= {delay_valid[0], in_valid};
+    delay_valid <= {delay_valid[0], byte_accepted};
     delay_data  <= {delay_data[0], in_data};
   end
 
@@ -77,9 +82,8 @@ module ribble_ring_node (
   // frame sequence
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_state     <= RECEIVE;
-      byte_count     <= '0;
-      request_toggle <= 1'b0;
+      ring_state <= RECEIVE;
+      byte_count <= '0;
     end else begin
       case (ring_state)
         RECEIVE: begin
@@ -87,8 +91,7 @@ module ribble_ring_node (
             byte_count <= byte_count + 3'd1;
           end
           if (frame_complete && frame_for_node) begin
-            ring_state     <= EXECUTE;
-            request_toggle <= ~request_toggle;
+            ring_state <= EXECUTE;
           end else if (frame_complete) begin
             ring_state <= SEND;
           end
@@ -105,6 +108,23 @@ module ribble_ring_node (
           end
         end
       endcase
+    end
+  end
+
+  // request toggle
+  // Cleared one ring cycle after the node's reset, when the core side of the
+  // crossing has taken its own reset, so that the change starts no access.
+  logic toggle_reset;
+
+  always_ff @(posedge ring_clk) begin
+    toggle_reset <= ring_reset;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (toggle_reset) begin
+      request_toggle <= 1'b0;
+    end else if (frame_complete && frame_for_node) begin
+      request_toggle <= ~request_toggle;
     end
   end
 

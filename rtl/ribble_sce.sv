@@ -50,6 +50,7 @@ module ribble_sce #(
   logic ring_clock;
   logic core_reset;
   logic ring_reset;
+  logic crossing_reset_async;
   logic crossing_reset;
 
   ribble_clock_mux u_core_clock_mux (
@@ -88,7 +89,19 @@ module ribble_sce #(
   ) u_crossing_reset_sync (
     .clk      (core_clock),
     .rst_n_in (ring_rst_n & core_rst_n),
-    .reset    (crossing_reset)
+    .reset    (crossing_reset_async)
+  );
+
+  // The core side of the ring crossing is also asserted at core_clk edges,
+  // so that every register behind an access sees the reset in one cycle.
+  ribble_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_crossing_reset_stages (
+    .clk   (core_clock),
+    .reset (1'b0),
+    .d     (crossing_reset_async),
+    .q     (crossing_reset)
   );
 
   // ---------------------------------------------------------------------------

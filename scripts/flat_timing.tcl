@@ -41,7 +41,7 @@ set_propagated_clock [all_clocks]
 set async_delay $::async_delay
 
 # Pointers, toggles and held data cross between each forwarded clock and
-# core_clk inside the pods. They are bounded to one core period with no
+# core_clk inside the pods. They take the crossing bound of 800 ps with no
 # hold check, because the clocks are asynchronous.
 if {$mode eq "func"} {
     foreach clock [get_clocks fwd_clk*] {

@@ -128,7 +128,7 @@ reason = "asserted asynchronously and released through the reset synchronizer of
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_ring_node.request_toggle*"]
-gated_by = ["u_crossing_reset_sync.chain[1]*"]
+gated_by = ["u_crossing_reset_stages.stage[1]*"]
 modes    = ["func"]
 reason   = "request toggle of the ring node, two stages into the core domain"
 

@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # At 1,250 MHz the straps at a 5.4 um pitch left the row of output buffers
 # under the north edge 4 um from the nearest M6 strap, and the static drop
 # there reached 0.62%. At a 5.12 um pitch a strap pair lies under that row,
-# and M5 straps at half the pitch shorten the rails' run to them.
+# and M5 straps at a 2.7 um pitch shorten the rails' run to them.
 define_pdn_grid -name pod -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid pod -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
