@@ -205,4 +205,7 @@ include flow/signoff.mk
 # Hand-off views for chip integration
 include flow/handoff.mk
 
+# Asynchronous resets reaching registers that they do not clear
+include flow/reset_reach.mk
+
 

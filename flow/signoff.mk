@@ -354,7 +354,7 @@ SIGNOFF_BUILD_STEPS       := build-levels signoff-run-pods signoff-run-top signo
 SIGNOFF_CHECK_STEPS       := flat-timing flat-lane-skew flat-clocks clocks-pod clocks-top check-top-floorplan \
                              check-spares-pod check-spares-top path-groups \
                              check-abutted-ports check-pin-order check-gds-cells prove-top \
-                             scan-shift-pod scan-shift-top xcheck xcheck-netlist-top latency unit
+                             scan-shift-pod scan-shift-top xcheck xcheck-netlist-top latency unit check-reset-reach
 
 # Every step runs even when an earlier one fails, and the verdict of each
 # is listed at the end. A failed build leaves the later steps to fail on
