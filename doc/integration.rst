@@ -92,7 +92,14 @@ Mode shift times ``scan_clk`` alone, so its constraints hold the same clocks
 and budgets in both grades.
 
 The SRAM cells in the GDS are the kit's empty placeholders (``fakeram``), so
-the chip must merge the real SRAM layout.
+the chip must merge the real SRAM layout. The SRAM's Liberty view holds one
+operating condition (TT, 0.7 V, 25 C) and is used at every corner, with the
+constraints' 10% derate on its own delays and none on its setup and hold
+checks. The figures that rest on it are estimates, marked [1]_ in these notes,
+and the chip must time the SRAM interface again with the real SRAM's views at
+each corner.
+
+.. [1] Estimate on the SRAM's typical-only Liberty view.
 
 2 Clocks and Timing at the Boundary
 ===================================
@@ -119,16 +126,16 @@ The core and forwarded figures come from the flat clock check
 (``make flat-clocks``), the ring and scan figures from the top's sign-off run,
 which gives the mean over the registers at the ports.
 
-=============================== ============== ============== =============
-Clock and sinks                 SS (ps)        FF (ps)        Sinks
-=============================== ============== ============== =============
-``core_clk``, top registers     445.3 - 470.6  269.2 - 292.0  5,155
-``core_clk``, pod registers     446.6 - 471.7  272.0 - 286.4  4 x 3,293
-``core_clk``, SRAM clock pins   382.0 - 404.0  237.7 - 251.8  32
-``fwd_clkk``, pod k registers   250.2 - 262.2  145.7 - 155.2  1,214 per pod
-``ring_clk``, ring node         565.8 (mean)   340.1 (mean)   at ports
-``scan_clk``, every register    481.3 (mean)   304.7 (mean)   at ports
-=============================== ============== ============== =============
+==================================== ============== ============== =============
+Clock and sinks                      SS (ps)        FF (ps)        Sinks
+==================================== ============== ============== =============
+``core_clk``, top registers          445.3 - 470.6  269.2 - 292.0  5,155
+``core_clk``, pod registers          446.6 - 471.7  272.0 - 286.4  4 x 3,293
+``core_clk``, SRAM clock pins [1]_   382.0 - 404.0  237.7 - 251.8  32
+``fwd_clkk``, pod k registers        250.2 - 262.2  145.7 - 155.2  1,214 per pod
+``ring_clk``, ring node              565.8 (mean)   340.1 (mean)   at ports
+``scan_clk``, every register         481.3 (mean)   304.7 (mean)   at ports
+==================================== ============== ============== =============
 
 The figures are those of run C7 (``make flat-clocks`` and ``make clocks-top``),
 which do not depend on the grade. The scan figures are those of mode shift at
@@ -143,8 +150,9 @@ every cycle in which it is accessed. At most eight SRAMs take a clock edge in
 a cycle of full capture, and none at idle. The SRAM clock pins are reached
 ahead of their pair's registers on purpose, so that their input hold is met
 with few delay cells: the lead is at least 26.9 ps at FF, 52.3 ps at SS for
-the same SRAM (``make clocks-top`` in run C7), against at least 20 ps at FF
-in the specification. The insertion to the SRAM clock pins includes the gate.
+the same SRAM [1]_ (``make clocks-top`` in run C7), against at least 20 ps at
+FF in the specification. The insertion to the SRAM clock pins includes the
+gate.
 
 3 Trigger Sequencer
 ===================
@@ -230,7 +238,7 @@ Part (mW)                       Capture,     Idle,        Capture,     Idle,
 =============================== ============ ============ ============ ============
 Each pod                        4.59         0.44         4.95         0.51
 Top's own cells                 9.23         1.62         10.93        1.88
-32 SRAMs, Liberty view          21.46        4.13         21.54        4.13
+32 SRAMs, Liberty view [1]_     21.46        4.13         21.54        4.13
 32 SRAMs, at 3 mW each          96.0         96.0         96.0         96.0
 =============================== ============ ============ ============ ============
 
@@ -260,16 +268,18 @@ Reset            Minimum length
 ================ =============================================================
 ``core_rst_n``   4 ``core_clk`` cycles and 4 ``ring_clk`` cycles, clocks running
 ``ring_rst_n``   4 ``ring_clk`` cycles
-``fwd_rst_nk``   4 ``fwd_clkk`` cycles while the forwarded clock runs
+``fwd_rst_nk``   4 ``fwd_clkk`` cycles while the forwarded clock runs,
+                 and at least 4 ``core_clk`` cycles
 ================ =============================================================
 
 At power-up all six resets are asserted together, and ``core_rst_n`` and
 ``ring_rst_n`` are released once ``core_clk`` and ``ring_clk`` have run for
 their lengths. A forwarded reset may be released while its forwarded clock
-is stopped. The pod's write side then leaves reset at the second rising edge
-of ``fwd_clkk`` after the clock starts, and no stale state reaches the core.
-The first ring byte, upload ready or probe edge may come in the cycle after a
-release. What each reset clears alone is given in the Interface, section 12.
+is stopped, and no stale state then reaches the core. The pod's write side
+captures from the third rising edge of ``fwd_clkk`` after ``fwd_rst_nk`` and
+``core_rst_n`` have both ended, and the states of earlier edges are dropped.
+The first ring byte or upload ready may come in the cycle after a release.
+What each reset clears alone is given in the Interface, section 12.
 
 8 Test
 ======

@@ -99,14 +99,22 @@ The top drives ``cfg_wr``, ``cfg_addr``, ``cfg_wdata``, ``cfg_arm`` and
 
 * A write is one cycle with ``cfg_wr`` high. The pod register named by
   ``cfg_addr`` takes ``cfg_wdata`` two cycles later.
-* ``cfg_rdata`` shows the register that ``cfg_addr`` named two cycles earlier.
-  The top holds ``cfg_addr`` for at least three cycles before it samples.
+* ``cfg_rdata`` shows the register that ``cfg_addr`` named two cycles earlier,
+  as it stood in the cycle before, so a read named in the cycle of a write
+  returns the old value. The top holds ``cfg_addr`` for at least three cycles
+  before it samples.
 * ``cfg_arm`` is high for one cycle when the top accepts an ARM command for the
-  pod. The pair that enters stage P1 in the cycle in which the pod sees it is
-  the first pair of the acquisition.
-* ``cfg_run`` is high while the pod's acquisition is armed or triggered. Each
-  pair samples it when it enters P1, and only pairs that sampled it high make
-  records or count as skipped.
+  pod. With ``cfg_arm`` at the pins in cycle t, the first pair of the
+  acquisition has its hits on ``hit`` in cycle t + 3.
+* ``cfg_run`` is high while the pod's acquisition is armed or triggered. A pair
+  whose hits are on ``hit`` in cycle c makes records or counts as skipped only
+  if ``cfg_run`` was high at the pins in cycle c - 3.
+* ``cfg_run`` rises only in a cycle in which ``cfg_arm`` is high. A rise alone
+  would resume the skip count with the compare flags of an older
+  COUNT_COMPARE.
+
+The pod takes its configuration bus from the third rising ``core_clk`` edge
+after ``core_rst_n`` rises.
 
 5 Capture, FIFO and State Validity
 ==================================
@@ -278,10 +286,14 @@ Each pod has the states STOPPED, ARMED and TRIGGERED, and starts STOPPED.
 * ARM, accepted only for an active pod that is STOPPED and not being uploaded,
   clears the pod's write index, record count, WRAPPED, TRIGGERED, MARKED (from
   release 2.2) and trigger address, loads the post-trigger count as
-  ``min(POST_TRIGGER, depth - 1)``, sends ``cfg_arm`` and enters ARMED.
+  ``min(POST_TRIGGER, depth - 1)``, sends ``cfg_arm`` and enters ARMED. The
+  first pair of the acquisition is the pair whose hits are on ``seq_hit`` in
+  cycle A + 5, where A is the ARM's access cycle (section 9.5).
 * In ARMED and TRIGGERED each record goes to the write index, which then steps
   modulo the depth. The record count saturates at the depth, and WRAPPED is set
-  when the index returns to 0.
+  when the index returns to 0. RECORD_COUNT and WRAPPED include a record from
+  the second cycle after its P5 cycle, so a read whose access cycle is p + 2
+  or later counts a record that is in P5 in cycle p.
 * The trigger record is the first record at or after a marked state, or the
   first record after a forced trigger (section 9.4). It carries TRIGGER, its
   store index is latched as the trigger address, and the pod enters
@@ -291,11 +303,14 @@ Each pod has the states STOPPED, ARMED and TRIGGERED, and starts STOPPED.
   makes the pod's pending trigger. A forced trigger of a pod that is STOPPED,
   TRIGGERED or inactive has no effect and sets no status bit.
 * After the trigger record, the pod stores the post-trigger count of records
-  and enters STOPPED. A later record of the same pair is not written.
-* STOP takes an ARMED or TRIGGERED pod to STOPPED at once. Records still in
-  flight are dropped. ARM and STOP clear a pending trigger, whether a mark or
-  a forced trigger made it, and marks on pairs that entered P1 before the ARM
-  are ignored.
+  and enters STOPPED at the edge that writes its last record, so an ARM whose
+  access cycle is the next cycle is accepted. A later record of the same pair
+  is not written.
+* STOP acts in the cycle after its access cycle and takes an ARMED or
+  TRIGGERED pod to STOPPED at the edge that ends it. A record in P5 in that
+  cycle is still written, and the records behind it are dropped. ARM and STOP
+  clear a pending trigger, whether a mark or a forced trigger made it, and
+  marks on pairs that entered P1 before the ARM are ignored.
 
 9.3 Trigger Marks
 -----------------
@@ -403,15 +418,16 @@ Releases 2.1 and earlier read 0 in bit 4 of POD_STATE.
 10 Upload
 =========
 
-UPLOAD of pod k is accepted when no upload runs and pod k is active, STOPPED
-and holds at least one record. Else it is refused with UPLOAD_REFUSED and sends
+UPLOAD of pod k is accepted when no upload runs, pod k is active and STOPPED,
+and its RECORD_COUNT is not 0. Else it is refused with UPLOAD_REFUSED and sends
 no beat. An accepted upload latches the pod, its base, the start index
 (the write index if WRAPPED, else 0) and the length (the record count), and
 sends the records oldest first, one per beat, with ``up_tlast`` on the last.
 It keeps to AXI4-Stream: ``up_tdata`` and ``up_tlast`` hold while ``up_tvalid``
-is high and ``up_tready`` low. While an upload runs, ARM of its pod and any
-write of CONFIG are refused. A record is never read and written in one cycle,
-because the upload reads only a stopped pod's pairs.
+is high and ``up_tready`` low. An upload runs through the cycle of its last
+transfer. While an upload runs, ARM of its pod and any write of CONFIG are
+refused. A record is never read and written in one cycle, because the upload
+reads only a stopped pod's pairs.
 
 11 Configuration Ring
 =====================
@@ -427,7 +443,8 @@ given in the table below.
 Byte   Content
 ====== =======================================================================
 0      Node address; this block answers ``RING_ADDRESS`` (0x5C)
-1      Bit 0: 1 for a write, 0 for a read. Bit 7: done, set by the node
+1      Bit 0: 1 for a write, 0 for a read. Bits 1 to 6 are ignored and
+       returned unchanged. Bit 7: done, set by the node
 2, 3   Register address, high byte first
 4 - 7  Data, most significant byte first
 ====== =======================================================================
@@ -448,12 +465,13 @@ The top's registers are listed in the table below.
 Address  Name            Acc  Fields
 ======== =============== ==== ===============================================
 0x0000   ID              ro   0x52534345
-0x0001   CONFIG          rw   [1:0] MODE (3 is refused)
-0x0002   COMMAND         wo   [1:0] POD, [3:2] OP: 1 ARM, 2 STOP, 3 UPLOAD,
-                              [4] TRIGGER: with OP 0, forced trigger
+0x0001   CONFIG          rw   [1:0] MODE (3 is refused, with CONFIG_REFUSED)
+0x0002   COMMAND         wo   reads 0, [1:0] POD, [3:2] OP: 1 ARM, 2 STOP,
+                              3 UPLOAD, [4] TRIGGER: with OP 0, forced trigger
                               (from release 1.2, section 9.4)
 0x0003   STATUS          rw   [0] UPLOAD_BUSY (ro), [4] UPLOAD_REFUSED,
-                              [5] ARM_REFUSED, [6] CONFIG_REFUSED (sticky)
+                              [5] ARM_REFUSED, [6] CONFIG_REFUSED
+                              (bits 4 to 6 sticky)
 0x0004   REVISION        ro   1 (from release 2.2)
 0x0100+  POD_STATE       ro   [1:0] STATE (0 STOPPED, 1 ARMED, 2 TRIGGERED),
 0x10k                         [2] WRAPPED, [3] TRIGGERED,
@@ -523,9 +541,11 @@ is always 0.
 =========
 
 Each reset is asserted asynchronously and released through a reset
-synchronizer in each clock domain that it clears. Every port ignores transfers
-while the logic behind it is in reset. The reset of each input and its
-minimum length are given in the table below.
+synchronizer in each clock domain that it clears. The one exception is the core
+side of the ring crossing, whose reset is asserted and released at ``core_clk``
+edges (Specification, section 5). Every port ignores transfers while the logic
+behind it is in reset. The reset of each input and its minimum length are given
+in the table below.
 
 ================ =========================== =================================
 Reset            Clears                      Minimum length
@@ -536,7 +556,8 @@ Reset            Clears                      Minimum length
 ``ring_rst_n``   the ring node and the core   4 ``ring_clk`` cycles
                  side of its crossing
 ``fwd_rst_nk``   pod k's capture registers    4 ``fwd_clkk`` cycles while
-                 and FIFO write side          the clock runs
+                 and FIFO write side          the clock runs, and at least
+                                              4 ``core_clk`` cycles
 ================ =========================== =================================
 
 * ``core_rst_n`` alone sets every register, pod register and acquisition to its
@@ -549,12 +570,13 @@ Reset            Clears                      Minimum length
   The read side holds the FIFO empty until the write side has left reset, so
   the pairs of the FIFO are discarded. Core logic, records in flight and the
   acquisition state are unchanged.
-* A forwarded clock may be stopped during its reset. The write side then stays
-  in reset and leaves it at the second rising edge after both its resets have
-  ended and the clock runs again.
+* A forwarded clock may run or be stopped during its reset. In either case
+  the write side captures from the third rising edge of ``fwd_clkk`` after
+  both its resets (``fwd_rst_nk`` and ``core_rst_n``) have ended, and the
+  states of earlier edges are dropped.
 
-The first access after a reset ends may come in the next cycle of its clock:
-a ring byte, an upload ``up_tready`` or a probe edge is accepted normally.
+A ring byte or an upload ``up_tready`` may come in the next cycle of its clock
+after a reset ends, and is accepted normally.
 
 13 Where Requests Meet
 ======================

@@ -91,9 +91,9 @@ samples and no filtering, because the qualifier enables live in the core domain.
 
 The clock-qualifier enables and the capture edge selection are applied on the
 core side, between the FIFO output and P0, to each state's own samples of lanes
-32 and 33. A configuration written while the forwarded clock is stopped
-therefore applies from the first state after the clock starts, and no
-configuration crosses into the forwarded domain.
+32 and 33. A configuration therefore applies to the states that reach P0 after
+it is written, held states fetched after the write included (section 2.3), and
+no configuration crosses into the forwarded domain.
 
 2.3 Held-Pair Fetch
 -------------------
@@ -119,8 +119,12 @@ two-stage synchronizer, and the write pointer through a three-stage one, so the
 core never sees a pointer from a new reset before it sees the reset itself.
 While the synchronized state shows reset, the read side holds the FIFO empty
 with its pointers and its copy of the write pointer at zero, and the fetch logic
-cleared. A reset therefore completes at the second forwarded edge after the
-clock resumes, and no stale pointer reaches the read side.
+cleared, so no stale pointer reaches the read side. The write side's reset
+synchronizer clears after the second rising edge of ``fwd_clk`` that follows
+the end of both resets, whether the clock ran during them or not. The pair of
+that edge is not written, so the states of the first two rising edges and
+their falling edges are dropped, and the first state captured is that of the
+third rising edge.
 
 2.5 Terms and the Last Valid State
 ----------------------------------
@@ -179,6 +183,12 @@ its north edge at the edge that moves the pair from P4 to P5. The mark then
 acts in P5 on the SRAM's write enable and data bit 63, a short path from the
 mark register across the SRAM field.
 
+Only pairs that sampled ``cfg_run`` high after the ARM make records or marks,
+because each acquisition slice gates the records that enter P5 and the marks
+in P5 with its own delayed copy of ``cfg_run``, which ARM clears. An ARM in the
+cycle after a post-trigger stop therefore leaves out the previous
+acquisition's pairs that are still in P1 to P4.
+
 3.3 Upload
 ----------
 
@@ -194,7 +204,11 @@ The ring node receives a whole frame in the ring domain, and a frame for this
 node crosses to the core domain as held fields qualified by a synchronized
 request toggle. The core side carries out the access and returns an
 acknowledge toggle with the read data held. A read of a pod register holds
-``cfg_addr`` for three cycles before it samples ``cfg_rdata``.
+``cfg_addr`` for three cycles before it samples ``cfg_rdata``. A byte is
+dropped as it enters the node's two-cycle input delay while the node holds a
+frame or sends one (``ring_out_valid`` high). Bytes that arrive while bytes 5
+to 7 of a frame leave, which would otherwise reach the frame sequence after it
+has returned to receiving, are therefore discarded like the others.
 
 3.5 Forced Trigger
 ------------------
@@ -337,6 +351,21 @@ reset synchronously. The two sides of each crossing are reset together: the
 core reset also clears the ring node and every FIFO write side, and the ring
 reset also clears the core side of the ring crossing. The Interface, section
 12, gives what each reset alone does and its minimum length.
+
+The core side of the ring crossing (the request synchronizer, the request-seen,
+busy and acknowledge toggle registers, and the gate on the access) is the one
+exception to the asynchronous assertion. Its reset comes from a synchronizer
+that ``ring_rst_n`` and ``core_rst_n`` preset asynchronously and two
+``core_clk`` edges release, followed by two more ``core_clk`` stages. It is
+therefore asserted and released at ``core_clk`` edges, and an access is
+carried out whole or dropped whole. The ring node clears its request toggle
+one ``ring_clk`` cycle after its own reset is asserted, when the core side is
+already in reset, so the change starts no access. This holds for any ``core_clk`` period
+below 3 ns, because the core side is in reset by the third ``core_clk`` edge
+after the pin falls, and the toggle clears no earlier than one ``ring_clk``
+period (10 ns) after it. The minimum of 4 ``ring_clk`` cycles on
+``ring_rst_n`` keeps the core side in reset until the cleared toggle has
+crossed.
 
 6 Test
 ======
