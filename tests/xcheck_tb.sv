@@ -454,6 +454,8 @@ module xcheck_tb;
          "odd SRAM only");
     gate("u_upload.g_entry[*].u_entry_gate",                   8, CORE,
          "return FIFO entry, without reset");
+    gate("g_acquisition[*].u_acquisition.u_index_gate",        4, CORE,
+         "P5 store indices, without reset");
 
     // Pods, checked
     gate("u_pod*.u_config.u_write_gate",                       PODS,             POD_CORE);
