@@ -276,6 +276,8 @@ module ribble_sce_tb;
   bit         live_carry [PODS];
   bit [1:0]   mark_flood [PODS];
   int         mark_number [PODS];
+  longint     mark_from [PODS];
+  longint     mark_until [PODS];
   bit         last_valid = 1'b0;
   bit         last_ready = 1'b0;
   bit         last_last  = 1'b0;
@@ -292,6 +294,8 @@ module ribble_sce_tb;
       live_carry[k]  = 1'b0;
       mark_flood[k]  = 2'b00;
       mark_number[k] = -1;
+      mark_from[k]   = 1;
+      mark_until[k]  = 0;
     end
   end
 
@@ -339,6 +343,11 @@ module ribble_sce_tb;
         end
         if (mark_number[k] >= 0 && hit_vector[N_TERMS] && hit_vector[7:0] == ~8'(mark_number[k])) begin
           marks[2 * k + s] = 1'b1;
+        end
+
+        // slot 0 of every pair whose hits show in a span of cycles
+        if (s == 0 && hit_vector != 0 && core_cycle >= mark_from[k] && core_cycle <= mark_until[k]) begin
+          marks[2 * k] = 1'b1;
         end
       end
     end
@@ -1992,6 +2001,45 @@ module ribble_sce_tb;
     check_status_register();
 
     check_revision();
+    stray_byte_trials();
+  endtask
+
+  // A byte on ring_in beside byte j of the node's answer, a STATUS read, is
+  // discarded even after the node's state has returned to RECEIVE, and the
+  // read that follows once byte 7 has left is served. Beside byte 4 is the
+  // contrast.
+  task automatic stray_byte_trials();
+    int        beside [] = '{4, 5, 6, 7};
+    bit [63:0] sent = frame_of(RING_ADDRESS, 1'b0, REG_STATUS, 32'h0);
+    begin_case("a byte sent while the node answers is discarded");
+    foreach (beside[i]) begin
+      bit [63:0] back;
+      bit        ok;
+      bit [63:0] expected = {sent[63:32] | 32'h0080_0000, model_read(REG_STATUS)};
+      received_frames.delete();
+      ring_cycles(1);
+      fork
+        ring_send(sent);
+        begin
+          do begin
+            @(negedge ring_clk);
+          end while (ring_out_valid !== 1'b1);
+          ring_cycles(beside[i]);
+          ring_in_valid = 1'b1;
+          ring_in_data  = 8'h2B;
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+          ring_in_data  = '0;
+        end
+      join
+      wait_frame(back, ok);
+      if (!ok || back != expected) begin
+        fail($sformatf("STATUS read with a stray byte beside byte %0d gave %016h (%0b), expected %016h",
+                       beside[i], back, ok, expected));
+      end
+      reg_check(REG_STATUS, $sformatf("STATUS in the frame after a stray byte beside byte %0d", beside[i]));
+    end
+    end_case();
   endtask
 
   // ==========================================================================
@@ -2304,6 +2352,7 @@ module ribble_sce_tb;
     check_status_register();
 
     test_marked();
+    arm_after_stop();
   endtask
 
   // Term 1 keeps the states with lane 0 high and the sequencer marks the
@@ -2681,6 +2730,141 @@ module ribble_sce_tb;
                      stop_pair_seen ? "" : "never", before_seen ? "" : "never"));
     end
     restart_sequence(k);
+    timing_on = 1'b0;
+  endtask
+
+  // ARM of a pod that a post-trigger count of 0 has just stopped, while the
+  // pairs of the old acquisition still fill P1 to P4. Pod 0 keeps every
+  // state, and the sequencer marks slot 0 of pair REARM_PAIR, whose trigger
+  // record stands in P5 in cycle Y and stops the pod. The next ARM is carried
+  // out in cycle A = Y + offset, placed as the forced trigger of the force
+  // run is. The first pair of the new acquisition has its hits on seq_hit in
+  // cycle A + 5, or is the next pair if a bubble stands there.
+  //
+  // Without stale marks the sequencer marks slot 0 of pair MARK_PAIR, well
+  // inside the new acquisition, which ends on that record. With them it marks
+  // slot 0 of every pair up to cycle A + 4 instead, and the new acquisition
+  // must stay ARMED with MARKED 0 until STOP.
+  localparam int REARM_PAIR  = 8;
+  localparam int MARK_PAIR   = 21;
+  localparam int REARM_PAIRS = 28;
+
+  task automatic rearm_trial(int offset, bit stale_marks);
+    int        total = 2 * REARM_PAIRS;
+    int        last = stale_marks ? total - 1 : 2 * MARK_PAIR;
+    longint    access = 0;
+    longint    stop_cycle = 0;
+    realtime   reach = 0;
+    int        first;
+    bit [31:0] count;
+    bit [64:0] beats [$];
+    string     trial = $sformatf("ARM in cycle Y + %0d%s", offset, stale_marks ? " with marks up to A + 4" : "");
+
+    if (fwd_clk[0]) begin
+      fail("the re-arm stream must start on a rising edge");
+    end
+    restart_sequence(0);
+    hit_cycle[0].delete();
+    command(0, OP_ARM);
+    queue_sequence(0, total);
+
+    // The model follows no state of this stream, and its pod is STOPPED by
+    // the trigger record before the second ARM is carried out.
+    acquisitions[0].state = STOPPED;
+    fork
+      command(0, OP_ARM);
+      begin
+        @(posedge ring_in_valid);
+        reach          = $realtime + 7.5 * RING_PERIOD + 2 * RING_PERIOD;
+        access         = edge_at_or_before(reach) + 2;
+        stop_cycle     = access - offset;
+        mark_from[0]   = stop_cycle - 3;
+        mark_until[0]  = stale_marks ? access + 4 : stop_cycle - 3;
+        mark_number[0] = stale_marks ? -1 : stimulus[0][last][7:0];
+        drive_pod(0, 1.25, stream_delay(stop_cycle, REARM_PAIR));
+      end
+    join
+    core_cycles(40);
+    mark_from[0]   = 1;
+    mark_until[0]  = 0;
+    mark_number[0] = -1;
+
+    // set-up: one access cycle, and the pair that ends the old acquisition
+    if (edge_time(access - 2) == reach || edge_at_or_before(frame_end + 2 * RING_PERIOD) + 2 != access) begin
+      fail($sformatf("%s: no single access cycle for the frame that ends at %0.3f ns", trial, frame_end / 1ns));
+    end
+    if (hit_cycle[0].size() != total || hit_cycle[0][2 * REARM_PAIR] + 3 != stop_cycle) begin
+      fail($sformatf("%s: pair %0d stands in P5 from edge %0d, not %0d (%0d hit cycles)", trial, REARM_PAIR,
+                     hit_cycle[0].size() > 2 * REARM_PAIR ? hit_cycle[0][2 * REARM_PAIR] + 3 : -1,
+                     stop_cycle, hit_cycle[0].size()));
+      restart_sequence(0);
+      return;
+    end
+    first = 2 * REARM_PAIR + 2;
+    while (first < last && hit_cycle[0][first] < access + 5) begin
+      first += 2;
+    end
+    $display("%s: trigger record in cycle %0d, ARM in cycle %0d, first record state %0d with hits in cycle %0d",
+             trial, stop_cycle, access, first, hit_cycle[0][first]);
+
+    if (stale_marks) begin
+      command(0, OP_STOP);
+    end
+    upload_numbered(0, count);
+    if (count != last - first + 1) begin
+      fail($sformatf("%s: RECORD_COUNT0 is %0d, expected %0d, states %0d to %0d", trial, count,
+                     last - first + 1, first, last));
+    end
+    if (uploaded.size() != 0 && uploaded[0][33:0] != driven_state[0][first]) begin
+      fail($sformatf("%s: the first record is %s, expected state %0d, the first one after cycle A + 4",
+                     trial, describe(uploaded[0][63:0]), first));
+    end
+
+    // TRIGGER on the marked state alone
+    beats = uploaded;
+    for (int b = 0; b < beats.size(); b++) begin
+      bit is_marked = !stale_marks && beats[b][33:0] == driven_state[0][last];
+      if (beats[b][63] != is_marked) begin
+        fail($sformatf("%s: record %0d has TRIGGER %0b: %s", trial, b, beats[b][63], describe(beats[b][63:0])));
+      end
+      beats[b][63] = 1'b0;
+    end
+    open_window(0, driven_time[0][0] - 1ns, driven_time[0][first - 1]);
+    if (last + 1 < total) begin
+      open_window(0, driven_time[0][last + 1], driven_time[0][total - 1]);
+    end
+    check_sequence_records(0, beats);
+
+    acquisitions[0].state           = STOPPED;
+    acquisitions[0].record_count    = last - first + 1;
+    acquisitions[0].write_index     = last - first + 1;
+    acquisitions[0].triggered       = !stale_marks;
+    acquisitions[0].marked          = !stale_marks;
+    acquisitions[0].trigger_address = stale_marks ? 0 : last - first;
+    check_marked(0, !stale_marks, $sformatf("after an %s", trial), !stale_marks);
+    reg_check(pod_status_register(0, REG_TRIGGER_ADDRESS), $sformatf("TRIGGER_ADDRESS0 after an %s", trial));
+    restart_sequence(0);
+  endtask
+
+  task automatic arm_after_stop();
+    configure_transparent(0);
+    reg_write(pod_status_register(0, REG_POST_TRIGGER), 0);
+    set_rule(0, 0, 0);
+    timing_on = 1'b1;
+    begin_case("ARM just after a post-trigger stop drops the pairs and marks from before it");
+
+    // FIFO latency for the placement
+    restart_sequence(0);
+    hit_cycle[0].delete();
+    queue_sequence(0, 2 * 12);
+    drive_pod(0, 1.25);
+    core_cycles(40);
+    measure_latency(0);
+
+    rearm_trial(1, 1'b0);
+    rearm_trial(2, 1'b0);
+    rearm_trial(3, 1'b1);
+    end_case();
     timing_on = 1'b0;
   endtask
 
@@ -3153,6 +3337,50 @@ module ribble_sce_tb;
     end
 
     marked_around_resets();
+    ring_reset_after_write();
+  endtask
+
+  // ring_rst_n alone, at least four ring cycles long, dropped the time given
+  // before a rising ring_clk edge and released at a falling one
+  task automatic ring_reset_before_edge(real before_ns);
+    @(posedge ring_clk);
+    #(RING_PERIOD - before_ns * 1ns);
+    ring_rst_n = 1'b0;
+    #(4 * RING_PERIOD);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Each pod is armed by a served COMMAND write, which leaves the node's
+  // request toggle at 1, and ring_rst_n follows at one of several phases.
+  // An access repeated by the reset would be a second ARM of the armed pod,
+  // refused with ARM_REFUSED. The first access after each release is a
+  // STATUS read, and a POD_STATE read brings the count of frames since the
+  // reset back to even before the next ARM.
+  task automatic ring_reset_after_write();
+    real       before_edge [PODS] = '{0.1, 1.3, 4.7, 9.9};
+    bit [31:0] data;
+    begin_case("ring_rst_n after a served write carries out no access");
+
+    // frames counted from a ring reset
+    ring_reset_before_edge(5.0);
+    for (int k = 0; k < PODS; k++) begin
+      command(k, OP_ARM);
+      ring_reset_before_edge(before_edge[k]);
+      ring_access(1'b0, REG_STATUS, '0, data, RING_ADDRESS, 0, 1'b1);
+      if (data !== model_read(REG_STATUS)) begin
+        fail($sformatf("STATUS reads 0x%0h in the first ring cycle after ring_rst_n %0.1f ns before an edge, expected 0x%0h%s",
+                       data, before_edge[k], model_read(REG_STATUS),
+                       data[STATUS_ARM_REFUSED] ? ", so the reset repeated the ARM" : ""));
+
+        // The sticky bit is cleared for the next phase. The read after it
+        // keeps the count of frames even.
+        clear_status();
+        check_status_register();
+      end
+      reg_check(pod_status_register(k, REG_POD_STATE), $sformatf("POD_STATE%0d after ring_rst_n", k));
+    end
+    end_case();
   endtask
 
   // Marks on every slot of an armed pod make its trigger pending and set
@@ -3377,6 +3605,13 @@ module ribble_sce_tb;
     $display("FIFO write to hits: %0d core cycles", fifo_latency);
   endfunction
 
+  // Delay before a 1.25 ns stream that starts on a rising edge, such that
+  // its pair given stands in P5 from the core edge given
+  function automatic real stream_delay(longint p5_edge, int pair);
+    realtime start = edge_time(p5_edge - 3 - fifo_latency) - core_period_ns * 1ns / 2 - (pair + 1) * 1.25ns;
+    return (start - $realtime) / 1ns - 1.25 / 4.0;
+  endfunction
+
   // Pod 0 keeps slot 0 of pairs 8, 12 and 16 of a stream of 20, and slot 1
   // of pair 8 too where the sequencer marks it. It stores one record after
   // the trigger record. Pair 8 stands in P5 from the edge that place gives,
@@ -3410,7 +3645,6 @@ module ribble_sce_tb;
       force_trigger(0);
       begin
         realtime reach;
-        realtime start;
         @(posedge ring_in_valid);
         reach = $realtime + 7.5 * RING_PERIOD + 2 * RING_PERIOD;
         case (place)
@@ -3418,8 +3652,7 @@ module ribble_sce_tb;
           1:       target = edge_at_or_before(reach) + 3;
           default: target = edge_at_or_before(reach + 4 * period);
         endcase
-        start = edge_time(target - 3 - fifo_latency) - period / 2 - (WINDOW_PAIR + 1) * 1.25ns;
-        drive_pod(0, 1.25, (start - $realtime) / 1ns - 1.25 / 4.0);
+        drive_pod(0, 1.25, stream_delay(target, WINDOW_PAIR));
       end
     join
     core_cycles(60);
