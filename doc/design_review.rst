@@ -280,7 +280,10 @@ A reading of the plan for release 2.2, which adds MARKED and REVISION
 (Interface, sections 9.5 and 11.2) to release 2.1's routed top as a
 metal-only ECO, found the cases given in the table below. The bench runs and
 cases are those of the patched testbench, and the ECO's timing and mask
-figures are given in the run records named.
+figures are given in the run records named. Release 2.3 lays the top out from
+its RTL, so EC-1, EC-3 and EC-5 cover release 2.2's ECO alone, whose checks
+run at commit 44cca61, while the cases of EC-2 and EC-4 stay in the
+testbench.
 
 ====== ======== ============================================ ==================================== ====================================
 ID     Severity Failing case                                 Fix                                  Covered by
@@ -308,3 +311,28 @@ EC-5   low      The router moves neighbouring wires while it The ECO route holds
                 that the ECO does not need change too        wiring and routes only the changed   copies (``runs/mask_check.rst``)
                                                              nets
 ====== ======== ============================================ ==================================== ====================================
+
+8 Release 2.3 Faults
+====================
+
+Three faults of release 2.2's top were mended in release 2.3 (Specification,
+section 13). Each is given in the table below with the test that fails on
+release 2.2's RTL and passes on release 2.3's.
+
+====== ======== ============================================ ==================================== ====================================
+ID     Severity Failing case                                 Fix                                  Covered by
+====== ======== ============================================ ==================================== ====================================
+RF-1   high     An ARM in the three cycles after a           ARM clears the acquisition's delayed testbench run ``triggers``, case "ARM
+                post-trigger stop stores the pairs captured  ``cfg_run``, and P4 accepts only     just after a post-trigger stop drops
+                before it, and their marks make its trigger  pairs that sampled it high           the pairs and marks from before it"
+RF-2   low      A ring byte that arrives while the node      A byte enters the input delay only   testbench run ``registers``, case "a
+                sends bytes 5 to 7 starts a frame, and the   while the node receives and sends    byte sent while the node answers is
+                next frame is passed on, not carried out     nothing                              discarded"
+RF-3   high     A ring reset in the cycle of an access       The crossing's core side is reset at ``make check-reset-reach``, which
+                reaches registers that it does not clear     ``core_clk`` edges, and the request  fails on release 2.2's RTL
+                through ``access_valid``, so the access can  toggle clears one ring cycle after   (``runs/release_2_3.rst``, section
+                be carried out in part                       the node's reset                     2); testbench run ``resets``, case
+                                                                                                  "ring_rst_n after a served write
+                                                                                                  carries out no access"
+====== ======== ============================================ ==================================== ====================================
+

@@ -400,10 +400,16 @@ Release                 REVISION         POD_STATE bit 4       Base layers
 2.0 and earlier         0 (unused)       0 (reserved)          not release 2.1's
 2.1                     0 (unused)       0 (reserved)          release 2.1's
 2.2                     1                MARKED                release 2.1's
+2.3                     1                MARKED                its own top, release
+                                                               2.1's pods
 ======================= ================ ===================== ==================
 
 The chip's software reads REVISION once after the core reset. A value of 1
-means release 2.2. A value of 0 means release 2.1 or earlier, which the
+means release 2.2 or 2.3, which the chip tells apart by its own records
+(Specification, section 13). On release 2.2 an ARM whose access cycle falls
+in the first three cycles after a post-trigger stop stores records of the
+previous acquisition, so software re-arms a pod there only after it has read
+the pod STOPPED, not by retrying ARM while it is refused. A value of 0 means release 2.1 or earlier, which the
 software tells apart by other means, as before. On such a die bit 4 of
 POD_STATE reads 0 in every state, so the software must not take MARKED 0 as
 a forced trigger there.

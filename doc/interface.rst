@@ -497,7 +497,9 @@ From release 2.2, REVISION reads 1, and writes to it have no effect. Release
 2.1 and every earlier release read 0 at 0x0004, an unused address there. The
 ID is the same in every release. Release 2.2 changes only the metal and via
 layers of release 2.1, so dies of both releases can share one set of base
-layers, and REVISION is the register that tells them apart.
+layers, and REVISION is the register that tells them apart. Release 2.3 has
+base layers of its own and also reads 1, so REVISION does not tell it from
+release 2.2.
 
 11.3 Pod Registers
 ------------------

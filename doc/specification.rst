@@ -814,7 +814,9 @@ figure, so other paths of the group may have more room.
 Release 2.2 adds two read-only register fields to release 2.1's routed top
 ``ribble_sce`` by a change of the metal and via layers alone, using the spare
 cells of section 11. The pods, the ports and the ID are unchanged, and dies of
-release 2.1 and release 2.2 can share one set of base layers.
+release 2.1 and release 2.2 can share one set of base layers. Release 2.3
+holds the same fields in its RTL and lays the top out anew (section 13), so
+the ECO of this section belongs to release 2.2 alone.
 
 12.1 Function
 -------------
@@ -920,3 +922,31 @@ routed on M4 and below, and the 16 tapped nets with wiring above M4 keep it
 and gain a branch from their driver. ``make check-masks`` compares the merged
 GDS of release 2.2 with release 2.1's layer by layer and fails where any other
 layer, a placement or a pod's cell differs.
+
+13 Release 2.3: Three Faults of the Top Mended
+==============================================
+
+Release 2.3 is release 2.2's function with three faults of the top's RTL
+mended, laid out anew from its RTL with the floorplan, grid, pins, pin order,
+outline and spare groups of section 11. The pods are release 2.1's, unchanged
+in RTL and layout, and the ports, the ID and REVISION (1) are those of release
+2.2. The three mends are the following.
+
+* ARM clears each acquisition's delayed copy of ``cfg_run``, and a record in
+  P4 is accepted only from a pair that sampled ``cfg_run`` high, so the first
+  pair is the one whose hits are on ``seq_hit`` in A + 5 also when the ARM
+  comes in one of the three cycles after a post-trigger stop (section 3.2).
+* The ring node drops a byte on entry while it holds or sends a frame, so a
+  byte that arrives while bytes 5 to 7 leave is discarded (section 3.4).
+* The core side of the ring crossing is reset at ``core_clk`` edges, and the
+  node clears its request toggle one ring cycle after its own reset, so an
+  access is carried out whole or not at all (section 5).
+
+No asynchronously asserted reset reaches, through logic or a clock gate's
+enable, a register that it does not clear, anywhere in the block. To keep to
+this, each acquisition's store indices, which have no reset, take a clock
+gate of their own that only an accepted record opens. Two kinds of register
+are allowed by the rule: one that takes a constant at the second edge in
+reset, because every reset lasts at least four cycles of its clock, and the
+first stage of a wrapped synchronizer, which samples its input by design.
+
