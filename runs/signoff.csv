@@ -43,38 +43,38 @@ ribble_sce,bench_cycles,86820
 ribble_sce,bench_idle_end_ns,612.7
 ribble_sce,bench_idle_start_ns,236.2
 ribble_sce,bench_pod_states_per_kcycle,1990
-ribble_sce,cell_area_um2,4714.03
+ribble_sce,cell_area_um2,4554.89
 ribble_sce,core_area_um2,64631.5
 ribble_sce,die_area_um2,64800
-ribble_sce,excepted_endpoints,568
+ribble_sce,excepted_endpoints,580
 ribble_sce,exceptions,17
-ribble_sce,hold_slack_ns,0.001783
+ribble_sce,hold_slack_ns,0.004283
 ribble_sce,max_delays_ns,0.8
 ribble_sce,period_ns,0.9412
-ribble_sce,power_mw,145.583
-ribble_sce,setup_slack_ns,0.05489
-ribble_sce,synth_cells,15642
-ribble_sce,timed_endpoints,32747
-ribble_sce,wire_length_um,485556
+ribble_sce,power_mw,144.924
+ribble_sce,setup_slack_ns,0.051412
+ribble_sce,synth_cells,15518
+ribble_sce,timed_endpoints,32812
+ribble_sce,wire_length_um,455954
 ribble_sce_1250,bench_capture_end_ns,4206.3
 ribble_sce_1250,bench_capture_start_ns,2406.3
 ribble_sce_1250,bench_cycles,99077
 ribble_sce_1250,bench_idle_end_ns,542.4
 ribble_sce_1250,bench_idle_start_ns,222.4
 ribble_sce_1250,bench_pod_states_per_kcycle,1990
-ribble_sce_1250,cell_area_um2,4714.03
+ribble_sce_1250,cell_area_um2,4554.89
 ribble_sce_1250,core_area_um2,64631.5
 ribble_sce_1250,die_area_um2,64800
-ribble_sce_1250,excepted_endpoints,568
+ribble_sce_1250,excepted_endpoints,580
 ribble_sce_1250,exceptions,17
-ribble_sce_1250,hold_slack_ns,0.001783
+ribble_sce_1250,hold_slack_ns,0.004283
 ribble_sce_1250,max_delays_ns,0.8
 ribble_sce_1250,period_ns,0.8
-ribble_sce_1250,power_mw,148.874
-ribble_sce_1250,setup_slack_ns,0.019979
-ribble_sce_1250,synth_cells,15642
-ribble_sce_1250,timed_endpoints,32747
-ribble_sce_1250,wire_length_um,485556
+ribble_sce_1250,power_mw,147.966
+ribble_sce_1250,setup_slack_ns,0.023635
+ribble_sce_1250,synth_cells,15518
+ribble_sce_1250,timed_endpoints,32812
+ribble_sce_1250,wire_length_um,455954
 ribble_sce_1250_eco,bench_capture_end_ns,4206.3
 ribble_sce_1250_eco,bench_capture_start_ns,2406.3
 ribble_sce_1250_eco,bench_cycles,99077
