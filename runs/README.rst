@@ -69,6 +69,10 @@ C11   all      clean, ECO        +18.3     0       +2.2   --       0     2,867/4
 C12   all      compared, stopped +40.0     0       +1.8   --       0     2,867/4,714 ``release_2_2.rst``
 C13   all      clean, compared   +18.3     0       +2.2   --       0     2,867/4,714 ``release_2_2.rst``
 B1    both     testbench alone   --        --      --     --       --    --          ``release_2_2.rst``
+H1    top      route, 3 mends    +1.6      0       --     4 tr.    0     --          ``release_2_3.rst``
+H2    top      route, index gate +11.2     0       --     3 tr.    0     4,555       ``release_2_3.rst``
+G3    both     sign-off of H2    +2.6      0       +4.3   --       0     2,867/4,555 ``release_2_3.rst``
+C14   all      clean, 2.3        +2.6      0       +4.3   --       0     2,867/4,555 ``release_2_3.rst``
 ===== ======== ================= ========= ======= ====== ======== ===== =========== ==============================
 
 The top's TNS counts the 136 lane ends, which miss through the pod's timing
@@ -158,3 +162,13 @@ so its WNS and hold are release 2.1's (flat block, and top at FF). Run C13 is
 the whole comparing run from another fresh clone of the recorded commit,
 with C11's figures in every configuration. B1 times the
 testbench alone on the machine, twice on each of four configurations.
+
+Release 2.3 mends three faults of release 2.2's top and lays the top out
+from its RTL on release 2.1's pods. Run H1 laid out the first mend of the
+three faults, and H2 the final RTL, whose acquisitions' store indices take a
+clock gate of their own; their WNS is the flow's final report at 800 ps.
+Run G3 signed H2 off under ``ribble_pod_1250`` and ``ribble_sce_1250`` and
+ran the flat timing; its WNS is the flat block's at 800 ps and its hold the
+top's sign-off at FF. Run C14 is the clean ``make signoff`` of release 2.3
+with ``--record`` (``release_2_3.rst``), with the same DEFs as H2 and G3.
+
