@@ -292,13 +292,13 @@ logic. The chain lengths of the final layouts are given in the table below.
 Chains                          Flops each     Order
 =============================== ============== =================================
 0 to 15 (four in each pod)      1,136 to 1,137 falling-edge flops first
-16 to 19                        1,332          falling-edge flops first
+16 to 19                        1,335 to 1,336 falling-edge flops first
 =============================== ============== =================================
 
 Within that order, each chain is stitched again along the leaves of the clock
 tree once the tree is built, so that most scan links join two flops of one
-leaf. Chains 0 to 2 of each pod hold 1,136 flops and chain 3 holds 1,137
-(run C9). The spare flops of section 10 are links of these chains.
+leaf. Chains 0 to 2 of each pod hold 1,136 flops and chain 3 holds 1,137,
+and chains 16 to 18 hold 1,335 and chain 19 1,336 (run C14). The spare flops of section 10 are links of these chains.
 
 With ``test_mode`` high, ``scan_clk`` (10 ns) clocks every register of the
 core and ring trees, and each pod clocks its forwarded domain from its
@@ -337,7 +337,7 @@ All other pod pins lie on its north edge, with ``core_clk`` in the middle.
 =====================================
 
 Both levels hold spare groups in their base layers (Ribble-SCE
-Specification, section 11), 21 in the pod and 39 at the top. The hand-off
+Specification, section 11), 21 in the pod and 42 at the top. The hand-off
 lists every spare cell in ``ribble_pod_spares.csv`` and
 ``ribble_sce_spares.csv``, written from the final databases, with the
 columns given in the table below.
