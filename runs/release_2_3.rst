@@ -309,7 +309,17 @@ Release 2.3's cases add 1.3% of cycles, and the same runs varied by up to 30%
 from run to run in release 2.2's runs C13 and B1, so the miss stays listed
 with its worst figure, 51.0 s.
 
-6 Not Run
+6 CI
+====
+
+``.ci/run`` ran in a fresh clone of commit 50a74c8 with an empty ``HOME``
+and passed 13 of 13 steps in 1,159 s, alone on the machine. Its sign-off
+steps judged release 2.3: ``ribble_sce`` passed lock, design, bench,
+coverage (3 of 3 items) and mutants (2 of 2 items), ``ribble_pod`` the same
+five, and both 1,250 MHz configurations lock, design and bench. The reset
+reach check took 18 s.
+
+7 Not Run
 =========
 
 The comparing run from a second fresh clone of the recorded commit, the
