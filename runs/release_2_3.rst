@@ -322,7 +322,11 @@ reach check took 18 s.
 7 Not Run
 =========
 
-The comparing run from a second fresh clone of the recorded commit, the
-release runs of the sign-off command (``signoff run --release``) and ``make
-power-idle`` were not run for release 2.3. The hand-off ran in the
+The comparing run from a second fresh clone of the recorded commit and the
+release runs of the sign-off command (``signoff run --release``) were not run
+for release 2.3. ``make power-idle`` ran in C14's clone after C14 (36
+minutes, beside a CI run): the block draws 104.08 and 104.74 mW at idle at
+1,062.5 and 1,250 MHz, counted as 96 mW for the SRAMs' budget, their Liberty
+power (4.125 mW), four pods (0.519 and 0.606 mW each) and the top's own cells
+(1.877 and 2.188 mW). The hand-off ran in the
 development build, whose routed DEFs equal C14's (README, section 12.2).
