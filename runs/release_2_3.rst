@@ -319,8 +319,8 @@ coverage (3 of 3 items) and mutants (2 of 2 items), ``ribble_pod`` the same
 five, and both 1,250 MHz configurations lock, design and bench. The reset
 reach check took 18 s.
 
-7 Not Run
-=========
+7 Idle Power, and Runs Not Made
+===============================
 
 The comparing run from a second fresh clone of the recorded commit and the
 release runs of the sign-off command (``signoff run --release``) were not run
